@@ -8,7 +8,8 @@ NUM_CORES = 8
 
 .PHONY: help
 help:
-	@echo "make rtr_port-synth | -floorplan | -place | -trial-route | -cts | -cts-timing | -route | -final | -abstract"
+	@echo "make rtr_port-synth | -floorplan | -place | -trial-route | -cts | -cts-timing | -route | -final"
+	@echo "     rtr_port-final-timing | -abstract"
 	@echo "make ci-flow        rtr_port through global placement, with its checks"
 
 # PORT PARTITION
@@ -18,13 +19,17 @@ PORT_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/rtr_port/base
 PORT_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/rtr_port/base
 PORT_RTL = $(shell $(PYTHON) scripts/rtl_files.py --top rtr_port rtl)
 PORT_SDC = constraints/rtr_port.func.sdc constraints/rtr_port.shift.sdc
+PORT_SCHEDULE = constraints/skew_schedule.csv
+# Repair may swap a cell for a wider one, since the channels have room. The kit's same-width rule, which its
+# config sets after the block's, left the grant loop's buffer trees at sg13g2_buf_1.
+PORT_FOOTPRINT = MATCH_CELL_FOOTPRINT=0
 PORT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PORT_CONFIG) \
-  WORK_HOME=$(PORT_WORK) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(PORT_WORK) NUM_CORES=$(NUM_CORES) $(PORT_FOOTPRINT)
 PORT_STAGE = $(PYTHON) scripts/flow_stamp.py --block rtr_port --config $(PORT_CONFIG) --work $(PORT_WORK) \
-  --set NUM_CORES=$(NUM_CORES) --stage
+  --set NUM_CORES=$(NUM_CORES) $(PORT_FOOTPRINT) --stage
 
 .PHONY: rtr_port-synth rtr_port-floorplan rtr_port-gplace rtr_port-place rtr_port-trial-route
-.PHONY: rtr_port-cts rtr_port-cts-timing rtr_port-route rtr_port-final rtr_port-abstract
+.PHONY: rtr_port-cts rtr_port-cts-timing rtr_port-route rtr_port-final rtr_port-final-timing rtr_port-abstract
 
 rtr_port-synth:
 	@$(PORT_STAGE) synth --files $(PORT_RTL) $(PORT_SDC) --outputs $(PORT_RESULTS)/1_synth.odb -- \
@@ -52,30 +57,56 @@ rtr_port-trial-route: rtr_port-place
 	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/trial_route.tcl RUN_LOG_NAME_STEM=trial_route && \
 	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/trial_sample.tcl RUN_LOG_NAME_STEM=trial_sample'
 
+# The tree, the skew schedule and the functional repair come first. Hold is then repaired again in shift mode, in a
+# session of its own, since scan_clk replaces every functional clock there.
 rtr_port-cts: rtr_port-place
-	@$(PORT_STAGE) cts --after place --files $(PORT_SDC) --outputs $(PORT_RESULTS)/4_cts.odb -- \
-	  $(PORT_ORFS) do-cts
+	@$(PORT_STAGE) cts --after place --files $(PORT_SDC) $(PORT_SCHEDULE) flow/rtr_port/shift_hold.tcl \
+	  --outputs $(PORT_RESULTS)/4_cts.odb -- bash -c '\
+	  $(PORT_ORFS) do-4_1_cts SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) && \
+	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
+	    SHIFT_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc && \
+	  cp $(PORT_RESULTS)/4_2_cts_shift.odb $(PORT_RESULTS)/4_cts.odb'
+
+# Timing of one database at one corner, from the block's own SDC
+PORT_TIMING = $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE)
 
 rtr_port-cts-timing: rtr_port-cts
-	@$(PORT_STAGE) cts_timing --after cts --files flow/common/timing.tcl $(PORT_SDC) \
-	  --outputs $(PORT_REPORTS)/cts_timing_slow.rpt $(PORT_REPORTS)/cts_timing_fast.rpt -- bash -c '\
-	  $(PORT_ORFS) run CORNERS=slow ODB=$(PORT_RESULTS)/4_cts.odb REPORT=$(PORT_REPORTS)/cts_timing_slow.rpt \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=cts_timing_slow && \
-	  $(PORT_ORFS) run CORNERS=fast ODB=$(PORT_RESULTS)/4_cts.odb REPORT=$(PORT_REPORTS)/cts_timing_fast.rpt \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=cts_timing_fast'
+	@$(PORT_STAGE) cts_timing --after cts --files flow/common/timing.tcl flow/common/clock_schedule.tcl \
+	  $(PORT_SDC) $(PORT_SCHEDULE) --outputs $(PORT_REPORTS)/cts_timing_slow.rpt $(PORT_REPORTS)/cts_timing_typ.rpt \
+	  $(PORT_REPORTS)/cts_timing_fast.rpt -- bash -c '\
+	  $(PORT_TIMING) CORNERS=slow ODB=$(PORT_RESULTS)/4_cts.odb REPORT=$(PORT_REPORTS)/cts_timing_slow.rpt \
+	    RUN_LOG_NAME_STEM=cts_timing_slow && \
+	  $(PORT_TIMING) CORNERS=typ ODB=$(PORT_RESULTS)/4_cts.odb REPORT=$(PORT_REPORTS)/cts_timing_typ.rpt \
+	    RUN_LOG_NAME_STEM=cts_timing_typ && \
+	  $(PORT_TIMING) CORNERS=fast ODB=$(PORT_RESULTS)/4_cts.odb REPORT=$(PORT_REPORTS)/cts_timing_fast.rpt \
+	    RUN_LOG_NAME_STEM=cts_timing_fast'
 
 rtr_port-route: rtr_port-cts-timing
 	@$(PORT_STAGE) route --after cts --outputs $(PORT_RESULTS)/5_route.odb -- \
 	  $(PORT_ORFS) do-route
 
 rtr_port-final: rtr_port-route
-	@$(PORT_STAGE) final --after route --outputs $(PORT_RESULTS)/6_final.odb -- \
-	  $(PORT_ORFS) do-finish
+	@$(PORT_STAGE) final --after route --outputs $(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.gds -- \
+	  $(PORT_ORFS) do-finish do-gds
+
+# Routed timing on the final database's extracted parasitics
+rtr_port-final-timing: rtr_port-final
+	@$(PORT_STAGE) final_timing --after final --files flow/common/timing.tcl flow/common/clock_schedule.tcl \
+	  $(PORT_SDC) $(PORT_SCHEDULE) --outputs $(PORT_REPORTS)/final_timing_slow.rpt \
+	  $(PORT_REPORTS)/final_timing_typ.rpt $(PORT_REPORTS)/final_timing_fast.rpt -- bash -c '\
+	  $(PORT_TIMING) CORNERS=slow ODB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
+	    REPORT=$(PORT_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
+	  $(PORT_TIMING) CORNERS=typ ODB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
+	    REPORT=$(PORT_REPORTS)/final_timing_typ.rpt RUN_LOG_NAME_STEM=final_timing_typ && \
+	  $(PORT_TIMING) CORNERS=fast ODB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
+	    REPORT=$(PORT_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
 
 # One session a corner, since a session with several gives every view the slow clock-to-output
 rtr_port-abstract: rtr_port-final
-	@$(PORT_STAGE) abstract --after final --outputs $(PORT_RESULTS)/rtr_port.lef -- \
-	  bash -c '$(PORT_ORFS) do-generate_abstract CORNERS=fast && $(PORT_ORFS) do-generate_abstract CORNERS=typ && \
+	@$(PORT_STAGE) abstract --after final --outputs $(PORT_RESULTS)/rtr_port.lef $(PORT_RESULTS)/rtr_port_slow.lib \
+	  $(PORT_RESULTS)/rtr_port_typ.lib $(PORT_RESULTS)/rtr_port_fast.lib -- bash -c '\
+	  $(PORT_ORFS) do-generate_abstract CORNERS=fast && \
+	  $(PORT_ORFS) do-generate_abstract CORNERS=typ && \
 	  $(PORT_ORFS) do-generate_abstract CORNERS=slow'
 
 # CONTINUOUS INTEGRATION

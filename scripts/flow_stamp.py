@@ -17,11 +17,12 @@ ORFS_STAGES = {
     "place": {"place"},
     "cts": {"cts"},
     "grt": {"grt"},
-    "route": {"route"},
+    "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"final", "generate_abstract"},
     "place_timing": {"place"},
     "cts_timing": {"cts"},
+    "final_timing": {"final"},
     "trial_route": {"grt", "route"},
 }
 

@@ -106,6 +106,17 @@ proc place_pins_along { pins edge from to layer } {
   }
 }
 
+# Groups of pins side by side over an interval of an edge, west to east, each as wide as its share of the pins
+proc place_pin_groups { groups edge from to layer } {
+  set total [tcl::mathop::+ {*}[lmap group $groups { llength $group }]]
+  set x $from
+  foreach group $groups {
+    set width [expr {($to - $from) * [llength $group] / double($total)}]
+    place_pins_along $group $edge $x [expr {$x + $width}] $layer
+    set x [expr {$x + $width}]
+  }
+}
+
 # Bits of a bus port from low to high, or the port itself
 proc bus_bits { name } {
   set bits {}

@@ -73,20 +73,16 @@ proc scan_is_first_stage { inst } {
 }
 
 # Flops of one chain in a serpentine through horizontal bands, west to east and back.
-# Flops north of split_y, in a block with a macro row, go up the western channel and down the eastern one instead,
-# so that the chain crosses the row only once.
+# Flops north of split_y, in a block with a macro row, stay in their channel, west of split_x or east of it. The chain
+# goes up the western half of a channel and down its eastern half, west channel first, so that it passes from one
+# channel to the other south of the row, where no macro is in the way.
 proc scan_order { insts band { split_y {} } { split_x {} } } {
   set keyed {}
-  set west {}
-  set east {}
+  set channels [dict create west {} east {}]
   foreach inst $insts {
     lassign [$inst getLocation] x y
     if { $split_y ne "" && [to_microns $y] > $split_y } {
-      if { [to_microns $x] < $split_x } {
-        lappend west [list $y $inst]
-      } else {
-        lappend east [list $y $inst]
-      }
+      dict lappend channels [expr { [to_microns $x] < $split_x ? "west" : "east" }] [list $x $y $inst]
       continue
     }
     set row [expr {int([to_microns $y] / $band)}]
@@ -97,11 +93,27 @@ proc scan_order { insts band { split_y {} } { split_x {} } } {
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $entry 2]
   }
-  foreach entry [lsort -integer -increasing -index 0 $west] {
-    lappend ordered [lindex $entry 1]
-  }
-  foreach entry [lsort -integer -decreasing -index 0 $east] {
-    lappend ordered [lindex $entry 1]
+  foreach side {west east} {
+    set flops [dict get $channels $side]
+    if { [llength $flops] == 0 } {
+      continue
+    }
+    set middle [expr { [tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / double([llength $flops]) }]
+    set up {}
+    set down {}
+    foreach flop $flops {
+      if { [lindex $flop 0] < $middle } {
+        lappend up $flop
+      } else {
+        lappend down $flop
+      }
+    }
+    foreach flop [lsort -integer -increasing -index 1 $up] {
+      lappend ordered [lindex $flop 2]
+    }
+    foreach flop [lsort -integer -decreasing -index 1 $down] {
+      lappend ordered [lindex $flop 2]
+    }
   }
   return $ordered
 }

@@ -10,12 +10,18 @@ set_timing_derate -late 1.05
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] } {
+  read_spef $::env(SPEF)
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
 
 set report [open $::env(REPORT) w]
 puts $report "# Written by flow/common/timing.tcl from [file tail $::env(ODB)] and [file tail $::env(BLOCK_SDC)]"
-puts $report "# Corner $::env(CORNERS), placement parasitics, $clocks, 5% derate early and late"
+puts $report "# Corner $::env(CORNERS), $parasitics, $clocks, 5% derate early and late"
 
 # SUMMARY
 set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -25,6 +31,21 @@ puts $report [format "setup_tns_ns %.3f" [expr {[sta::total_negative_slack_cmd m
 puts $report "setup_violations [sta::endpoint_violation_count max]"
 if { $::clock_tree_built } {
   puts $report [format "hold_worst_slack_ns %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+
+# SKEW SCHEDULE
+if { $::clock_tree_built && [info exists ::env(SKEW_SCHEDULE)] } {
+  source $::env(COMMON_FLOW)/clock_schedule.tcl
+  set rows [read_skew_schedule $::env(SKEW_SCHEDULE) $::env(DESIGN_NAME)]
+  set arrivals [sink_arrivals clk_core $::env(CORNERS)]
+  set mean [mean_arrival $arrivals [lmap row $rows {lindex $row 0}]]
+  puts $report [format "clk_core_mean_ns %.3f" $mean]
+  set column [lsearch {slow typ fast} $::env(CORNERS)]
+  foreach row $rows {
+    set sink [lindex $row 0]
+    puts $report [format "schedule %s planned %+.3f measured %+.3f" $sink [lindex $row [expr {2 + $column}]] \
+      [expr {[dict get $arrivals $sink] - $mean}]]
+  }
 }
 close $report
 

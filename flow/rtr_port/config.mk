@@ -32,8 +32,8 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 810.24 1295.28
-export CORE_AREA = 4.80 3.78 805.44 1288.98
+export DIE_AREA = 0 0 930.24 1489.32
+export CORE_AREA = 4.80 3.78 925.44 1485.54
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -42,6 +42,10 @@ export POST_MACRO_PLACE_TCL = $(BLOCK_FLOW)/halos.tcl
 export PDN_TCL = $(BLOCK_FLOW)/pdn.tcl
 
 # PLACEMENT
+# Repair leaves a fifth of each slew and load limit spare, since routed wires come out heavier than placement's
+# estimate. Sign-off found SRAM read data pins 27% over their 64 fF with no margin.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 # The density follows the cells' own lower bound, so it tracks the RTL as it grows
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/global_place.tcl
@@ -55,10 +59,20 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Detailed routing moved hold at the SRAM write ports by up to 0.09 ns against the global route's estimate
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# The global router sees no Metal5 room across a turned SRAM where its Metal4 obstruction band runs, so a net whose
+# repair buffer lands in the other channel is led round the row. That takes more rounds than the stock 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/global_route.tcl
+# Antennas are repaired after detailed routing, since the diodes' incremental reroute here ran past 15 minutes
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supplies.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BLOCK_FLOW)/detail_route.tcl
+# Fill comes after detailed routing, where the kit's decap cells are not clean, so it uses filler cells alone
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export POST_FILLCELL_TCL = $(COMMON_FLOW)/supplies.tcl
 
 # REPORTS

@@ -50,22 +50,24 @@ utl::info FLW 912 [format "floorplan: channels %.2f and %.2f um, middle gap %.2f
   [expr {$channel_a_x1 - $channel_a_x0}] [expr {$channel_b_x1 - $channel_b_x0}] [expr {$gap_x1 - $gap_x0}]]
 
 # NORTH PINS
-# Each crosspoint's read port sits above its own half of the channel. The shared pins sit above the middle gap,
-# which carries their wires past the row and so keeps them out of the crowded channels.
+# Each crosspoint's read port sits above its own half of its pair's channel, and the core's shared pins at the inner
+# end of the western channel. The table port's pins sit over the middle gap, whose lane takes their wires past the row
+# to the route table, and their buffers stand at the gap's south end. Every north net so runs straight down, since the
+# global router lets no signal wire across a turned SRAM.
 proc crosspoint_pins { dest } {
   return [concat [bus_bits xp_data$dest] [list "xp_valid\[$dest\]" "xp_req\[$dest\]" \
     "xp_last\[$dest\]" "xp_gnt\[$dest\]"]]
 }
+set core_pins [concat [bus_bits stat_event] tbl_live tbl_valid clk_core rst_core_n]
+set table_pins [concat clk_cfg rst_cfg_n tbl_wr_en [bus_bits tbl_wr_addr] [bus_bits tbl_wr_data]]
 set pin_layer_ns Metal4
-set channel_a_mid [expr {($channel_a_x0 + $channel_a_x1) / 2.0}]
-set channel_b_mid [expr {($channel_b_x0 + $channel_b_x1) / 2.0}]
-
-place_pins_along [crosspoint_pins 0] north [expr {$channel_a_x0 + 2}] [expr {$channel_a_mid - 1}] $pin_layer_ns
-place_pins_along [lreverse [crosspoint_pins 1]] north [expr {$channel_a_mid + 1}] [expr {$channel_a_x1 - 2}] $pin_layer_ns
-place_pins_along [concat [bus_bits stat_event] tbl_live tbl_valid clk_core rst_core_n clk_cfg rst_cfg_n \
-  tbl_wr_en [bus_bits tbl_wr_addr] [bus_bits tbl_wr_data]] north $gap_x0 $gap_x1 $pin_layer_ns
-place_pins_along [crosspoint_pins 2] north [expr {$channel_b_x0 + 2}] [expr {$channel_b_mid - 1}] $pin_layer_ns
-place_pins_along [lreverse [crosspoint_pins 3]] north [expr {$channel_b_mid + 1}] [expr {$channel_b_x1 - 2}] $pin_layer_ns
+# Every channel's ends lie along an SRAM's pin side, whose escapes fill the first few microns of Metal2 and Metal4
+set pin_margin 12.0
+place_pin_groups [list [crosspoint_pins 0] [lreverse [crosspoint_pins 1]] $core_pins] north \
+  [expr {$channel_a_x0 + $pin_margin}] [expr {$channel_a_x1 - $pin_margin}] $pin_layer_ns
+place_pins_along $table_pins north [expr {$gap_x0 + 1.0}] [expr {$gap_x1 - 1.0}] $pin_layer_ns
+place_pin_groups [list [crosspoint_pins 2] [lreverse [crosspoint_pins 3]]] north \
+  [expr {$channel_b_x0 + $pin_margin}] [expr {$channel_b_x1 - $pin_margin}] $pin_layer_ns
 
 # SOUTH PINS
 # The lane enters west of the route table, with rx_clk amid its symbols

@@ -13,6 +13,11 @@ set gap_x1 [lindex $sram_boxes 2 0]
 set channel_b_x0 [lindex $sram_boxes 2 2]
 set channel_b_x1 [lindex $sram_boxes 3 0]
 
+# ROWS
+# Rows are cut at the macros before any cell is fixed, since cut_rows leaves a row that holds a placed cell whole, and
+# a whole row runs its Metal1 rail across the SRAMs' own Metal1
+cut_rows
+
 # SRAM TIE CELLS
 # Most SRAM inputs are constants (BIST, byte masks, the idle port of each side), each with its own tie cell
 set pin_halo 6.0
@@ -29,7 +34,7 @@ macro_halo [lindex $crosspoints 2] 0 $end_halo $pin_halo 0
 macro_halo [lindex $crosspoints 3] $pin_halo $end_halo 0 0
 macro_halo $table $end_halo 0 0 $pin_halo
 
-# The middle gap between the pairs is kept for vertical wires only
+# No cell goes into the middle gap, since its wires would reach either channel only across an SRAM
 create_blockage -region [list $gap_x0 [expr {$row_bottom - $end_halo}] $gap_x1 $core_y1]
 
 # The channel mouths take every write wire into the row, so global placement leaves them to the repair buffers

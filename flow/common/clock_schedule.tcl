@@ -1,0 +1,287 @@
+# CLOCK ARRIVALS
+# The edge of a clock pin that launches the cell's outputs
+proc sink_edge { vertex } {
+  set edges [$vertex out_edge_iterator]
+  set active rise
+  while { [$edges has_next] } {
+    set edge [$edges next]
+    if { [$edge role] eq "Reg Clk to Q" || [$edge role] eq "Latch En to Q" } {
+      set active [expr { [[lindex [$edge timing_arcs] 0] from_edge_name] eq "fall" ? "fall" : "rise" }]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# Latest arrival in ns of a clock's edge at a pin and corner, counted from the edge at the clock's source, or empty
+proc clock_arrival { pin clock_name corner { edge "" } } {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  if { $edge eq "" } {
+    set edge [sink_edge $vertex]
+  }
+  set latest ""
+  set paths [$vertex path_iterator $edge max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner clock mark] } {
+      continue
+    }
+    if { $clock ne $clock_name || $path_corner ne $corner } {
+      continue
+    }
+    set source_edge [expr { $mark eq "^" ? "rise" : "fall" }]
+    set time [expr { ([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e9 }]
+    if { $latest eq "" || $time > $latest } {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc sink_arrival { pin_name clock_name corner } {
+  set arrival [clock_arrival [get_pins $pin_name] $clock_name $corner]
+  if { $arrival eq "" } {
+    utl::error FLW 925 "skew schedule: $clock_name does not reach $pin_name"
+  }
+  return $arrival
+}
+
+# Arrival at every register and SRAM clock pin that the clock reaches, as a dict of pin name and ns
+proc sink_arrivals { clock_name corner } {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set arrival [clock_arrival $pin $clock_name $corner]
+    if { $arrival ne "" } {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc mean_arrival { arrivals skip } {
+  set total 0.0
+  set count 0
+  dict for {name arrival} $arrivals {
+    if { $name ni $skip } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  return [expr { $total / $count }]
+}
+
+# SCHEDULE TABLE
+# Rows of one level as lists of sink, reason and the slow, typical and fast offsets in ns
+proc read_skew_schedule { path level } {
+  set file [open $path]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  if { [lindex $lines 0] ne "level,sink,reason,slow_ns,typ_ns,fast_ns" } {
+    utl::error FLW 920 "skew schedule: $path has an unknown header"
+  }
+  set rows {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if { [llength $fields] != 6 } {
+      utl::error FLW 921 "skew schedule: no commas are allowed in a reason ($line)"
+    }
+    if { [lindex $fields 0] eq $level } {
+      lappend rows [lrange $fields 1 end]
+    }
+  }
+  return $rows
+}
+
+# TREE EDITS
+# Clock buffers from a sink's leaf net back towards the root, as the nets they drive, leaf first.
+# The walk stops at the first driver that is not a buffer, such as a clock gate or the root multiplexer.
+proc clock_chain { iterm } {
+  set nets {}
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+# A new cell between a sink pin and its net, beside the pin
+proc insert_before_sink { pin_name master prefix } {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set box [$iterm getBBox]
+  set location [list [to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pin_name] -location $location \
+    -buffer_name ${prefix}_cell -net_name ${prefix}_net
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  [$iterm getNet] setSigType CLOCK
+  return $inst
+}
+
+proc remove_inserted { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Bring a sink earlier: a buffer fed from the first net up its chain that is early enough.
+# The buffer stands at that net's driver, so that it and not the driver carries the wire to the sink.
+proc move_to_earlier_tap { pin_name clock_name corner target tolerance } {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set chain [clock_chain $iterm]
+  set tap [insert_before_sink $pin_name sg13g2_buf_8 schedule_tap]
+  set tap_input [$tap findITerm A]
+  set arrival [sink_arrival $pin_name $clock_name $corner]
+  foreach net [lrange $chain 1 end] {
+    $tap_input disconnect
+    $tap_input connect $net
+    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    estimate_parasitics -placement
+    set arrival [sink_arrival $pin_name $clock_name $corner]
+    if { $arrival <= $target + $tolerance } {
+      break
+    }
+  }
+
+  # The buffer's size trims what the chain's steps leave
+  set best ""
+  foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+    $tap swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr { abs([sink_arrival $pin_name $clock_name $corner] - $target) }]
+    if { $best eq "" || $error < [lindex $best 1] } {
+      set best [list $master $error]
+    }
+  }
+  $tap swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  return [sink_arrival $pin_name $clock_name $corner]
+}
+
+# A new delay cell takes the largest master that keeps a measure, a command prefix, at or under a limit.
+# The cell is removed when even the smallest overshoots. Returns the measure, or nothing when the cell is removed.
+proc fit_delay_cell { cell measure limit } {
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set value [{*}$measure]
+    if { $value <= $limit } {
+      return $value
+    }
+  }
+  remove_inserted $cell
+  estimate_parasitics -placement
+  return ""
+}
+
+proc tree_mean { clock_name corner } {
+  return [mean_arrival [sink_arrivals $clock_name $corner] {}]
+}
+
+# ROOT DELAY
+# Delay cells between a tree's root driver and the tree, until the tree's mean arrival is within a tolerance of the
+# reference clock's mean arrival plus a lag
+proc delay_tree_root { root_pin_name clock_name reference_clock corner lag { tolerance 0.1 } } {
+  set root [sta::sta_to_db_pin [get_pins $root_pin_name]]
+  lassign [[$root getInst] getLocation] x y
+  estimate_parasitics -placement
+  set target [expr { [tree_mean $reference_clock $corner] + $lag }]
+  set mean [tree_mean $clock_name $corner]
+  utl::info FLW 926 [format "root delay: %s mean %.3f ns, target %.3f ns at the %s corner" \
+    $clock_name $mean $target $corner]
+  while { $mean < $target - $tolerance } {
+    insert_buffer -net [get_nets -of_objects [get_pins $root_pin_name]] -buffer_cell sg13g2_dlygate4sd3_1 \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name schedule_root_cell -net_name schedule_root_net
+    foreach iterm [[$root getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set cell [$iterm getInst]
+      }
+    }
+    [[$cell findITerm X] getNet] setSigType CLOCK
+    set mean [fit_delay_cell $cell [list tree_mean $clock_name $corner] [expr { $target + $tolerance }]]
+    if { $mean eq "" } {
+      break
+    }
+  }
+  utl::info FLW 927 [format "root delay: %s mean %.3f ns after the delay cells" $clock_name \
+    [tree_mean $clock_name $corner]]
+}
+
+# SCHEDULE
+# Each row's sink is set to the mean arrival of the clock's unscheduled sinks plus its offset at one corner
+proc apply_skew_schedule { path level clock_name corner { tolerance 0.04 } } {
+  set rows [read_skew_schedule $path $level]
+  set scheduled [lmap row $rows { lindex $row 0 }]
+  set column [expr { 2 + [lsearch {slow typ fast} $corner] }]
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals $clock_name $corner]
+  set mean [mean_arrival $arrivals $scheduled]
+  utl::info FLW 922 [format "skew schedule: mean %s arrival %.3f ns at the %s corner" $clock_name $mean $corner]
+  set targets [dict create]
+  set offsets [dict create]
+  foreach row $rows {
+    dict set offsets [lindex $row 0] [lindex $row $column]
+    dict set targets [lindex $row 0] [expr { $mean + [lindex $row $column] }]
+  }
+  set before $arrivals
+  set mean_before $mean
+
+  # EARLY SINKS
+  dict for {pin_name target} $targets {
+    if { [dict get $arrivals $pin_name] > $target + $tolerance } {
+      move_to_earlier_tap $pin_name $clock_name $corner $target $tolerance
+    }
+  }
+
+  # LATE SINKS
+  # Delay cells go in for all late sinks at once, a round at a time, since each timing update takes seconds.
+  # A sink more than 0.2 ns short gets sg13g2_dlygate4sd1_1 (about 0.25 ns at the slow corner), a nearer one sg13g2_buf_2.
+  for { set round 0 } { $round < 8 } { incr round } {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals $clock_name $corner]
+    set inserted 0
+    dict for {pin_name target} $targets {
+      set missing [expr { $target - [dict get $arrivals $pin_name] }]
+      if { $missing > $tolerance } {
+        insert_before_sink $pin_name [expr { $missing > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2" }] schedule_delay
+        incr inserted
+      }
+    }
+    if { $inserted == 0 } {
+      break
+    }
+  }
+
+  # The edits load the tree above them, so the plan is measured again against the new mean
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals $clock_name $corner]
+  set mean [mean_arrival $arrivals $scheduled]
+  dict for {pin_name target} $targets {
+    utl::info FLW 924 [format "skew schedule: %s planned %+.3f, was %+.3f, now %+.3f ns against a mean of %.3f ns" \
+      $pin_name [dict get $offsets $pin_name] [expr { [dict get $before $pin_name] - $mean_before }] \
+      [expr { [dict get $arrivals $pin_name] - $mean }] $mean]
+  }
+}
+
+# Later repair may not resize or remove the cells of the edits above
+proc protect_clock_edits { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match schedule_* [$inst getName]] } {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
