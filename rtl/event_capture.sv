@@ -58,8 +58,9 @@ module event_capture #(
     end
   end
 
+  // checking starts at a random value where the state does, so the checks also wait for rst_n
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && rst_n) begin
       assert (cfg_phase || (gather & pulse) == '0)
         else $error("event_capture: a pulse merged with one already gathered");
     end

@@ -80,8 +80,9 @@ module out_arbiter (
     end
   end
 
+  // checking starts at a random value where the state does, so the checks also wait for rst_n
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && rst_n) begin
       assert ((gnt & (gnt - 4'd1)) == 4'd0)
         else $error("out_arbiter: grant is not one-hot");
       assert (owner == 4'd0 || gnt == 4'd0 || gnt == owner)

@@ -67,8 +67,9 @@ module out_merge (
     end
   end
 
+  // checking starts at a random value where the state does, so the checks also wait for rst_n
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && rst_n) begin
       assert ((xp_valid & (xp_valid - 4'd1)) == 4'd0)
         else $error("out_merge: two crosspoints drive one output in one cycle");
       assert (arriving == take_delay[1])

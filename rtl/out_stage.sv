@@ -189,8 +189,9 @@ module out_stage (
     end
   end
 
+  // checking starts at a random value where the state does, so the checks also wait for rst_n
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (checking && rst_n) begin
       assert (!(&clear_history) || late == 4'd0 || late[3])
         else $error("out_stage: a grant took more than 7 cycles to reach the memory port");
       assert (!(&clear_history[1:0]) || room)

@@ -26,6 +26,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# SCAN
+# The flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement.
+# scan_clk, scan_mode, scan_en, scan_in and scan_out stand in the RTL, scan_out tied low there.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; the functional mode holds scan_en and scan_mode at 0"
+
 # CROSSINGS
 
 [[crossing]]

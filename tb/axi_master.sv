@@ -27,23 +27,23 @@ module axi_master
 
   // Outputs of the slave change on the rising edge, so their value at the falling edge is what the next rising
   // edge samples. The master drives 1 ns after a rising edge.
-  logic        awready_seen;
-  logic        wready_seen;
-  logic        bvalid_seen;
-  logic [1:0]  bresp_seen;
-  logic        arready_seen;
-  logic        rvalid_seen;
-  logic [31:0] rdata_seen;
-  logic [1:0]  rresp_seen;
-  logic        irq_seen;
-  int          reset_generation;
-  bit          write_open;
-  bit          read_open;
-  bit          bready_at_edge;
-  bit          rready_at_edge;
-  int          cfg_reset_cycles;
+  logic        awready_seen = '0;
+  logic        wready_seen = '0;
+  logic        bvalid_seen = '0;
+  logic [1:0]  bresp_seen = '0;
+  logic        arready_seen = '0;
+  logic        rvalid_seen = '0;
+  logic [31:0] rdata_seen = '0;
+  logic [1:0]  rresp_seen = '0;
+  logic        irq_seen = '0;
+  int          reset_generation = 0;
+  bit          write_open = 0;
+  bit          read_open = 0;
+  bit          bready_at_edge = 0;
+  bit          rready_at_edge = 0;
+  int          cfg_reset_cycles = 0;
   int          response_delay_max = 2;
-  bit          start_now;               // the next request drives at once, not after the next edge
+  bit          start_now = 0;               // the next request drives at once, not after the next edge
   semaphore    write_guard = new(1);
   semaphore    read_guard = new(1);
 

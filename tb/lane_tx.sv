@@ -22,10 +22,10 @@ module lane_tx
 
   // CREDIT AND LINK SYNCHRONIZER
   logic [4:0] credit_line [$];
-  logic [4:0] credit_meta;
-  logic [4:0] credit_sync;
-  logic       link_meta;
-  logic       link_sync;
+  logic [4:0] credit_meta = '0;
+  logic [4:0] credit_sync = '0;
+  logic       link_meta = '0;
+  logic       link_sync = '0;
 
   initial begin
     credit_meta = '0;
@@ -48,12 +48,12 @@ module lane_tx
   // TRANSMITTER STATE
   int unsigned queue [$];               // characters still to send: value, control, corruption, marks
   frame        current;
-  int          spent;
-  int          returned;
-  logic [4:0]  credit_last;
-  bit          link_up;
-  bit          rd;
-  int          since_count;
+  int          spent = 0;
+  int          returned = 0;
+  logic [4:0]  credit_last = '0;
+  bit          link_up = 0;
+  bit          rd = 0;
+  int          since_count = 0;
   int          gap_left = -1;
 
   function automatic logic [4:0] gray_to_binary(logic [4:0] gray);
@@ -313,12 +313,12 @@ module lane_tx
   end
 
   // CORE-SIDE CHECKS OF LINK AND CREDIT
-  logic [4:0] credit_seen;
-  logic       link_seen;
-  int         since_step;
-  int         link_low_cycles;
-  int         core_reset_cycles;
-  int         lane_reset_cycles;
+  logic [4:0] credit_seen = '0;
+  logic       link_seen = '0;
+  int         since_step = 0;
+  int         link_low_cycles = 0;
+  int         core_reset_cycles = 0;
+  int         lane_reset_cycles = 0;
 
   always @(negedge clk_core) begin
     if (!rst_core_n)

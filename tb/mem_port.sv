@@ -15,21 +15,21 @@ module mem_port
 
   // The port is sampled at the falling edge, where the outputs of the rising edge have settled, and ready is
   // driven there for the next rising edge.
-  logic        held_valid;
-  logic [23:0] held_addr;
-  logic [38:0] held_data;
-  bit          held_fire;
-  int          reset_cycles;
-  int          ready_run;
-  int          room_run;
-  int          enabled_run;
-  bit          in_frame;
+  logic        held_valid = '0;
+  logic [23:0] held_addr = '0;
+  logic [38:0] held_data = '0;
+  bit          held_fire = 0;
+  int          reset_cycles = 0;
+  int          ready_run = 0;
+  int          room_run = 0;
+  int          enabled_run = 0;
+  bit          in_frame = 0;
   frame        current;
-  int          word_index;
-  int          words_left;
-  real         header_at;
+  int          word_index = 0;
+  int          words_left = 0;
+  real         header_at = 0.0;
   int          last_lane = -1;
-  int          idle_reported;
+  int          idle_reported = 0;
 
   initial
     mem_ready = 1'b0;

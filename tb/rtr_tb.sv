@@ -6,9 +6,10 @@ module rtr_tb;
   // CLOCKS AND RESETS
   logic        clk_core = 1'b0;
   logic        rx_clk [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-  logic        rst_core_n = 1'b0;
-  logic        rst_cfg_n = 1'b0;
-  logic        rx_rst_n [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  // The resets start released and fall 1 ns in (power_on), so that their falling edge clears a random start state
+  logic        rst_core_n = 1'b1;
+  logic        rst_cfg_n = 1'b1;
+  logic        rx_rst_n [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
   initial begin : core_clock
     real period;
@@ -35,33 +36,33 @@ module rtr_tb;
   end
 
   // DESIGN
-  logic [19:0] rx_sym [4];
-  logic [4:0]  rx_credit [4];
-  logic        rx_link [4];
-  logic [38:0] mem_data [4];
-  logic [23:0] mem_addr [4];
-  logic        mem_valid [4];
-  logic        mem_ready [4];
-  logic        clk_cfg_out;
-  logic        axi_awvalid;
-  logic        axi_awready;
-  logic [12:0] axi_awaddr;
-  logic        axi_wvalid;
-  logic        axi_wready;
-  logic [31:0] axi_wdata;
-  logic [3:0]  axi_wstrb;
-  logic        axi_bvalid;
-  logic        axi_bready;
-  logic [1:0]  axi_bresp;
-  logic        axi_arvalid;
-  logic        axi_arready;
-  logic [12:0] axi_araddr;
-  logic        axi_rvalid;
-  logic        axi_rready;
-  logic [31:0] axi_rdata;
-  logic [1:0]  axi_rresp;
-  logic        irq;
-  logic [13:0] scan_out;
+  logic [19:0] rx_sym [4] = '{default: '0};
+  logic [4:0]  rx_credit [4] = '{default: '0};
+  logic        rx_link [4] = '{default: '0};
+  logic [38:0] mem_data [4] = '{default: '0};
+  logic [23:0] mem_addr [4] = '{default: '0};
+  logic        mem_valid [4] = '{default: '0};
+  logic        mem_ready [4] = '{default: '0};
+  logic        clk_cfg_out = '0;
+  logic        axi_awvalid = '0;
+  logic        axi_awready = '0;
+  logic [12:0] axi_awaddr = '0;
+  logic        axi_wvalid = '0;
+  logic        axi_wready = '0;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_bvalid = '0;
+  logic        axi_bready = '0;
+  logic [1:0]  axi_bresp = '0;
+  logic        axi_arvalid = '0;
+  logic        axi_arready = '0;
+  logic [12:0] axi_araddr = '0;
+  logic        axi_rvalid = '0;
+  logic        axi_rready = '0;
+  logic [31:0] axi_rdata = '0;
+  logic [1:0]  axi_rresp = '0;
+  logic        irq = '0;
+  logic [13:0] scan_out = '0;
 
   rtr_top dut (
     .clk_core    (clk_core),
@@ -177,11 +178,11 @@ module rtr_tb;
   );
 
   // CONFIGURATION CLOCK CHECKS
-  real last_core_rise;
-  real cfg_edge_at;
-  int  core_edges_in_reset;
+  real last_core_rise = 0.0;
+  real cfg_edge_at = 0.0;
+  int  core_edges_in_reset = 0;
   int  core_edges_since_release = -1;
-  int  restart_worst;
+  int  restart_worst = 0;
 
   always @(posedge clk_core) begin
     last_core_rise = $realtime;
@@ -269,7 +270,7 @@ module rtr_tb;
     return 16'h0003;
   endfunction
 
-  int route_shift;             // the shift that both halves of every table hold
+  int route_shift = 0;             // the shift that both halves of every table hold
 
   function automatic logic [7:0] address_for(int dest);
     return 8'('h40 + (dest - route_shift + 4) % 4 + 4 * $urandom_range(0, 1));
@@ -478,6 +479,8 @@ module rtr_tb;
 
   // RESETS
   task automatic power_on();
+    if ($realtime == 0.0)
+      #1;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     for (int lane = 0; lane < 4; lane++)

@@ -172,11 +172,11 @@ package rtr_tb_pkg;
   endfunction
 
   // RUN STATE
-  int errors;
+  int errors = 0;
   int notes_left = 40;
   real clk_core_period = 8.333;
   real rx_period [4] = '{10.0, 10.0, 10.0, 10.0};
-  int credit_delay [4];        // extra rx_clk cycles on the transmitter's credit input
+  int credit_delay [4] = '{default: 0};        // extra rx_clk cycles on the transmitter's credit input
   int serial_next = 1;
 
   function automatic void fail(string text);
@@ -281,17 +281,17 @@ package rtr_tb_pkg;
   lane_job jobs [4][$];
   frame    pending [4][$];      // started frames of each lane whose fate is still open
   frame    history [4][$];      // every frame of the current measurement phase
-  bit      lane_busy [4];
-  bit      lane_link_seen [4];
-  int      lane_available [4];
-  int      credit_waits [4];      // symbol slots a ready frame waited for credits
+  bit      lane_busy [4] = '{default: 0};
+  bit      lane_link_seen [4] = '{default: 0};
+  int      lane_available [4] = '{default: 0};
+  int      credit_waits [4] = '{default: 0};      // symbol slots a ready frame waited for credits
 
   // EXPECTED COUNT E
   // Count sets are taken out of frame, after code_err and abort too, so E follows every well-formed set.
-  int  expected_count [4];
-  int  lost_expected [4];
-  int  line_low [4];
-  int  line_high [4];
+  int  expected_count [4] = '{default: 0};
+  int  lost_expected [4] = '{default: 0};
+  int  line_low [4] = '{default: 0};
+  int  line_high [4] = '{default: 0};
 
   function automatic void count_reset(int lane);
     expected_count[lane] = 0;
@@ -323,10 +323,10 @@ package rtr_tb_pkg;
   endclass
 
   route_epoch epochs [4][$];
-  logic [15:0] table_half [4][2][256];
-  bit   table_written [4][2][256];
-  int   live_half [4];
-  bit   table_valid [4];
+  logic [15:0] table_half [4][2][256] = '{default: '{default: '{default: '0}}};
+  bit   table_written [4][2][256] = '{default: '{default: '{default: 0}}};
+  int   live_half [4] = '{default: 0};
+  bit   table_valid [4] = '{default: 0};
   real  lookup_window = 400.0;  // ns from SOF within which the header is looked up
 
   function automatic void epoch_open(int part, real from_time, real sure_time);
@@ -385,32 +385,32 @@ package rtr_tb_pkg;
   endfunction
 
   // RING MODEL
-  logic [23:0] ring_base [4];
-  logic [23:0] ring_size [4];
-  logic [23:0] ring_head [4];
-  bit          ring_enabled [4];
-  logic [23:0] ring_pointer [4];
-  bit          ring_pointer_known [4];
-  real         ring_disabled_at [4];
-  real         ring_head_moved_at [4];
-  real         ring_enabled_at [4];
+  logic [23:0] ring_base [4] = '{default: '0};
+  logic [23:0] ring_size [4] = '{default: '0};
+  logic [23:0] ring_head [4] = '{default: '0};
+  bit          ring_enabled [4] = '{default: 0};
+  logic [23:0] ring_pointer [4] = '{default: '0};
+  bit          ring_pointer_known [4] = '{default: 0};
+  real         ring_disabled_at [4] = '{default: 0.0};
+  real         ring_head_moved_at [4] = '{default: 0.0};
+  real         ring_enabled_at [4] = '{default: 0.0};
   real         ring_allowance [4][$];   // times of enable clears that may drop a frame
   bit          ring_allowance_counts [4][$];   // cleared by a write, so RING_DROPS counts the frame
-  logic [23:0] ring_old_base [4];       // the ring before rst_cfg_n, for words already addressed
-  logic [23:0] ring_old_size [4];
-  real         ring_old_until [4];
-  int          ring_drops [4];          // frames seen dropped since RING_DROPS was cleared
+  logic [23:0] ring_old_base [4] = '{default: '0};       // the ring before rst_cfg_n, for words already addressed
+  logic [23:0] ring_old_size [4] = '{default: '0};
+  real         ring_old_until [4] = '{default: 0.0};
+  int          ring_drops [4] = '{default: 0};          // frames seen dropped since RING_DROPS was cleared
   logic [23:0] tail_offsets [4][$];     // ends of complete frames, and the head at enable
   real         tail_times [4][$];
-  int          words_written [4];
-  int          frames_written [4];
-  bit          output_in_frame [4];     // a header is written and the frame's last word is not
-  bit          ring_strict [4];         // every idle cycle counts as a fault
-  int          idle_faults [4];
-  int          ready_mode [4];          // 0 always, 1 random, 2 low
+  int          words_written [4] = '{default: 0};
+  int          frames_written [4] = '{default: 0};
+  bit          output_in_frame [4] = '{default: 0};     // a header is written and the frame's last word is not
+  bit          ring_strict [4] = '{default: 0};         // every idle cycle counts as a fault
+  int          idle_faults [4] = '{default: 0};
+  int          ready_mode [4] = '{default: 0};          // 0 always, 1 random, 2 low
   int          ready_percent [4] = '{50, 50, 50, 50};
-  real         link_fell_at [4];
-  real         link_rose_at [4];
+  real         link_fell_at [4] = '{default: 0.0};
+  real         link_rose_at [4] = '{default: 0.0};
   real         commit_time = 400.0;      // ns from EOF by which a good frame is surely committed
 
   function automatic void ring_enable(int dest, bit enable, real now, bit by_write = 1);
@@ -506,9 +506,9 @@ package rtr_tb_pkg;
   endfunction
 
   // REGISTER WRITES SEEN BY THE SLAVE
-  real swap_accepted_at;
-  bit  arbiter_round_robin [4];
-  real arbiter_changed_at [4];
+  real swap_accepted_at = 0.0;
+  bit  arbiter_round_robin [4] = '{default: 0};
+  real arbiter_changed_at [4] = '{default: 0.0};
 
   function automatic void write_accepted(logic [12:0] address, logic [31:0] data, logic [3:0] strobe, real now);
     int dest;
