@@ -12,10 +12,10 @@ foreach bterm [$block getBTerms] {
   if { $net eq "NULL" || [llength [$net getITerms]] == 0 } {
     continue
   }
-  if { [llength [$net getITerms]] == 1 && [string match sg13g2_buf_* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]] } {
+  if { [llength [$net getITerms]] == 1 && [string match sg13g2_buf_* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]] } {
     continue
   }
-  set name [string map {[ _ ] {}} [$bterm getName]]
+  regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ name
   set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port_buffer]
   set branch [odb::dbNet_create $block ${name}_port_net]
   if { [$bterm getIoType] eq "INPUT" } {
@@ -36,6 +36,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
 }
 detailed_placement
+estimate_parasitics -placement
 
 # SCAN CONTROL TREES
 # buffer_ports and repair_design leave inputs under case analysis alone, and the SDC holds scan_en and scan_mode at 0.
