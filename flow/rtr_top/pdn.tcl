@@ -32,7 +32,16 @@ define_pdn_grid -name {top} -voltage_domains {CORE}
 add_pdn_ring -grid {top} -layers {TopMetal2 TopMetal1} -widths {10.0} -spacings {4.0} \
   -core_offsets {2.0}
 add_pdn_stripe -grid {top} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
-add_pdn_stripe -grid {top} -layer {TopMetal1} -width {4.0} -pitch {75.6} -offset {13.6} \
+# TopMetal1 straps come twelve to a partition pitch, placed so that each
+# channel lies midway between two of them and keeps room for its own pair
+set first [[lindex $partitions 0] getBBox]
+set second [[lindex $partitions 1] getBBox]
+set partition_pitch [ord::dbu_to_microns [expr {[$second xMin] - [$first xMin]}]]
+set channel_centre [ord::dbu_to_microns [expr {([$first xMax] + [$second xMin]) / 2}]]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set strap_pitch [expr {$partition_pitch / 12.0}]
+set strap_offset [expr {fmod($channel_centre - $strap_pitch / 4.0 - $core_left, $strap_pitch / 2.0)}]
+add_pdn_stripe -grid {top} -layer {TopMetal1} -width {4.0} -pitch $strap_pitch -offset $strap_offset \
   -starts_with POWER -extend_to_core_ring
 
 # The partitions' north edge falls in the gap between a VDD and a VSS strap
@@ -45,13 +54,12 @@ add_pdn_stripe -grid {top} -layer {TopMetal2} -width {10.0} -spacing {20.0} -pit
 
 # A pair of wide straps in each channel carries the south feed up past the
 # partitions, whose own TopMetal1 is closed to the top
-set first [[lindex $partitions 0] getBBox]
-set second [[lindex $partitions 1] getBBox]
-set channel_centre [ord::dbu_to_microns [expr {([$first xMax] + [$second xMin]) / 2}]]
-set core_left [ord::dbu_to_microns [$core xMin]]
-add_pdn_stripe -grid {top} -layer {TopMetal1} -width {8.0} -spacing {2.0} \
-  -pitch [ord::dbu_to_microns [expr {[$second xMin] - [$first xMin]}]] \
-  -offset [expr {$channel_centre - 5.0 - $core_left}] -starts_with POWER -extend_to_core_ring
+# The straps stay 3 um clear of the partitions' edges, since the channels are
+# only 20 um wide on the wider outline and a strap within TopMetal1's spacing
+# of an edge is dropped.
+add_pdn_stripe -grid {top} -layer {TopMetal1} -width {6.0} -spacing {2.0} \
+  -pitch $partition_pitch \
+  -offset [expr {$channel_centre - 4.0 - $core_left}] -starts_with POWER -extend_to_core_ring
 
 add_pdn_connect -grid {top} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {top} -layers {TopMetal1 TopMetal2}
