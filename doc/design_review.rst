@@ -239,3 +239,34 @@ Findings from the model and the RTL
      - None. The stated throughput is for uniform traffic, which runs at full
        rate.
      - bench ``traffic`` reports its figure
+   * - M8
+     - The partition flow placed each input's antenna diode at the diode's
+       own unset location, so detailed placement put every one in the core's
+       south-west corner. Each input net ran there: ``xp_gnt`` carried
+       0.26 pF at the pin and the grant loop lost about 0.4 ns.
+     - high
+     - The diode's place is taken from the net's first cell before the diode
+       joins the net.
+     - partition run record on the 930 um outline (final): the grant loop
+       passes and ``xp_gnt`` meets its budget; the read-gate path below is the
+       only setup miss
+   * - M9
+     - The top's RTL checks and the bench's resets assumed a zero start.
+       From a random start (``signoff`` gatesim) the checks fired at the first
+       clock edge, before reset had acted, and uninitialised bench variables
+       took random values.
+     - medium
+     - The resets start released and fall 1 ns in; every module-level bench
+       variable has an initial value; the top's checks also wait for
+       ``rst_n``.
+     - ``signoff run signoff/rtr_port.toml``: gatesim 20 of 24 runs pass from
+       three random starts and from all ones (was 0 of 24)
+   * - M10
+     - From the random start of seed 2, runs ``traffic`` and ``ring`` fail the
+       bench's fixed-priority check (a later lane granted while lane 0 had a
+       committed frame waiting). The RTL fails the same way from the same
+       start, at the same time, so the cause is state that reset does not
+       set, in the top's RTL or in the bench. Not yet found.
+     - medium
+     - open
+     - ``signoff`` gatesim ``traffic`` and ``ring`` at seed 2 (listed misses)

@@ -324,6 +324,20 @@ The channels widen with it, and the top's die becomes
 with the same 270 um band. The outline is rederived again from the routed area
 at RTL freeze and then locked as a die-area goal.
 
+On the wider die the top's regular TopMetal1 straps, at a 75.6 um pitch, fell
+on two channels' own VDD and VSS pair and the grid generator dropped one net
+there (run record of the top's placement on the wider die). They now come
+twelve to a partition pitch (79.6 um), so each channel lies midway between two
+of them. The routed partition on the 930 um outline has 50.92% utilization on
+its final database (run record of the final partition).
+
+The skew schedule's grant-loop registers that take ``xp_gnt`` directly
+(``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.
+These are port registers, and sign-off holds port registers to 0.5 ns of skew,
+which the first tree broke (0.689 ns). They are now planned +0.35 ns late,
+which the grant loop meets once the antenna diodes stand beside their loads
+(design review M8).
+
 Verification and sign-off
 -------------------------
 

@@ -43,6 +43,42 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - not routed
      - 268,900 um2 (30% of the band)
+   * - rtr_port_placement_52
+     - rtr_port, 930 x 1,489 um
+     - placement, trial route
+     - +0.018
+     - 0
+     - not timed
+     - 0 (global route)
+     - 0 in the routed pair
+     - 374,826 um2 (44.2% of the free core)
+   * - rtr_port_clock_tree
+     - rtr_port, 930 x 1,489 um
+     - clock tree with the skew schedule
+     - +0.040 (placement parasitics)
+     - 0
+     - +0.052 slow and fast
+     - not routed
+     - not routed
+     - 420,660 um2 (49.6%)
+   * - rtr_port_final_52
+     - rtr_port, 930 x 1,489 um
+     - detailed route, final, full sign-off
+     - -1.323 (sign-off, one endpoint); -0.607 in the flow's nominal extraction
+     - -1.323
+     - sign-off passes every mode and corner
+     - 0
+     - 0 (sign-off drc and lvs)
+     - 432,177 um2 (50.92%)
+   * - rtr_top_placement_52
+     - rtr_top, 3,855 x 1,827 um
+     - placement
+     - +0.459 (worst slack)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - about 270,300 um2
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,

@@ -11,13 +11,16 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Placed top level](runs/rtr_top_first_placement.png)
+![Routed partition](runs/rtr_port_final_52.png)
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full
-size and the testbench runs against it; both levels have been placed on the
-designed floorplan. No level has a GDS yet, so no full `signoff` run exists. The figures below come from the commit that carries this README.
+The design is **not signed off**. The partition `rtr_port` is routed to GDS on
+its 930 x 1,489 um outline and has had a full `signoff` run (runs/rtr_port_final_52):
+its open items are one setup path, one SRAM pin's load, two gate-level runs
+from one random start and the mutant check, all listed in signoff/pending. The
+top is placed on the wider die against the partition's early abstract and has
+no clock tree, routing or GDS yet. Figures name their run record in runs/.
 
 | Item | State |
 |---|---|
@@ -25,26 +28,25 @@ designed floorplan. No level has a GDS yet, so no full `signoff` run exists. The
 | Reference model | 194 known-answer tests pass |
 | RTL | complete, not frozen |
 | Testbench | 12 runs, all pass at both levels (`signoff --only lock,design,bench`) |
-| Partition | placed, tree built and detail-routed to 0 violations on the 810 x 1,295 um outline at 81.5%; not yet final or abstracted; outline enlarged to 930 x 1,489 um in the plan for 52%, not yet placed |
-| Top | placed on the partition's early abstract |
-| Routing, GDS, full sign-off | not done |
+| Partition | routed and final; sign-off passes drc, lvs, equiv, grid, ir, clocks, crossings, coverage and hold; open: slack (one endpoint), electrical (one pin), gatesim (2 of 24), mutants |
+| Top | placed on the 3,855 x 1,827 um die with the partition's early abstract |
+| Top clock tree, routing, GDS, full sign-off | not done |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 | bench `workload` |
-| Placed setup WNS, partition (slow, ideal clocks) | -0.42 ns or better at placement | -0.223 ns | runs/rtr_port_first_placement |
-| Placed setup WNS, top (slow) | -0.42 ns or better at placement | +0.282 ns | runs/rtr_top_first_placement |
-| Setup and hold, both modes, slow and fast, routed | 0 | partition after the tree, placement parasitics: setup -0.567 ns, hold +0.051 / +0.053 ns; not signed off | runs/rtr_port_first_route |
-| Partition utilization | 52% | 81.4% at the clock tree | runs/index (scripts/utilization.py) |
-| clk_core insertion | 5.1 ns | 3.29 ns partition alone; top not meaningful yet | runs/index (scripts/clock_report.py) |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.58 ns partition alone | runs/index |
-| Skew within rx_clk | 0.5 ns | 0.21 ns | runs/index |
-| Scheduled sinks against plan | 0.15 ns | route table B_CLK +1.16 ns off (not yet scheduled) | runs/index |
-| Hold-buffer area | under 10% | 0.29% partition at the clock tree | runs/index (scripts/hold_buffers.py) |
-| Idle power against full load | 16% | not measured | |
-| Static IR drop | 1.5% per level | not measured | |
+| Placed setup WNS, partition (slow, ideal clocks) | -0.42 ns or better at placement | +0.018 ns | runs/rtr_port_placement_52 |
+| Placed setup WNS, top (slow) | -0.42 ns or better at placement | +0.459 ns | runs/rtr_top_placement_52 |
+| Setup, partition, routed, sign-off | 0 | -1.323 ns at one endpoint (func, slow); all other modes and corners pass | runs/rtr_port_final_52 |
+| Hold, partition, routed, sign-off | 0 | passes in both modes at every corner | runs/rtr_port_final_52 |
+| Partition utilization | 52% | 50.92% on the final database | runs/rtr_port_final_52 (scripts/utilization.py) |
+| clk_core insertion | 5.1 ns | not measured across the hierarchy (top not routed) | |
+| Scheduled sinks against plan | 0.15 ns | partition alone, flow's report: all 73 sinks within 0.144 ns (slow), 0.099 (typical), 0.078 (fast); not yet measured flat by scripts/clock_report.py | runs/rtr_port_final_52 |
+| Hold-buffer area | under 10% | 1.02% partition, final | runs/rtr_port_final_52 (scripts/hold_buffers.py) |
+| Idle power against full load | 16% | 31.5% partition at the clock tree (earlier outline) | runs/index |
+| Static IR drop | 1.5% per level | partition: signoff ir passes | runs/rtr_port_final_52 |
 
 ## Layout of the repository
 
