@@ -93,3 +93,7 @@ B_CLK was not yet scheduled (+0.16 ns against a planned -1.0 ns). These
 figures led to the larger outline in the plan. The same outline later routed
 to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
+
+runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
+(run record rtr_port_final_52); signoff's record check compares later runs'
+main figures with it.

@@ -44,9 +44,24 @@ Flow
 Sign-off
 --------
 
-``signoff run signoff/rtr_port.toml``: see the verdict lines below. The
-parasitics are the kit's nominal extraction rules, which signoff scales by 1.12
-for the slow corner's capacitance.
+``signoff run signoff/rtr_port.toml --record``, which also wrote
+runs/signoff.csv. The parasitics are the kit's nominal extraction rules, which
+signoff scales by 1.12 for the slow corner's capacitance.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1035 s
+   PASS  lvs          11 of 11 items passed, 362 s
+   PASS  equiv        6 of 6 items passed, 38 s
+   PASS  clocks       16 of 16 items passed, 92 s
+   FAIL  slack        38 of 39 items passed, 56 s
+   FAIL  electrical   17 of 19 items passed, 55 s
+   FAIL  gatesim      20 of 24 items passed, 244 s
+   ERROR mutants      0 of 1 items passed, 194 s
+   SIGNOFF FAIL rtr_port (not signed off): 24 passed; failed: mutants, gatesim, slack, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The four failures now stand in signoff/pending; with those rows ``signoff run
+signoff/rtr_port.toml --only slack,electrical`` reads OPEN.
 
 .. list-table::
    :header-rows: 1
