@@ -101,13 +101,49 @@ rtr_port-final-timing: rtr_port-final
 	  $(PORT_TIMING) CORNERS=fast ODB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
 	    REPORT=$(PORT_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
 
-# One session a corner, since a session with several gives every view the slow clock-to-output
-rtr_port-abstract: rtr_port-final
-	@$(PORT_STAGE) abstract --after final --outputs $(PORT_RESULTS)/rtr_port.lef $(PORT_RESULTS)/rtr_port_slow.lib \
-	  $(PORT_RESULTS)/rtr_port_typ.lib $(PORT_RESULTS)/rtr_port_fast.lib -- bash -c '\
-	  $(PORT_ORFS) do-generate_abstract CORNERS=fast && \
-	  $(PORT_ORFS) do-generate_abstract CORNERS=typ && \
-	  $(PORT_ORFS) do-generate_abstract CORNERS=slow'
+# ECO on the routed database: the last setup, hold and load misses repaired on the block's own extraction, the
+# touched nets routed again, then the flow's own final report and GDS in a variant of their own
+PORT_ECO_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/rtr_port/eco
+PORT_ECO_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/rtr_port/eco
+# Sign-off's slow corner reads long nets' delay up to 0.7 ns later than the flow's extraction, and their
+# capacitance 12% higher. 150 um of routed wire is about 30 fF, half of an SRAM output's limit.
+PORT_ECO_MARGIN = ECO_SETUP_MARGIN=0.3 ECO_SRAM_REACH=150
+PORT_ECO_ORFS = $(PORT_ORFS) FLOW_VARIANT=eco $(PORT_ECO_MARGIN)
+PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.txt
+
+.PHONY: rtr_port-eco rtr_port-eco-timing
+rtr_port-eco: rtr_port-final
+	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl --set $(PORT_ECO_MARGIN) \
+	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
+	  bash -c 'set -e; rm -rf $(PORT_ECO_RESULTS); mkdir -p $(PORT_ECO_RESULTS); \
+	  for f in $(PORT_ECO_COPIES); do cp $(PORT_RESULTS)/$$f $(PORT_ECO_RESULTS)/; done; \
+	  for ext in odb sdc spef; do cp $(PORT_RESULTS)/6_final.$$ext $(PORT_ECO_RESULTS)/eco_in.$$ext; done; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco; \
+	  cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc; \
+	  $(PORT_ECO_ORFS) do-6_report do-gds; rm -f $(PORT_ECO_RESULTS)/eco_in.*'
+
+PORT_ECO_TIMING = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) \
+  ODB=$(PORT_ECO_RESULTS)/6_final.odb SPEF=$(PORT_ECO_RESULTS)/6_final.spef
+rtr_port-eco-timing: rtr_port-eco
+	@$(PORT_STAGE) eco_timing --after eco --files flow/common/timing.tcl flow/common/clock_schedule.tcl \
+	  $(PORT_SDC) $(PORT_SCHEDULE) --outputs $(PORT_ECO_REPORTS)/final_timing_slow.rpt \
+	  $(PORT_ECO_REPORTS)/final_timing_typ.rpt $(PORT_ECO_REPORTS)/final_timing_fast.rpt -- bash -c '\
+	  $(PORT_ECO_TIMING) CORNERS=slow REPORT=$(PORT_ECO_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
+	  $(PORT_ECO_TIMING) CORNERS=typ REPORT=$(PORT_ECO_REPORTS)/final_timing_typ.rpt RUN_LOG_NAME_STEM=final_timing_typ && \
+	  $(PORT_ECO_TIMING) CORNERS=fast REPORT=$(PORT_ECO_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
+
+# Views for the top from the ECO's database: one session a corner, since a session with several gives every view the
+# slow corner's clock-to-output. flow/rtr_port/abstract.tcl leaves the SDC's driving cells out of the views.
+PORT_ABSTRACT = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/abstract.tcl \
+  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef ABSTRACT_SDC=$(PORT_ECO_RESULTS)/6_final.sdc
+rtr_port-abstract: rtr_port-eco
+	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl \
+	  --outputs $(PORT_ECO_RESULTS)/rtr_port.lef $(PORT_ECO_RESULTS)/rtr_port_slow.lib \
+	  $(PORT_ECO_RESULTS)/rtr_port_typ.lib $(PORT_ECO_RESULTS)/rtr_port_fast.lib \
+	  $(foreach corner,slow typ fast,$(PORT_ECO_RESULTS)/rtr_port_insertion_$(corner).txt) -- bash -c '\
+	  $(PORT_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
+	  $(PORT_ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ && \
+	  $(PORT_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow'
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-flow
@@ -121,3 +157,4 @@ ci-flow: rtr_port-gplace
 -include flow/checks.mk
 -include flow/sim_checks.mk
 include flow/ci.mk
+include flow/signoff.mk

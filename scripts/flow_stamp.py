@@ -20,6 +20,8 @@ ORFS_STAGES = {
     "route": {"grt", "route"},
     "final": {"final"},
     "abstract": {"final", "generate_abstract"},
+    "eco": {"grt", "route", "final"},
+    "eco_timing": {"final"},
     "place_timing": {"place"},
     "cts_timing": {"cts"},
     "final_timing": {"final"},

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from flat_timing import ROOT, CannotRun, existing, figure, layout_tcl, run_tool, verdict
+from flat_timing import ROOT, VARIANTS, CannotRun, existing, figure, layout_tcl, run_tool, verdict
 
 LIMIT_PCT = 10.0
 HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
@@ -94,7 +94,7 @@ def measure(layout, lefs):
 def main():
     parser = argparse.ArgumentParser(description="Area of the hold-repair buffers over standard-cell area, for each level")
     parser.add_argument("--levels", nargs="+", default=["rtr_port", "rtr_top"])
-    parser.add_argument("--layout", default="build/{level}/results/ihp-sg13g2/{level}/base/6_final.odb",
+    parser.add_argument("--layout", default="build/{level}/results/ihp-sg13g2/{level}/{variant}/6_final.odb",
                         help="an .odb, or a .def read with the kit's and the SRAMs' LEFs; {level} stands for the level")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEFs for a DEF, such as a partition's abstract")
     parser.add_argument("--out", default="build/checks/hold_buffers")
@@ -110,7 +110,7 @@ def main():
 
     failures = []
     for level in args.levels:
-        layout = args.layout.format(level=level)
+        layout = args.layout.format(level=level, variant=VARIANTS.get(level, "base"))
         try:
             command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "-python", str(Path(__file__).resolve()),
                        "--measure", str(existing(layout, f"{level} layout"))]

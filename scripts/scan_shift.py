@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+from flat_timing import VARIANTS
+
 ROOT = Path(__file__).resolve().parents[1]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 STDCELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -49,7 +51,7 @@ class CheckError(Exception):
 
 
 def results(level):
-    return ROOT / "build" / level / "results" / "ihp-sg13g2" / level / "base"
+    return ROOT / "build" / level / "results" / "ihp-sg13g2" / level / VARIANTS[level]
 
 
 # A tool that times out is stopped with everything it started, such as the compilers under make

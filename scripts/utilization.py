@@ -5,7 +5,7 @@ import os
 import sys
 from pathlib import Path
 
-from flat_timing import ROOT, CannotRun, existing, figure, layout_tcl, run_tool, verdict
+from flat_timing import ROOT, VARIANTS, CannotRun, existing, figure, layout_tcl, run_tool, verdict
 
 
 def union_area(boxes):
@@ -91,7 +91,7 @@ def outline_at(target, cell_area, taken_area, die, core):
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell area over the core outside macros and halos, for each level")
     parser.add_argument("--levels", nargs="+", default=["rtr_port", "rtr_top"])
-    parser.add_argument("--layout", default="build/{level}/results/ihp-sg13g2/{level}/base/6_final.odb",
+    parser.add_argument("--layout", default="build/{level}/results/ihp-sg13g2/{level}/{variant}/6_final.odb",
                         help="an .odb, or a .def read with the kit's and the SRAMs' LEFs; {level} stands for the level")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEFs for a DEF, such as a partition's abstract")
     parser.add_argument("--target-pct", type=float, default=52.0, help="utilization of the outline it proposes")
@@ -109,7 +109,7 @@ def main():
 
     failures = []
     for level in args.levels:
-        layout = args.layout.format(level=level)
+        layout = args.layout.format(level=level, variant=VARIANTS.get(level, "base"))
         try:
             command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "-python",
                        str(Path(__file__).resolve()), "--measure", str(existing(layout, f"{level} layout"))]

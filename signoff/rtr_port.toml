@@ -4,7 +4,7 @@ design = "designs/rtr_port.json"
 related_clocks = [["clk_cfg", "clk_core"]]
 
 [vars]
-results = "build/rtr_port/results/ihp-sg13g2/rtr_port/base"
+results = "build/rtr_port/results/ihp-sg13g2/rtr_port/eco"
 stage = "6_final"
 
 [files]

@@ -7,7 +7,7 @@ patience = 4
 [vars]
 results = "build/rtr_top/results/ihp-sg13g2/rtr_top/base"
 stage = "6_final"
-port = "build/rtr_port/results/ihp-sg13g2/rtr_port/base"
+port = "build/rtr_port/results/ihp-sg13g2/rtr_port/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

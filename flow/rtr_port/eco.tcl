@@ -1,0 +1,164 @@
+# ECO ON THE ROUTED PARTITION
+# Repairs the last setup, hold and load misses of the routed database on its own extracted parasitics, then routes
+# the touched nets again. Reads eco_in.odb, eco_in.sdc and eco_in.spef (copies of the final stage's results, made by
+# the Makefile) and writes 6_1_fill.odb and 6_1_fill.sdc of the ECO variant, from which the flow's own final report
+# and GDS steps run.
+#
+# Only cells that the repair adds or resizes may move: every other placed cell is LOCKED around the legaliser. Wires
+# are destroyed on each net with a pin on such a cell, and the incremental global route gives those nets new guides.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+
+proc eco_log { text } {
+  puts "eco: $text"
+  set out [open $::env(REPORTS_DIR)/eco.rpt a]
+  puts $out $text
+  close $out
+}
+file delete -force $::env(REPORTS_DIR)/eco.rpt
+
+# The block's SDC as the flow's timing reads it, with the flow's derates
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+}
+
+proc eco_summary { label } {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set cap [sta::max_capacitance_violation_count]
+  set slew [sta::max_slew_violation_count]
+  eco_log [format "%-7s setup_worst_ns %.3f setup_violations %d hold_worst_ns %.3f hold_violations %d\
+    max_cap_violations %d max_slew_violations %d" $label $setup [sta::endpoint_violation_count max] $hold \
+    [sta::endpoint_violation_count min] $cap $slew]
+}
+eco_summary before
+
+# STATE BEFORE THE EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# LOAD, SLEW, SETUP, HOLD
+# Margins as the flow's own repair uses them, so that a pin just inside its limit on the flow's extraction stays
+# inside once sign-off's slow corner adds its own capacitance
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+
+# SRAM READ DATA
+# repair_design leaves the SRAMs' output pins alone, whose Liberty allows 64 fF, and sign-off's slow corner reads a
+# net 12% heavier than our extraction. Each output net that runs further than ECO_SRAM_REACH from its pin gets a
+# buffer beside the pin.
+set reach [ord::microns_to_dbu $::env(ECO_SRAM_REACH)]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set far 0
+    foreach load [$net getITerms] {
+      if { $load ne $iterm } {
+        lassign [$load getAvgXY] found load_x load_y
+        set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+    }
+    if { $far > $reach } {
+      set name [$net getName]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -location [list [ord::dbu_to_microns $x] \
+        [ord::dbu_to_microns $y]] -buffer_name eco_sram_buffer_$sram_buffers -net_name eco_sram_net_$sram_buffers
+      eco_log "SRAM output $name reaches [ord::dbu_to_microns $far] um: eco_sram_buffer_$sram_buffers beside its pin"
+      incr sram_buffers
+    }
+  }
+}
+eco_log "SRAM output buffers: $sram_buffers"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALISE ONLY WHAT CHANGED
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+eco_log "cells added or resized: [llength $changed]"
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
+    [$inst getLocation] [$inst getOrient]]}]
+  if { !$moved } {
+    continue
+  }
+  eco_log "changed $name [[$inst getMaster] getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+eco_log "nets rerouted: [dict size $nets] (wires destroyed: $destroyed)"
+global_route -end_incremental -allow_congestion
+global_connect
+
+# DETAILED ROUTE AND ANTENNAS
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$drt_args
+set round 0
+while { [check_antennas] && $round < 3 } {
+  repair_antennas -allow_congestion
+  global_connect
+  detailed_route {*}$drt_args
+  incr round
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+eco_log "antenna rounds: $round, nets still over: $antenna_nets"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# SUMMARY ON THE PRE-ROUTE PARASITICS
+# The nets routed again keep no extracted parasitics here; the final report extracts the whole block again.
+eco_summary after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,17 @@
+# SIGN-OFF
+# Every level from the sources to GDS, the machine's signoff on each, then our own checks on the routed levels. The
+# top's flow reads the partition's views, so it starts in a make of its own once they exist. A failed check does not
+# stop the later ones, and the target fails if any of them did.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_RUN = signoff run -j 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory rtr_port-eco-timing rtr_port-abstract
+	$(MAKE) --no-print-directory rtr_top-final-timing
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/rtr_port.toml --out $(SIGNOFF_OUT)/rtr_port || status=1; \
+	$(SIGNOFF_RUN) signoff/rtr_top.toml --out $(SIGNOFF_OUT)/rtr_top || status=1; \
+	$(MAKE) --no-print-directory -k checks-flat-timing checks-clock checks-hold checks-utilization checks-scan \
+	  checks-reset checks-idle-power || status=1; \
+	exit $$status
