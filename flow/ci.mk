@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# The landing checks: model and script tests, the bench at both levels, the
+# The landing checks: model and script tests, the bench and its coverage at both levels, the
 # partition through global placement with its checks, and the constraints of
 # every level against their limits before routing.
 CI_OUT = $(BUILD)/ci
@@ -14,8 +14,8 @@ ci-tests:
 	python3 -m pytest -p no:cacheprovider tests
 
 ci-bench:
-	$(CI_SIGNOFF) signoff/rtr_port.toml --only lock,design,bench --out $(CI_OUT)/rtr_port_bench
-	$(CI_SIGNOFF) signoff/rtr_top.toml --only lock,design,bench --out $(CI_OUT)/rtr_top_bench
+	$(CI_SIGNOFF) signoff/rtr_port.toml --only lock,design,bench,coverage --out $(CI_OUT)/rtr_port_bench
+	$(CI_SIGNOFF) signoff/rtr_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/rtr_top_bench
 
 ci-port-early: ci-flow
 	$(CI_SIGNOFF) signoff/rtr_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/rtr_port_early
