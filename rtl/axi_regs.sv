@@ -152,9 +152,10 @@ module axi_regs (
   logic access_clk;
   logic [3:0] count_clk;
 
+  // The gates also run during reset, so the gated registers see their reset in simulation too
   clock_gate u_access_gate (
     .clk(clk),
-    .enable(aw_take | w_take | ar_take | read_now | execute),
+    .enable(!rst_n | aw_take | w_take | ar_take | read_now | execute),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );
@@ -162,7 +163,7 @@ module axi_regs (
   for (genvar n = 0; n < 4; n++) begin : g_count_gate
     clock_gate u_count_gate (
       .clk(clk),
-      .enable(|stat_pending[n] | (do_counter & (write_group == 2'(n)))),
+      .enable(!rst_n | (|stat_pending[n]) | (do_counter & (write_group == 2'(n)))),
       .test_enable(scan_en),
       .gated_clk(count_clk[n])
     );

@@ -114,7 +114,13 @@ module lane_framer
         if (bytes == 10'(MAX_FRAME_BYTES)) begin
           oversize = 1'b1;
         end else begin
-          word[8 * fill +: 8] = sym_byte[i];
+          // A fixed index for each byte lane: a variable part-select here is written out by Yosys as a select
+          // with a negative offset, which Verilator drops, so sign-off's mutant runs lost bytes 1 to 3
+          for (int lane = 0; lane < 4; lane++) begin
+            if (fill == 2'(lane)) begin
+              word[8 * lane +: 8] = sym_byte[i];
+            end
+          end
           bytes = bytes + 10'd1;
           if (fill == 2'd3) begin
             out_valid = 1'b1;

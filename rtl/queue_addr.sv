@@ -84,30 +84,31 @@ module queue_addr (
   logic head_clk;
   logic pointer_clk;
 
+  // The gates also run during reset, so the gated registers see their reset in simulation too
   clock_gate u_base_gate (
     .clk(clk),
-    .enable(write_base),
+    .enable(!regs_rst_n | write_base),
     .test_enable(scan_en),
     .gated_clk(base_clk)
   );
 
   clock_gate u_size_gate (
     .clk(clk),
-    .enable(write_size),
+    .enable(!regs_rst_n | write_size),
     .test_enable(scan_en),
     .gated_clk(size_clk)
   );
 
   clock_gate u_head_gate (
     .clk(clk),
-    .enable(write_head),
+    .enable(!regs_rst_n | write_head),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(write_pulse | stage_busy | settle | restart),
+    .enable(!regs_rst_n | write_pulse | stage_busy | settle | restart),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );
