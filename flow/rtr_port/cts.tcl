@@ -11,11 +11,13 @@ set lane_root [get_full_name [get_pins -of_objects [get_cells u_lane_mux.*] -fil
 delay_tree_root $lane_root rx_clk clk_core slow 0.3
 
 # TABLE PORT TREE
-# clk_cfg reaches only the table's port A and its reset synchronizer, so its tree is short. It is delayed at its root
-# to the core tree's mean arrival, which keeps the synchronizer within the port-register skew of scan_clk in shift
-# mode and balances the timed paths between clk_cfg and clk_core.
+# clk_cfg reaches only the table's port A and its reset synchronizer, so its tree is short. At the top, clk_cfg starts
+# at the divider register, which is clocked at the core tree's root, and reaches this pin about 1.3 ns (slow) after
+# clk_core reaches the clk_core pin. The short tree makes up most of that, and the top pads the rest. Its root is
+# delayed only to 1.05 ns ahead of the core tree's mean, so that in shift mode the synchronizer, a port register,
+# stays within sign-off's port-register skew of scan_clk's mean (1.2 ns).
 set cfg_root [get_full_name [get_pins -of_objects [get_cells u_cfg_mux.*] -filter "direction == output"]]
-delay_tree_root $cfg_root clk_cfg clk_core slow 0.0
+delay_tree_root $cfg_root clk_cfg clk_core slow -1.05 0.05
 
 # SKEW SCHEDULE
 # Scheduled sinks get their offsets ahead of repair, so that repair works against the planned edges
