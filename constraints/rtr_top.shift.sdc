@@ -36,3 +36,8 @@ set_output_delay {*}$scan_outside -min 0.0 [all_outputs]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rx_rst_n*}]
 # No hold check on an asynchronous reset input
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rx_rst_n*}]
+
+# FORWARDED CLOCK
+# clk_cfg_out is the divider's output. In shift mode the divider only shifts its chain, nothing outside samples
+# clk_cfg_out, and the divider is clocked ahead of the tree (at the core root), so its hold to the port is not timed.
+set_false_path -to [get_ports clk_cfg_out]

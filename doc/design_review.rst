@@ -262,11 +262,57 @@ Findings from the model and the RTL
      - ``signoff run signoff/rtr_port.toml``: gatesim 20 of 24 runs pass from
        three random starts and from all ones (was 0 of 24)
    * - M10
-     - From the random start of seed 2, runs ``traffic`` and ``ring`` fail the
-       bench's fixed-priority check (a later lane granted while lane 0 had a
-       committed frame waiting). The RTL fails the same way from the same
-       start, at the same time, so the cause is state that reset does not
-       set, in the top's RTL or in the bench. Not yet found.
+     - From the random start of seed 2, runs ``traffic`` and ``ring`` failed
+       the bench's fixed-priority check (a later lane granted while lane 0 had
+       a committed frame waiting). ``CTRL.arb_rr`` in ``axi_regs`` has an
+       asynchronous reset and a gated clock whose enable is low during reset.
+       From that start its reset synchronizer is already low, so no reset
+       edge and no clock edge came, and the register kept a random 0111:
+       outputs 0 to 2 ran round robin. Silicon resets on the level; the RTL
+       and both netlists failed alike in simulation.
      - medium
-     - open
-     - ``signoff`` gatesim ``traffic`` and ``ring`` at seed 2 (listed misses)
+     - The register file's and the ring queues' clock gates also open while
+       their reset is asserted, as the crosspoint's and the ingress path's
+       already did.
+     - ``signoff`` gatesim ``traffic`` and ``ring`` from seed 2 (run record
+       of the final partition)
+   * - M11
+     - With no mutant on, sign-off's mutant check failed the workload run on
+       the RTL as Yosys reads it: a CRC error on the first good frame, then
+       no frame delivered. The framer's byte write ``word[8 * fill +: 8]`` is
+       written out by Yosys as a select with a negative offset, which Verilator
+       drops as out of range, so bytes 1 to 3 of every word were lost. Yosys's
+       own reading is equal to the RTL.
+     - medium
+     - The framer writes each byte lane with a fixed index.
+     - ``signoff`` mutants (run record of the final partition)
+   * - M12
+     - At the top, the tree builder balanced the partitions' clock pins into
+       the top's trees and padded the top's registers to them: clk_core's
+       mean arrival came to 4.58 ns (slow), and clk_cfg, which starts at the
+       divider register on the balanced tree, reached its sinks 4 ns after
+       clk_core. Hold missed by up to 4.6 ns between the two clocks.
+     - high
+     - The partitions' pins are fed by trunks of our own, the divider is
+       clocked at the core tree's root, and every group of sinks is padded to
+       the latest. The partition's table port tree is no longer delayed to
+       the core's mean, since clk_cfg reaches its pin later at the top.
+     - top run record: every group within 0.05 ns of one target
+   * - M13
+     - ``global_connect`` skips cells marked do-not-touch, so the top's two
+       clock buffers after the divider had no supply connections from the
+       floorplan on.
+     - high
+     - The top's clock script releases every such cell while the supplies
+       are joined, and the trunk and pad cells join before they are held.
+     - ``signoff`` lvs on the top
+   * - M14
+     - The partition's read-gate enable (five minimum-drive cells on long
+       wires) missed setup by 1.323 ns at sign-off's slow corner, and one
+       SRAM read-data pin carried 65.02 fF against 64; the flow repairs
+       neither after routing.
+     - medium
+     - A scripted ECO on the routed database repairs on the block's
+       extraction with a 0.5 ns setup margin and puts a buffer beside each
+       SRAM output whose net runs over 150 um.
+     - ``signoff`` slack and electrical on the partition

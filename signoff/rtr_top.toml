@@ -22,6 +22,15 @@ sdc = ["constraints/rtr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rtr_top.shift.sdc"]
 
+# SCAN
+# The flow swaps the top's flops for their scan twins after the floorplan and stitches chains 12 (clk_core) and 13
+# (clk_cfg) after global placement. Chains 0 to 11 are the partitions', joined at the top's ports in the RTL.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops and chains are added by the flow after synthesis; the functional mode holds scan_en and scan_mode at 0"
+
 [[macro]]
 name = "rtr_port"
 lef = "$port/rtr_port.lef"
@@ -35,17 +44,84 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 # CROSSINGS
+# The partitions take the resets at their pins and synchronize them inside, where their own sign-off checks them
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_cfg_n", "rx_rst_n*"]
+from = ["rst_core_n"]
+to = ["u_core_reset.*", "u_live_reset.*", "u_port*"]
 modes = ["func"]
-reason = "asynchronous resets, released through reset_sync in every domain they clear"
+reason = "asynchronous reset, released through reset_sync in the top's clk_core domain and inside each partition"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.*", "u_live_reset.*", "u_port*"]
+modes = ["func"]
+reason = "asynchronous reset, released through reset_sync in the top's clk_cfg domain and inside each partition; the live half's synchronizer takes it with rst_core_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "each lane's asynchronous reset goes straight to its partition, which synchronizes it"
+
+# In shift mode scan_clk clocks the reset synchronizers, and the resets still clear them asynchronously
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.*", "u_live_reset.*"]
+modes = ["shift"]
+reason = "asynchronous reset into the top's clk_core synchronizers, which scan_clk clocks in shift mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.*", "u_live_reset.*"]
+modes = ["shift"]
+reason = "asynchronous reset into the top's clk_cfg synchronizer and the live half's, which scan_clk clocks in shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_cfg_n"]
 to = ["u_cfg_div.u_reset_sync.*", "u_cfg_alive.*"]
 reason = "the clk_cfg divider and the ring registers take the resets as data through sync_2ff, so they clear on a clock edge with no short clk_cfg phase"
+
+# PORTS THAT THE LOGIC DOES NOT USE
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored, as the interface specification says"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register is wider than 24 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[12]", "scan_in[13]"]
+reason = "the top's own chains are stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[24]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no readable register is wider than 24 bits, and the ID value 0x52545201 has these bits at 0"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[12]", "scan_out[13]"]
+reason = "tied low in the RTL; the flow stitches the top's chains to them after synthesis"
+
+# DIVIDER
+[[timing.offset]]
+name = ["u_cfg_div.divider*"]
+reason = "the clk_cfg divider is clocked at the core tree's root, ahead of the tree, so that clk_cfg reaches its sinks with clk_core; in shift mode this makes it a port register (it drives clk_cfg_out) well ahead of scan_clk's mean"
 
 # CLOCKS AND PORT BUDGETS BEYOND THE SPECIFICATION'S
 # clk_cfg_out is clk_cfg forwarded, with clk_cfg's period

@@ -9,10 +9,11 @@ set count 0
 
 proc add_diode { block diode net x y } {
   upvar count count
+  # Placed before it is connected: a cell connected while unplaced is routed from the core's origin
   set inst [odb::dbInst_create $block $diode "partition_diode_$count"]
-  [$inst findITerm A] connect $net
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
   incr count
 }
 

@@ -49,6 +49,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/setup.tcl
+# Scan twins go in before the power grid, since scan replacement crashes once the grid stands
+export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_flops.tcl
 export DIE_AREA = 0 0 3855.36 1826.58
 export CORE_AREA = 29.76 30.24 3825.60 1799.28
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
@@ -63,7 +65,12 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 
 # PLACEMENT
+# Repair keeps a fifth of each slew and load limit in hand, as in the partition, since sign-off reads the slow
+# corner's wires 12% heavier
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_chains.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/channels.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/unfence.tcl
 
@@ -77,8 +84,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(RTR_TOP_DISPLACEMENT)}
 # Liberty's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
+# The routed trial top lost 0.28 ns of setup and 0.08 ns of hold from global route to the final extraction, on
+# cfg-to-core paths with long wires, so repair keeps that much in hand
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_FLOW)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts.tcl
 
 # ROUTING

@@ -1,3 +1,6 @@
+# PARTITION TRUNKS AND BALANCE
+source $::env(BLOCK_FLOW)/clock.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 # once the tree stands, and setup and hold are repaired only then
@@ -10,4 +13,4 @@ detailed_placement -max_displacement $::env(RTR_TOP_DISPLACEMENT)
 check_placement -verbose
 
 # SUPPLIES OF NEW CELLS
-global_connect
+connect_supplies

@@ -26,6 +26,7 @@ RTR_TOP_STAGE = python3 $(RTR_TOP_ROOT)/scripts/flow_stamp.py --block rtr_top --
 
 # STAGES
 .PHONY: rtr_top-synth rtr_top-floorplan rtr_top-place rtr_top-timing rtr_top-congestion rtr_top-cts rtr_top-route
+.PHONY: rtr_top-final rtr_top-final-timing
 
 rtr_top-synth:
 	@test -n "$(RTR_TOP_PORT_VIEWS)" || { echo "rtr_top: no partition views, make rtr_top-port-early first"; exit 1; }
@@ -65,6 +66,20 @@ rtr_top-cts: rtr_top-place
 rtr_top-route: rtr_top-cts
 	@$(RTR_TOP_STAGE) route --after cts --outputs $(RTR_TOP_RESULTS)/5_route.odb -- \
 	  $(RTR_TOP_ORFS) do-route
+
+rtr_top-final: rtr_top-route
+	@$(RTR_TOP_STAGE) final --after route --outputs $(RTR_TOP_RESULTS)/6_final.odb $(RTR_TOP_RESULTS)/6_final.gds -- \
+	  $(RTR_TOP_ORFS) do-finish do-gds
+
+# Routed paths at each corner on the final database's extraction, with the partition's view of that corner
+RTR_TOP_FINAL_TIMING = $(RTR_TOP_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
+  ODB=$(RTR_TOP_RESULTS)/6_final.odb SPEF=$(RTR_TOP_RESULTS)/6_final.spef
+rtr_top-final-timing: rtr_top-final
+	@$(RTR_TOP_STAGE) final_timing --after final --files $(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
+	  $(RTR_TOP_ROOT)/flow/common/timing.tcl --outputs $(RTR_TOP_REPORTS)/final_timing_slow.rpt \
+	  $(RTR_TOP_REPORTS)/final_timing_fast.rpt -- bash -c '\
+	  $(RTR_TOP_FINAL_TIMING) CORNERS=slow REPORT=$(RTR_TOP_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
+	  $(RTR_TOP_FINAL_TIMING) CORNERS=fast REPORT=$(RTR_TOP_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
 
 # EARLY PARTITION ABSTRACT
 # Until the partition flow writes its views, the partition's own configuration

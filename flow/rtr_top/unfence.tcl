@@ -10,3 +10,18 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SCAN CONTROL TREES
+# buffer_ports and repair_design leave inputs under case analysis alone, and the SDC holds scan_en and scan_mode at 0.
+# Each gets a port buffer, and its fan-out (every scan flop, clock gate, root multiplexer and partition pin) a buffer
+# tree, with the case analysis lifted for this one repair.
+foreach port {scan_en scan_mode} {
+  insert_buffer -net [get_nets $port] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer
+}
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement -max_displacement $::env(RTR_TOP_DISPLACEMENT)
+check_placement -verbose
