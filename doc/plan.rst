@@ -248,6 +248,29 @@ tolerance then reach 4.85 ns, within the 5.1 ns from the top's port. The
 partition's own insertion is part of that, and the top feeds each partition's
 ``clk_core`` pin early by it.
 
+The top delivers the clocks as follows. The tree builder builds the trees of
+the top's own registers from the root multiplexers. The partitions' clock pins
+are taken off those trees and fed by trunks of ``sg13g2_buf_16`` 450 um apart
+along the south edge of the band, one for ``clk_core`` from the port and one
+for ``clk_cfg`` from the buffer after the divider. The divider register is
+clocked at the core tree's root, ahead of the tree. Each group of sinks (the
+top's ``clk_core`` registers, its ``clk_cfg`` registers, and each partition
+pin with the partition's own mean insertion from that pin) is then padded with
+delay cells to the latest group's mean at the slow corner. ``clk_cfg`` reaches
+a partition about 1.3 ns after ``clk_core`` (the divider's clock-to-output and
+buffers), so the partition's table port tree runs 1.05 ns ahead of its core
+tree instead of being padded to it; 1.05 ns keeps the table port's reset
+synchronizer within sign-off's port-register skew in shift mode.
+
+With these trees the mean ``clk_core`` arrival at the slow corner is 4.3 ns
+(the clock tree stage's balance, in the top's run record), not the 3.5 ns
+budgeted above: the farthest partition pin is 1.3 ns from the port and the
+partition's own insertion is 2.35 ns. The largest scheduled offset is
++0.35 ns, not +1.2 ns, so the mean budget is now 5.1 ns less that offset and
+the 0.15 ns tolerance, 4.6 ns, and scripts/clock_report.py derives it from the
+schedule. The 5.1 ns limit itself is measured at every sink, flat on the
+routed top.
+
 Power and clock gating
 ----------------------
 
@@ -337,6 +360,14 @@ These are port registers, and sign-off holds port registers to 0.5 ns of skew,
 which the first tree broke (0.689 ns). They are now planned +0.35 ns late,
 which the grant loop meets once the antenna diodes stand beside their loads
 (design review M8).
+
+RTL freeze
+----------
+
+The RTL is frozen since the partition's final run (run record
+rtr_port_final_53). Its last changes were the clock gates that open during
+reset (design review M10) and the framer's fixed byte-lane index (M11). A
+later RTL change needs a reason from a report, a review or a failing test.
 
 Verification and sign-off
 -------------------------

@@ -79,6 +79,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - not routed
      - not routed
      - about 270,300 um2
+   * - rtr_port_final_53
+     - rtr_port, 930 x 1,489 um
+     - ECO on the routed database, sign-off
+     - +0.234 (sign-off, func)
+     - 0
+     - +0.060 fast func, +0.014 fast shift (sign-off)
+     - 0
+     - 0 (sign-off drc and lvs)
+     - 436,327 um2 (51.41%)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -95,5 +104,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(run record rtr_port_final_52); signoff's record check compares later runs'
+(last by run record rtr_port_final_53); signoff's record check compares later runs'
 main figures with it.

@@ -13,7 +13,6 @@ PLAN_COLUMN = {"slow": "slow_ns", "typ": "typ_ns", "fast": "fast_ns"}
 
 # LIMITS
 INSERTION_NS = 5.1
-MEAN_NS = 3.5
 CORE_SKEW_NS = 0.6
 LANE_SKEW_NS = 0.5
 PLAN_TOLERANCE_NS = 0.15
@@ -206,8 +205,12 @@ def main():
             print(f"{corner} {core} insertion {insertion:.3f} ns at {insertion_pin}")
             if insertion > INSERTION_NS:
                 failures.append(f"{corner}: {core} insertion {insertion:.3f} ns at {insertion_pin} is over {INSERTION_NS} ns")
-            if mean > MEAN_NS:
-                failures.append(f"{corner}: mean {core} arrival {mean:.3f} ns is over the {MEAN_NS} ns budget")
+            # The mean leaves room for the latest planned offset and the plan's tolerance under the insertion limit
+            latest_offset = max([offsets["slow"] for _, _, offsets in entries] + [0.0])
+            mean_budget = INSERTION_NS - PLAN_TOLERANCE_NS - latest_offset
+            figure(f"{core}_mean_budget_ns", f"{mean_budget:.3f}")
+            if mean > mean_budget:
+                failures.append(f"{corner}: mean {core} arrival {mean:.3f} ns is over the {mean_budget:.3f} ns budget")
 
         # LANE DOMAINS
         lanes = sorted(clock for clock in latencies if re.fullmatch(args.lane_clocks, clock))

@@ -9,8 +9,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 PDK_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 SRAMS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist")
-# Flow variant of each level's last results: the partition's come from its ECO on the routed database
-VARIANTS = {"rtr_port": "eco", "rtr_top": "base"}
+# Flow variant of each level's last results, those of its ECO on the routed database
+VARIANTS = {"rtr_port": "eco", "rtr_top": "eco"}
 
 # Corner: standard-cell view, SRAM view. The SRAMs are characterized at -55 C where the cells are at -40 C.
 CORNERS = {

@@ -53,6 +53,11 @@ from = ["rst_core_n", "rst_cfg_n", "rx_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through reset_sync in every domain they clear"
 
+# TABLE PORT TREE
+[[timing.offset]]
+name = ["u_cfg_reset.*"]
+reason = "the clk_cfg tree runs 1.05 ns (slow) ahead of the clk_core tree's mean, because the top delivers clk_cfg to this pin after clk_core by the divider's delay; in shift mode scan_clk drives both trees, and the clk_cfg reset synchronizer, a port register, then stands 1.26 ns ahead of scan_clk's mean"
+
 # PORT BUDGETS
 # Derived from the top's paths; the derivation is in the plan's section on port budgets.
 [[timing.port]]

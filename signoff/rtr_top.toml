@@ -5,7 +5,7 @@ related_clocks = [["clk_cfg", "clk_core"]]
 patience = 4
 
 [vars]
-results = "build/rtr_top/results/ihp-sg13g2/rtr_top/base"
+results = "build/rtr_top/results/ihp-sg13g2/rtr_top/eco"
 stage = "6_final"
 port = "build/rtr_port/results/ihp-sg13g2/rtr_port/eco"
 

@@ -1,8 +1,8 @@
-# ECO ON THE ROUTED PARTITION
-# Repairs the last setup, hold and load misses of the routed database on its own extracted parasitics, then routes
+# ECO ON A ROUTED DATABASE
+# Repairs the last setup, hold and load misses of a routed database on its own extracted parasitics, then routes
 # the touched nets again. Reads eco_in.odb, eco_in.sdc and eco_in.spef (copies of the final stage's results, made by
 # the Makefile) and writes 6_1_fill.odb and 6_1_fill.sdc of the ECO variant, from which the flow's own final report
-# and GDS steps run.
+# and GDS steps run. The partition and the top both use it; the SRAM steps find nothing at the top.
 #
 # Only cells that the repair adds or resizes may move: every other placed cell is LOCKED around the legaliser. Wires
 # are destroyed on each net with a pin on such a cell, and the incremental global route gives those nets new guides.
@@ -88,8 +88,36 @@ foreach inst [$block getInsts] {
 }
 eco_log "SRAM output buffers: $sram_buffers"
 
+# SRAM INPUT DRIVERS
+# An SRAM input allows 0.6 ns of slew at the slow corner. repair_design left a buf_1 that it had added for fan-out
+# driving one route-table address pin and seven other loads at 1.01 ns in sign-off, so after it every single- or
+# double-strength buffer that drives an SRAM input becomes a buf_4, ahead of the setup and hold repair.
+set sram_drivers 0
+foreach inst [$block getInsts] {
+  if { ![string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if { [regexp {^sg13g2_buf_[12]$} [[$driver_inst getMaster] getName]] && ![$driver_inst isDoNotTouch] } {
+      $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      incr sram_drivers
+    }
+  }
+}
+eco_log "SRAM input drivers made buf_4: $sram_drivers"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
 
 # LEGALISE ONLY WHAT CHANGED
 set changed {}
@@ -104,7 +132,7 @@ foreach inst [$block getInsts] {
   }
 }
 eco_log "cells added or resized: [llength $changed]"
-detailed_placement
+detailed_placement {*}[expr { [info exists ::env(DETAILED_PLACEMENT_ARGS)] ? $::env(DETAILED_PLACEMENT_ARGS) : "" }]
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

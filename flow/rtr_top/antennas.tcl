@@ -1,3 +1,16 @@
+# LEGALISER REACH
+# The flow legalises after each repair at global route with the default reach of 100 rows. A repair buffer on a wire
+# that crosses a partition can stand further than that from a free row, so the top's own reach is given.
+if { [info commands ::detailed_placement_stock] eq "" } {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement { args } {
+    if { "-max_displacement" ni $args } {
+      lappend args -max_displacement $::env(RTR_TOP_DISPLACEMENT)
+    }
+    return [::detailed_placement_stock {*}$args]
+  }
+}
+
 # PARTITION EDGE ANTENNAS
 # The partition's abstract carries no antenna values, so a net that crosses
 # its edge can break the antenna rule in the GDS while check_antennas passes.

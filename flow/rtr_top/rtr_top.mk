@@ -26,7 +26,7 @@ RTR_TOP_STAGE = python3 $(RTR_TOP_ROOT)/scripts/flow_stamp.py --block rtr_top --
 
 # STAGES
 .PHONY: rtr_top-synth rtr_top-floorplan rtr_top-place rtr_top-timing rtr_top-congestion rtr_top-cts rtr_top-route
-.PHONY: rtr_top-final rtr_top-final-timing
+.PHONY: rtr_top-final rtr_top-eco rtr_top-final-timing
 
 rtr_top-synth:
 	@test -n "$(RTR_TOP_PORT_VIEWS)" || { echo "rtr_top: no partition views, make rtr_top-port-early first"; exit 1; }
@@ -71,15 +71,34 @@ rtr_top-final: rtr_top-route
 	@$(RTR_TOP_STAGE) final --after route --outputs $(RTR_TOP_RESULTS)/6_final.odb $(RTR_TOP_RESULTS)/6_final.gds -- \
 	  $(RTR_TOP_ORFS) do-finish do-gds
 
-# Routed paths at each corner on the final database's extraction, with the partition's view of that corner
-RTR_TOP_FINAL_TIMING = $(RTR_TOP_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
-  ODB=$(RTR_TOP_RESULTS)/6_final.odb SPEF=$(RTR_TOP_RESULTS)/6_final.spef
-rtr_top-final-timing: rtr_top-final
-	@$(RTR_TOP_STAGE) final_timing --after final --files $(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
-	  $(RTR_TOP_ROOT)/flow/common/timing.tcl --outputs $(RTR_TOP_REPORTS)/final_timing_slow.rpt \
-	  $(RTR_TOP_REPORTS)/final_timing_fast.rpt -- bash -c '\
-	  $(RTR_TOP_FINAL_TIMING) CORNERS=slow REPORT=$(RTR_TOP_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
-	  $(RTR_TOP_FINAL_TIMING) CORNERS=fast REPORT=$(RTR_TOP_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
+# ECO on the routed database, as the partition's: the last setup, hold and load misses repaired on the top's own
+# extraction, the touched nets routed again, then the flow's own final report and GDS in a variant of their own
+RTR_TOP_ECO_RESULTS = $(RTR_TOP_BUILD)/results/ihp-sg13g2/rtr_top/eco
+RTR_TOP_ECO_REPORTS = $(RTR_TOP_BUILD)/reports/ihp-sg13g2/rtr_top/eco
+# Sign-off's slow corner read the trial top's worst path 0.49 ns later than the flow's extraction
+RTR_TOP_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150
+RTR_TOP_ECO_ORFS = $(RTR_TOP_ORFS) FLOW_VARIANT=eco $(RTR_TOP_ECO_MARGIN)
+RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
+
+rtr_top-eco: rtr_top-final
+	@$(RTR_TOP_STAGE) eco --after final --files $(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl --set $(RTR_TOP_ECO_MARGIN) \
+	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
+	  bash -c 'set -e; rm -rf $(RTR_TOP_ECO_RESULTS); mkdir -p $(RTR_TOP_ECO_RESULTS); \
+	  for f in $(RTR_TOP_ECO_COPIES); do cp $(RTR_TOP_RESULTS)/$$f $(RTR_TOP_ECO_RESULTS)/; done; \
+	  for ext in odb sdc spef; do cp $(RTR_TOP_RESULTS)/6_final.$$ext $(RTR_TOP_ECO_RESULTS)/eco_in.$$ext; done; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco; \
+	  cp $(RTR_TOP_ECO_RESULTS)/6_1_fill.sdc $(RTR_TOP_ECO_RESULTS)/6_final.sdc; \
+	  $(RTR_TOP_ECO_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_ECO_RESULTS)/eco_in.*'
+
+# Routed paths at each corner on the ECO's extraction, with the partition's view of that corner
+RTR_TOP_FINAL_TIMING = $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
+  ODB=$(RTR_TOP_ECO_RESULTS)/6_final.odb SPEF=$(RTR_TOP_ECO_RESULTS)/6_final.spef
+rtr_top-final-timing: rtr_top-eco
+	@$(RTR_TOP_STAGE) final_timing --after eco --files $(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
+	  $(RTR_TOP_ROOT)/flow/common/timing.tcl --outputs $(RTR_TOP_ECO_REPORTS)/final_timing_slow.rpt \
+	  $(RTR_TOP_ECO_REPORTS)/final_timing_fast.rpt -- bash -c '\
+	  $(RTR_TOP_FINAL_TIMING) CORNERS=slow REPORT=$(RTR_TOP_ECO_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
+	  $(RTR_TOP_FINAL_TIMING) CORNERS=fast REPORT=$(RTR_TOP_ECO_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
 
 # EARLY PARTITION ABSTRACT
 # Until the partition flow writes its views, the partition's own configuration
