@@ -55,6 +55,7 @@ module lane_tx
   bit          rd = 0;
   int          since_count = 0;
   int          gap_left = -1;
+  int          plain_idles = 0;
 
   function automatic logic [4:0] gray_to_binary(logic [4:0] gray);
     logic [4:0] binary;
@@ -156,6 +157,10 @@ module lane_tx
       line_high[LANE]++;
     end
 
+    // A forced frame is followed by plain idles before the next count set, so the core sees the lane quiet
+    // right after the frame's commit
+    if (item.forced)
+      plain_idles = 8;
     if (!rx_rst_n || !rst_core_n)
       item.may_lost = 1;
     item.started = 1;
@@ -170,7 +175,7 @@ module lane_tx
   // PLANNING
   function automatic void push_idle();
     logic [7:0] count_byte;
-    if (since_count >= COUNT_INTERVAL) begin
+    if (since_count >= COUNT_INTERVAL && plain_idles == 0) begin
       count_byte = link_up ? 8'(spent & 31) : 8'h00;
       queue.push_back(control_char(K28_1));
       queue.push_back(data_char(count_byte));
@@ -180,6 +185,8 @@ module lane_tx
         trusted_count(LANE, count_byte, 0);
     end else begin
       queue.push_back(control_char(K28_5));
+      if (plain_idles > 0)
+        plain_idles--;
     end
   endfunction
 

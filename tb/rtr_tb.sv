@@ -201,6 +201,10 @@ module rtr_tb;
   always @(posedge rst_core_n)
     core_edges_since_release = 0;
 
+  always @(negedge clk_core)
+    if (core_edges_in_reset > 4 && clk_cfg_out !== 1'b0)
+      fail("clk_cfg_out is not stopped low while rst_core_n is asserted");
+
   always @(clk_cfg_out) begin
     if ($realtime > 0.0 && cfg_edge_at > 0.0 && $realtime - cfg_edge_at < clk_core_period - 0.01)
       fail($sformatf("clk_cfg_out phase of %.3f ns, shorter than a clk_core period", $realtime - cfg_edge_at));
@@ -926,6 +930,19 @@ module rtr_tb;
     setup();
     register_checks();
 
+    // A table write reaches only its own partition: each partition swaps while the next one holds other routes
+    // in its shadow half, and every entry of the swapped table still routes as before
+    for (int part = 0; part < 4; part++) begin
+      int other;
+      other = (part + 1) % 4;
+      table_write(other, route_shift + 1, 'h40, 'h47);
+      reg_write(REG_TBL_CMD, 32'(1 << part));
+      for (int address = 'h40; address <= 'h47; address++)
+        void'(send(part, $urandom_range(8, 64), 8'(address)));
+      drain();
+      table_write(other, route_shift, 'h40, 'h47);
+    end
+
     // Swaps in mid-traffic, with the entries being looked up written in the shadow half meanwhile
     counters_clear();
     random_traffic(14);
@@ -1267,6 +1284,44 @@ module rtr_tb;
       void'(forced_frame(lane, 24, address_for($urandom_range(0, 3))));
       wait_links();
       drain();
+    end
+
+    // A frame that arrives after the lane's reset, while a frame sent before it still waits behind a disabled
+    // ring, is committed with the link low. The first frame leaves while the second arrives, and the link must
+    // stay low until the second has left as well.
+    for (int lane = 0; lane < 4; lane++) begin
+      int first_dest;
+      int held_dest;
+      frame item;
+      real released;
+      first_dest = (lane + 1) % 4;
+      held_dest = lane;
+      reg_write(ring_reg(first_dest, RING_CTRL), 0);
+      reg_write(ring_reg(held_dest, RING_CTRL), 0);
+      item = send(lane, 64, address_for(first_dest));
+      while (!item.ended)
+        #20;
+      #(commit_time);
+      lane_reset(lane);
+      released = $realtime;
+      #300;
+      item = forced_frame(lane, $urandom_range(193, 256), address_for(held_dest));
+      while (!item.started)
+        #20;
+      #300;
+      reg_write(ring_reg(first_dest, RING_CTRL), 1);
+      while (!item.ended)
+        #20;
+      #(commit_time);
+      if (rx_link[lane] !== 1'b0 || link_rose_at[lane] > released)
+        fail($sformatf("lane %0d: rx_link rose while a frame committed after the lane reset waited behind ring %0d",
+                       lane, held_dest));
+      reg_write(ring_reg(held_dest, RING_CTRL), 1);
+      wait_links();
+      drain();
+      if (!item.delivered)
+        fail($sformatf("lane %0d: frame %0d, sent with the link low after the lane reset, was not delivered", lane,
+                       item.serial));
     end
     for (int lane = 0; lane < 4; lane++)
       if (lane_available[lane] != 16)
