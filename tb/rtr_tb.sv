@@ -1077,32 +1077,36 @@ module rtr_tb;
     drain();
     rings_check("full ring");
 
-    // The enable cleared in mid-frame drops the rest of the frame, and the ring resumes with a header
-    for (int lane = 0; lane < 2; lane++)
-      for (int i = 0; i < 4; i++)
-        void'(send(lane, 512, address_for(0)));
-    words_before = words_written[0];
-    while (words_written[0] == words_before)
-      @(posedge clk_core);
-    repeat ($urandom_range(2, 40))
-      @(posedge clk_core);
-    reg_write(ring_reg(0, RING_CTRL), 0);
-    reg_write(ring_reg(0, RING_BASE), 24'h20_0000);
-    #3000;
-    words_before = words_written[0];
-    reg_write(ring_reg(0, RING_CTRL), 1);
-    repeat (24)
-      @(posedge clk_core);
-    if (words_written[0] == words_before && frames_open())
-      fail("ring 0 takes no word within 24 clk_core cycles after it is enabled with frames waiting");
-    drain();
-    rings_check("enable cleared in mid-frame");
-    reg_read(ring_reg(0, RING_DROPS), data);
-    if (data == 0)
-      note("the enable was cleared between two frames, so nothing was dropped");
-    reg_write(ring_reg(0, RING_DROPS), 32'hFFFF);
-    ring_drops[0] = 0;
-    reg_expect(ring_reg(0, RING_DROPS), 0, "RING_DROPS after a write");
+    // The enable cleared in mid-frame drops the rest of the frame, and the ring resumes with a header. The base
+    // and size written while the ring is disabled leave RING_DROPS as it was; only a write to it clears it.
+    for (int dest = 0; dest < 4; dest++) begin
+      for (int lane = 0; lane < 2; lane++)
+        for (int i = 0; i < 4; i++)
+          void'(send(lane, 512, address_for(dest)));
+      words_before = words_written[dest];
+      while (words_written[dest] == words_before)
+        @(posedge clk_core);
+      repeat ($urandom_range(2, 40))
+        @(posedge clk_core);
+      reg_write(ring_reg(dest, RING_CTRL), 0);
+      reg_write(ring_reg(dest, RING_BASE), 24'h20_0000 + 24'h1_0000 * dest);
+      reg_write(ring_reg(dest, RING_SIZE), 24'h2000);
+      #3000;
+      words_before = words_written[dest];
+      reg_write(ring_reg(dest, RING_CTRL), 1);
+      repeat (24)
+        @(posedge clk_core);
+      if (words_written[dest] == words_before && frames_open())
+        fail($sformatf("ring %0d takes no word within 24 clk_core cycles after it is enabled with frames waiting", dest));
+      drain();
+      rings_check("enable cleared in mid-frame");
+      reg_read(ring_reg(dest, RING_DROPS), data);
+      if (data == 0)
+        note("the enable was cleared between two frames, so nothing was dropped");
+      reg_write(ring_reg(dest, RING_DROPS), 32'hFFFF);
+      ring_drops[dest] = 0;
+      reg_expect(ring_reg(dest, RING_DROPS), 0, "RING_DROPS after a write");
+    end
   endtask
 
   // RX CLOCKS AT BOTH ENDS OF THEIR TOLERANCE
