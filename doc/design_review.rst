@@ -275,7 +275,7 @@ Findings from the model and the RTL
        their reset is asserted, as the crosspoint's and the ingress path's
        already did.
      - ``signoff`` gatesim ``traffic`` and ``ring`` from seed 2 (run record
-       of the final partition)
+       rtr_port_final_53: 24 of 24)
    * - M11
      - With no mutant on, sign-off's mutant check failed the workload run on
        the RTL as Yosys reads it: a CRC error on the first good frame, then
@@ -285,7 +285,8 @@ Findings from the model and the RTL
        own reading is equal to the RTL.
      - medium
      - The framer writes each byte lane with a fixed index.
-     - ``signoff`` mutants (run record of the final partition)
+     - ``signoff`` mutants (run record rtr_port_final_53: the no-mutant runs
+       pass and mutants are drawn)
    * - M12
      - At the top, the tree builder balanced the partitions' clock pins into
        the top's trees and padded the top's registers to them: clk_core's
@@ -297,7 +298,8 @@ Findings from the model and the RTL
        clocked at the core tree's root, and every group of sinks is padded to
        the latest. The partition's table port tree is no longer delayed to
        the core's mean, since clk_cfg reaches its pin later at the top.
-     - top run record: every group within 0.05 ns of one target
+     - run record rtr_top_final_53: every group within 0.05 ns of the 4.254 ns
+       target; flat insertion 4.808 ns (scripts/clock_report.py)
    * - M13
      - ``global_connect`` skips cells marked do-not-touch, so the top's two
        clock buffers after the divider had no supply connections from the
@@ -305,7 +307,7 @@ Findings from the model and the RTL
      - high
      - The top's clock script releases every such cell while the supplies
        are joined, and the trunk and pad cells join before they are held.
-     - ``signoff`` lvs on the top
+     - ``signoff`` lvs on the top (run record rtr_top_final_53)
    * - M14
      - The partition's read-gate enable (five minimum-drive cells on long
        wires) missed setup by 1.323 ns at sign-off's slow corner, and one
@@ -315,4 +317,5 @@ Findings from the model and the RTL
      - A scripted ECO on the routed database repairs on the block's
        extraction with a 0.5 ns setup margin and puts a buffer beside each
        SRAM output whose net runs over 150 um.
-     - ``signoff`` slack and electrical on the partition
+     - ``signoff`` slack and electrical on the partition (run record
+       rtr_port_final_53)

@@ -88,6 +88,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 (sign-off drc and lvs)
      - 436,327 um2 (51.41%)
+   * - rtr_top_final_53
+     - rtr_top, 3,855 x 1,827 um
+     - clock trunks, scan, route, ECO, GDS, sign-off
+     - passes in func (sign-off); -0.043 flat
+     - 0 in func
+     - func passes; shift -0.180 (sign-off), -1.269 flat
+     - 0
+     - see the record
+     - 413,725 um2 (40.05% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,

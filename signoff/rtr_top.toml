@@ -46,25 +46,25 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 # CROSSINGS
 # The partitions take the resets at their pins and synchronize them inside, where their own sign-off checks them
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rx_rst_n*"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "each partition takes the raw reset at its pin and releases it through its own reset_sync, which the partition's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.*", "u_live_reset.*", "u_port*"]
+to = ["u_core_reset.*", "u_live_reset.*"]
 modes = ["func"]
-reason = "asynchronous reset, released through reset_sync in the top's clk_core domain and inside each partition"
+reason = "asynchronous reset, released through reset_sync in the top's clk_core domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
-to = ["u_cfg_reset.*", "u_live_reset.*", "u_port*"]
+to = ["u_cfg_reset.*", "u_live_reset.*"]
 modes = ["func"]
-reason = "asynchronous reset, released through reset_sync in the top's clk_cfg domain and inside each partition; the live half's synchronizer takes it with rst_core_n"
-
-[[crossing]]
-scheme = "reset"
-from = ["rx_rst_n*"]
-to = ["u_port*"]
-modes = ["func"]
-reason = "each lane's asynchronous reset goes straight to its partition, which synchronizes it"
+reason = "asynchronous reset, released through reset_sync in the top's clk_cfg domain; the live half's synchronizer takes it with rst_core_n"
 
 # In shift mode scan_clk clocks the reset synchronizers, and the resets still clear them asynchronously
 [[crossing]]
@@ -99,11 +99,6 @@ names = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "ax
 reason = "no writable register is wider than 24 bits"
 
 [[allow]]
-what = "unread_input"
-names = ["scan_in[12]", "scan_in[13]"]
-reason = "the top's own chains are stitched by the flow after synthesis"
-
-[[allow]]
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10)"
@@ -112,11 +107,6 @@ reason = "the slave answers only OKAY (00) and SLVERR (10)"
 what = "constant_output"
 names = ["axi_rdata[24]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
 reason = "no readable register is wider than 24 bits, and the ID value 0x52545201 has these bits at 0"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out[12]", "scan_out[13]"]
-reason = "tied low in the RTL; the flow stitches the top's chains to them after synthesis"
 
 # DIVIDER
 [[timing.offset]]

@@ -11,42 +11,45 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed partition](runs/rtr_port_final_52.png)
+![Routed partition](runs/rtr_port_final_53.png)
 
 ## Status
 
 The design is **not signed off**. The partition `rtr_port` is routed to GDS on
-its 930 x 1,489 um outline and has had a full `signoff` run (runs/rtr_port_final_52):
-its open items are one setup path, one SRAM pin's load, two gate-level runs
-from one random start and the mutant check, all listed in signoff/pending. The
-top is placed on the wider die against the partition's early abstract and has
-no clock tree, routing or GDS yet. Figures name their run record in runs/.
+its 930 x 1,489 um outline, through a scripted ECO on the routed database, and
+its full `signoff` run (runs/rtr_port_final_53) passes every check but the
+mutant check, which stands in signoff/pending. The top is routed to GDS with the partitions' views and GDS merged, through the same ECO, and has had its first full `signoff` run (runs/rtr_top_final_53), whose drc did not finish; its open items (shift-mode hold and port skew, one clock buffer's fan-out, the skew schedule measured flat) stand in signoff/pending. The RTL
+is frozen (see below). Figures name their run record in runs/.
 
 | Item | State |
 |---|---|
 | Specification, plan, design review | written (doc/) |
 | Reference model | 194 known-answer tests pass |
-| RTL | complete, not frozen |
-| Testbench | 12 runs, all pass at both levels (`signoff --only lock,design,bench`) |
-| Partition | routed and final; sign-off passes drc, lvs, equiv, grid, ir, clocks, crossings, coverage and hold; open: slack (one endpoint), electrical (one pin), gatesim (2 of 24), mutants |
-| Top | placed on the 3,855 x 1,827 um die with the partition's early abstract |
-| Top clock tree, routing, GDS, full sign-off | not done |
+| RTL | frozen |
+| Testbench | 12 runs, all pass at both levels; coverage 99.05% of lines and 96.96% of branches (partition) |
+| Partition | routed, ECO, final; sign-off passes all but mutants (22 of 30 caught, 26 needed) |
+| Top | routed, ECO, GDS; scan chains 12 and 13; sign-off open in shift mode (hold, port skew) and on one fan-out |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 | bench `workload` |
-| Placed setup WNS, partition (slow, ideal clocks) | -0.42 ns or better at placement | +0.018 ns | runs/rtr_port_placement_52 |
-| Placed setup WNS, top (slow) | -0.42 ns or better at placement | +0.459 ns | runs/rtr_top_placement_52 |
-| Setup, partition, routed, sign-off | 0 | -1.323 ns at one endpoint (func, slow); all other modes and corners pass | runs/rtr_port_final_52 |
-| Hold, partition, routed, sign-off | 0 | passes in both modes at every corner | runs/rtr_port_final_52 |
-| Partition utilization | 52% | 50.92% on the final database | runs/rtr_port_final_52 (scripts/utilization.py) |
-| clk_core insertion | 5.1 ns | not measured across the hierarchy (top not routed) | |
-| Scheduled sinks against plan | 0.15 ns | partition alone, flow's report: all 73 sinks within 0.144 ns (slow), 0.099 (typical), 0.078 (fast); not yet measured flat by scripts/clock_report.py | runs/rtr_port_final_52 |
-| Hold-buffer area | under 10% | 1.02% partition, final | runs/rtr_port_final_52 (scripts/hold_buffers.py) |
+| Setup, partition, sign-off (func, slow) | 0 | +0.234 ns | runs/rtr_port_final_53 |
+| Hold, partition, sign-off | 0 | +0.060 ns func, +0.014 ns shift (fast) | runs/rtr_port_final_53 |
+| Partition utilization | 52% | 51.41%; 436,327 um2 of cells, 52% outline 926.96 x 1,484.07 um | runs/rtr_port_final_53 (scripts/utilization.py) |
+| Setup, top, sign-off (func, slow) | 0 | passes in func at every corner | runs/rtr_top_final_53 |
+| Hold, top, sign-off | 0 | func passes; shift -0.166 to -0.180 ns at 6 to 23 endpoints | runs/rtr_top_final_53 |
+| Flat timing across the hierarchy | 0 | func setup -0.043 ns (2 endpoints), func hold +0.030 ns; shift hold -1.269 ns | runs/rtr_top_final_53 (scripts/flat_timing.py) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.808 ns (slow), mean 4.280 ns against a 4.6 ns budget | runs/rtr_top_final_53 (scripts/clock_report.py) |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 4.188 ns with the divider register (clocked at the root by design), 0.825 ns without | runs/rtr_top_final_53 |
+| Skew within each rx_clk domain | 0.5 ns | 0.091 ns | runs/rtr_top_final_53 |
+| Scheduled sinks against plan | 0.15 ns | 0.178 ns (slow), 0.123 (typical), 0.101 (fast), flat; partition alone 0.094 ns | runs/rtr_top_final_53 |
+| Top utilization | 52% | 40.05% of the band; 413,725 um2 of cells, 52% die 3,788.20 x 1,794.76 um | runs/rtr_top_final_53 (scripts/utilization.py) |
+| Hold-buffer area | under 10% | 1.10% partition, 9.08% top | runs/rtr_port_final_53 (scripts/hold_buffers.py) |
 | Idle power against full load | 16% | 31.5% partition at the clock tree (earlier outline) | runs/index |
-| Static IR drop | 1.5% per level | partition: signoff ir passes | runs/rtr_port_final_52 |
+| Static IR drop | 1.5% per level | partition 0.036%, top: signoff ir passes | runs/rtr_port_final_53, runs/rtr_top_final_53 |
+| Mutants caught (sign-off) | 26 of 30, 14 of 20 control | partition 22 of 30 (control passes); top passes both | runs/rtr_port_final_53, runs/rtr_top_final_53 |
 
 ## Layout of the repository
 
@@ -78,7 +81,14 @@ make ci
 ```
 
 runs the model tests and the own scripts' tests, `signoff run ... --only
-lock,design,bench` at both levels, the partition flow through global placement
+lock,design,bench,coverage` at both levels, the partition flow through global placement
 with its checks, and `signoff run --early` on every level. `make signoff`
 rebuilds every level from a clean checkout and runs the full sign-off and the
-own scripts; it takes hours and runs outside CI.
+own scripts (flat timing across the hierarchy, clock insertion and skew
+against the skew schedule, hold-buffer area, utilization, scan shift through
+every chain, the four-state reset simulation and idle power); it takes hours
+and runs outside CI.
+
+The RTL is frozen: after the changes of design review M10 and M11 the runs
+call for no further RTL change, and any later change needs a reason from a
+report, a review or a failing test.
