@@ -274,13 +274,114 @@ routed top.
 Power and clock gating
 ----------------------
 
-Idle means every lane sends idle characters. In idle only the lane decoders,
-the framers' idle detection, the FIFO pointer synchronizers and the clock
-trunks run. The FIFO entries, the ingress path, the crosspoints' read side,
-the top's output paths and the register file sit behind ``clock_gate`` cells
-near the root of their groups. SRAM MEN is low when a port is not accessed.
-The idle run of the bench gives the activity for the idle power figure, which
-must be at most 16% of the workload's standard-cell power.
+Idle means every lane sends idle characters, with the count sets that the
+transmitter puts between them. The idle run of the bench gives the activity
+for the idle power figure, which must be at most 16% of the workload's
+standard-cell power. Both are measured by scripts/idle_power.py on the routed
+level with its own extracted parasitics (the flow's 6_final.spef), the typical
+Liberty (1.20 V, 25 C), and the bench's idle and workload runs replayed on the
+final netlist, over the same windows at both levels.
+
+Measured before this section was revised, on the routed databases of
+runs/rtr_port_final_53 and runs/rtr_top_final_53 (idle and workload, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Idle
+     - Workload
+     - Share
+     - Where the idle power goes
+   * - ``rtr_port``
+     - 4.65
+     - 14.19
+     - 32.8%
+     - ``clk_core`` tree above the gates 1.26 (51 buffers), ``rx_clk`` tree
+       1.25 (65 buffers) and its 180 free registers 0.75, the ingress gate's
+       tree and registers 0.75 (open for count sets), 81 free ``clk_core``
+       registers 0.39
+   * - ``rtr_top`` (own cells)
+     - 9.15
+     - 17.65
+     - 51.9%
+     - ``clk_core`` tree above the gates 6.01 (219 ``buf_16``), its 235 free
+       registers 1.10, event capture 0.64, ``clk_cfg`` tree 0.52, partition
+       trunks 0.61
+   * - ``rtr_top`` with four partitions
+     - 27.76
+     - 74.42
+     - 37.3%
+     -
+
+The gates existed, but at the leaves: the trees above them, which the tree
+builder spreads over the whole partition or band to reach the gates and the
+free registers beside them, ran on every edge, and at the top every buffer of
+that tree was a ``buf_16`` every 100 um.
+
+Root gates. Each clock domain is split at its root mux into a small free group
+and gated groups, each behind one ``clock_gate`` placed beside the root mux, so
+that everything below a closed gate, wires and buffers included, stops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate
+     - Below it
+     - Open while
+   * - ``rtr_port``
+     - ``u_core_gate`` (``clk_core``)
+     - the FIFO read pointer, the ingress path with its own gate, the four
+       crosspoints with their read gates, the credit return
+     - a FIFO entry waits, the ingress path or a crosspoint holds or moves a
+       word, credits are pending or stepping, the link or count guard is
+       changing, a flush, or the reset
+   * - ``rtr_port``
+     - ``u_lane_gate`` (``rx_clk``)
+     - the framer's frame and count-set assembly, the FIFO write pointer and
+       entries
+     - the decoder's output holds anything but an idle character, the framer
+       is in a frame or count set, or the reset
+   * - ``rtr_top``
+     - ``g_dest[d].u_dest_gate`` (``clk_core``), one per output
+     - the arbiter, merge, encoder, output stage and ring queue of output d
+     - a lane requests output d, a word of output d is in the merge, encoder
+       or output stage, its ring registers are written or read, or the reset
+   * - ``rtr_top``
+     - ``u_event_gate`` (``clk_core``)
+     - the event capture
+     - an event pulse arrives or an event is pending
+
+Free at their roots stay only the lane decoders and the framers' character
+detection, the FIFO pointer synchronizers, the reset and flag synchronizers,
+the divider and the trunks to the partitions. An enable is a function of the
+free group's registers and of registers below the same gate, so a gate opens
+on the edge on which its group must first act, with no added cycle: a frame's
+first word reaches every stage in the cycle it did before, and the 5-cycle
+header and 7-cycle grant budgets of the pipeline are unchanged. The leaf gates
+(FIFO entries, ingress, crosspoint read side, output data, ring registers,
+counters) stay below the root gates. In shift mode every gate is held open by
+``scan_en`` at its test enable, as the leaf gates are.
+
+Timing of the gates. A root gate stands beside the root mux, so its clock
+pin sees the root's arrival, about 2 ns ahead of the sinks' mean; its enable
+is launched from sinks at the mean and must arrive before that early edge.
+The enables are short (an OR of a few registers): the worst, the top's
+request OR from the partitions' ``xp_req`` registers, has about 5 ns at the
+slow corner. Each gate adds its delay (about 0.25 ns at the slow corner) to
+its group's insertion, which the tree stage balances against the free group;
+the mean budget and the 5.1 ns limit are kept by smaller trees below the
+gates (the top's tree uses ``buf_8`` with ``buf_16`` only at the root).
+
+Shift-mode clocks at the top. ``scan_clk`` enters through one root buffer
+beside the core root mux, and from there feeds the core mux, a trunk to each
+partition's ``scan_clk`` pin, and the ``clk_cfg`` mux through delay cells.
+Each is padded so that its arrival in shift equals the functional one: a
+partition's ``scan_clk`` pin is fed early by the partition's shift-mode
+insertion to its core tree, as its ``clk_core`` pin is by the functional one,
+and the ``clk_cfg`` mux's scan input by the divider's clock-to-output and
+buffer. The shift skew between trees is then the functional skew.
 
 Floorplan
 ---------

@@ -33,3 +33,10 @@ period_ns = 9.998              # 100 MHz +200 ppm
 name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
+
+# Outline at 52% utilization, read as 51% to 53% of the 436,327 um2 of
+# standard cells routed at RTL freeze; 52% falls at 1,375,700 um2
+[[goal]]
+figure = "die_area_um2"
+min = 1359900
+max = 1392200

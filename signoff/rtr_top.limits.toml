@@ -71,3 +71,9 @@ load_ff = 30
 [[goal]]
 figure = "bench_lane_mbps"     # FIGURE lane_mbps from the workload run
 min = 6399
+
+# Outline: the four partitions in a row with 25 um channels, and the band
+# to their north, as laid out at RTL freeze (3,855.36 x 1,826.58 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7042200
