@@ -74,23 +74,68 @@ proc mean_arrival { arrivals skip } {
 }
 
 # SCHEDULE TABLE
-# Rows of one level as lists of sink, reason and the slow, typical and fast offsets in ns
+# Register and SRAM clock pins by each name a schedule row may give them: the cell's own name with the pin, and for a
+# cell that Yosys named after its register (head_q[3]$_DFFE_PN0P_), the register's name with the pin
+proc schedule_pin_names { } {
+  set names [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set full_name [get_full_name $pin]
+    set cut [string last / $full_name]
+    set cell [string range $full_name 0 [expr { $cut - 1 }]]
+    set terminal [string range $full_name [expr { $cut + 1 }] end]
+    dict lappend names $full_name $full_name
+    if { [regexp {^(.+)\$_[A-Z][A-Z0-9]*(?:_[A-Z0-9]+)*_$} $cell -> register] } {
+      dict lappend names $register/$terminal $full_name
+    }
+  }
+  return $names
+}
+
+# The one clock pin that a row's sink names
+proc schedule_pin { names path number sink } {
+  set pins {}
+  if { [dict exists $names $sink] } {
+    set pins [dict get $names $sink]
+  }
+  if { [llength $pins] == 0 } {
+    utl::error FLW 923 "skew schedule: $path line $number names $sink, which is no register or SRAM clock pin"
+  }
+  if { [llength $pins] > 1 } {
+    utl::error FLW 928 "skew schedule: $path line $number names $sink, which matches [llength $pins] clock pins:\
+      [join [lsort $pins] {, }]"
+  }
+  return [lindex $pins 0]
+}
+
+# Rows of one level as lists of the sink's clock pin, reason and the slow, typical and fast offsets in ns.
+# A row names a register (its RTL name with the bit index) or an SRAM instance, and the clock pin.
 proc read_skew_schedule { path level } {
   set file [open $path]
   set lines [split [string trim [read $file]] "\n"]
   close $file
-  if { [lindex $lines 0] ne "level,sink,reason,slow_ns,typ_ns,fast_ns" } {
+  if { [string trim [lindex $lines 0]] ne "level,sink,reason,slow_ns,typ_ns,fast_ns" } {
     utl::error FLW 920 "skew schedule: $path has an unknown header"
   }
+  set names [schedule_pin_names]
   set rows {}
+  set lines_of [dict create]
+  set number 1
   foreach line [lrange $lines 1 end] {
-    set fields [split $line ,]
+    incr number
+    set fields [lmap field [split $line ,] { string trim $field }]
     if { [llength $fields] != 6 } {
-      utl::error FLW 921 "skew schedule: no commas are allowed in a reason ($line)"
+      utl::error FLW 921 "skew schedule: $path line $number has [llength $fields] fields, not 6; no commas are\
+        allowed in a reason"
     }
-    if { [lindex $fields 0] eq $level } {
-      lappend rows [lrange $fields 1 end]
+    if { [lindex $fields 0] ne $level } {
+      continue
     }
+    set pin [schedule_pin $names $path $number [lindex $fields 1]]
+    if { [dict exists $lines_of $pin] } {
+      utl::error FLW 929 "skew schedule: $path schedules $pin on line [dict get $lines_of $pin] and line $number"
+    }
+    dict set lines_of $pin $number
+    lappend rows [list $pin {*}[lrange $fields 2 end]]
   }
   return $rows
 }
