@@ -133,18 +133,27 @@ rtr_port-eco-timing: rtr_port-eco
 	  $(PORT_ECO_TIMING) CORNERS=typ REPORT=$(PORT_ECO_REPORTS)/final_timing_typ.rpt RUN_LOG_NAME_STEM=final_timing_typ && \
 	  $(PORT_ECO_TIMING) CORNERS=fast REPORT=$(PORT_ECO_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
 
-# Views for the top from the ECO's database: one session a corner, since a session with several gives every view the
-# slow corner's clock-to-output. flow/rtr_port/abstract.tcl leaves the SDC's driving cells out of the views.
+# Views for the top from the ECO's database: one session a corner and a mode, since a session with several corners
+# gives every view the slow corner's clock-to-output. flow/rtr_port/abstract.tcl leaves the SDC's driving cells out
+# of the views. A corner's shift session follows its functional one, whose insertion file it adds its scan_clk lines
+# to, and scripts/merge_liberty.py then adds the shift model's scan_clk arcs to each corner's functional model.
 PORT_ABSTRACT = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/abstract.tcl \
-  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef ABSTRACT_SDC=$(PORT_ECO_RESULTS)/6_final.sdc
+  ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef
 rtr_port-abstract: rtr_port-eco
-	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl \
-	  --outputs $(PORT_ECO_RESULTS)/rtr_port.lef $(PORT_ECO_RESULTS)/rtr_port_slow.lib \
-	  $(PORT_ECO_RESULTS)/rtr_port_typ.lib $(PORT_ECO_RESULTS)/rtr_port_fast.lib \
-	  $(foreach corner,slow typ fast,$(PORT_ECO_RESULTS)/rtr_port_insertion_$(corner).txt) -- bash -c '\
-	  $(PORT_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
-	  $(PORT_ABSTRACT) CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ && \
-	  $(PORT_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow'
+	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl flow/common/clock_schedule.tcl \
+	  constraints/rtr_port.shift.sdc scripts/merge_liberty.py --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
+	  $(foreach corner,slow typ fast,$(addprefix $(PORT_ECO_RESULTS)/rtr_port_,$(corner).lib func_$(corner).lib \
+	    shift_$(corner).lib insertion_$(corner).txt)) -- bash -c 'set -e; \
+	  for corner in fast typ slow; do \
+	    $(PORT_ABSTRACT) ABSTRACT_MODE=func ABSTRACT_SDC=$(PORT_ECO_RESULTS)/6_final.sdc CORNERS=$$corner \
+	      RUN_LOG_NAME_STEM=abstract_func_$$corner; \
+	    $(PORT_ABSTRACT) ABSTRACT_MODE=shift ABSTRACT_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc CORNERS=$$corner \
+	      RUN_LOG_NAME_STEM=abstract_shift_$$corner; \
+	  done; \
+	  for corner in fast typ slow; do \
+	    $(PYTHON) scripts/merge_liberty.py --func $(PORT_ECO_RESULTS)/rtr_port_func_$$corner.lib \
+	      --shift $(PORT_ECO_RESULTS)/rtr_port_shift_$$corner.lib --output $(PORT_ECO_RESULTS)/rtr_port_$$corner.lib; \
+	  done'
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-flow
