@@ -11,6 +11,7 @@ help:
 	@echo "make rtr_port-synth | -floorplan | -place | -trial-route | -cts | -cts-timing | -route | -final"
 	@echo "     rtr_port-final-timing | -abstract"
 	@echo "make ci-flow        rtr_port through global placement, with its checks"
+	@echo "make handoff        views of both levels for the chip in build/handoff (OUT=..., RUN=...)"
 
 # PORT PARTITION
 PORT_CONFIG = $(CURDIR)/flow/rtr_port/config.mk
@@ -166,5 +167,6 @@ ci-flow: rtr_port-gplace
 
 -include flow/checks.mk
 -include flow/sim_checks.mk
+-include flow/handoff.mk
 include flow/ci.mk
 include flow/signoff.mk

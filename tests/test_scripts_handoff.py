@@ -1,0 +1,165 @@
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+SCRIPTS = ROOT / "scripts"
+sys.path.insert(0, str(SCRIPTS))
+
+import handoff  # noqa: E402
+
+PORT_RESULTS = Path("build/rtr_port/results/ihp-sg13g2/rtr_port/eco")
+TOP_RESULTS = Path("build/rtr_top/results/ihp-sg13g2/rtr_top/eco")
+
+
+def run_script(name, *arguments):
+    done = subprocess.run([sys.executable, str(SCRIPTS / name), *map(str, arguments)], cwd=ROOT,
+                          capture_output=True, text=True, timeout=120)
+    return done.returncode, done.stdout.strip().splitlines()
+
+
+# A SMALL TREE OF FINAL RESULTS
+# Databases and GDS are stand-in bytes: the input checks read only their presence and dates
+
+@pytest.fixture
+def tree(tmp_path):
+    root = tmp_path / "project"
+    files = {
+        "signoff/rtr_port.toml": "handoff_port.toml",
+        "signoff/rtr_top.toml": "handoff_top.toml",
+        "constraints/rtr_port.func.sdc": "handoff_port.func.sdc",
+        "constraints/rtr_port.shift.sdc": "handoff_port.shift.sdc",
+        "constraints/rtr_top.func.sdc": "handoff_top.func.sdc",
+        "constraints/rtr_top.shift.sdc": "handoff_top.shift.sdc",
+        PORT_RESULTS / "rtr_port.lef": "handoff_port.lef",
+        PORT_RESULTS / "scan_chains.txt": "handoff_port_chains.txt",
+        TOP_RESULTS / "scan_chains.txt": "handoff_top_chains.txt",
+    }
+    for corner in ("slow", "typ", "fast"):
+        files[PORT_RESULTS / f"rtr_port_{corner}.lib"] = f"handoff_port_{corner}.lib"
+    for target, case in files.items():
+        (root / target).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(CASES / case, root / target)
+    for results in (PORT_RESULTS, TOP_RESULTS):
+        (root / results / "6_final.odb").write_bytes(b"database")
+        (root / results / "6_final.gds").write_bytes(b"layout")
+    (root / "runs").mkdir()
+    (root / "runs" / "rtr_top_final_53.rst").write_text("record\n")
+
+    for level, results in (("rtr_port", PORT_RESULTS), ("rtr_top", TOP_RESULTS)):
+        folder = root / "build" / "signoff" / level
+        (folder / "layout").mkdir(parents=True)
+        (folder / "layout" / "export.tcl").write_text(f'set ::so::odb "{root / results / "6_final.odb"}"\n')
+        (folder / "parasitics").mkdir()
+        for corner in handoff.CORNERS.values():
+            shutil.copyfile(CASES / f"handoff_{level.split('_')[1]}.spef", folder / "parasitics" / f"{corner}.spef")
+
+    # Every view is an hour younger than its database
+    for path in root.rglob("*"):
+        if path.is_file():
+            os.utime(path, (1_000_000, 1_000_000 + (0 if path.suffix == ".odb" else 3600)))
+    return root
+
+
+def check(root, *extra):
+    return run_script("handoff.py", "--root", root, "--out", root / "build" / "handoff", "--inputs-only", *extra)
+
+
+def test_handoff_inputs_pass_on_a_complete_tree(tree):
+    code, lines = check(tree, "--run", "rtr_top_final_53")
+    assert lines[-1] == "INPUTS PASS", lines
+    assert code == 0
+
+
+def test_handoff_fails_without_the_parasitics_of_a_corner(tree):
+    missing = tree / "build" / "signoff" / "rtr_top" / "parasitics" / "typ_1p20V_25C.spef"
+    missing.unlink()
+    code, lines = check(tree)
+    assert lines[-1] == "FAIL"
+    assert code != 0
+    assert f"FAIL: rtr_top parasitics at typ_1p20V_25C: no file {missing}" in lines
+
+
+def test_handoff_fails_on_a_view_older_than_its_database(tree):
+    stale = tree / PORT_RESULTS / "rtr_port_fast.lib"
+    os.utime(stale, (999_000, 999_000))
+    code, lines = check(tree)
+    assert code != 0
+    assert any(line.startswith("FAIL: rtr_port Liberty view at fast") and "is older than its database" in line
+               for line in lines), lines
+
+
+def test_handoff_fails_on_a_timing_view_without_shift_arcs(tree):
+    shutil.copyfile(CASES / "handoff_port_func_only.lib", tree / PORT_RESULTS / "rtr_port_slow.lib")
+    os.utime(tree / PORT_RESULTS / "rtr_port_slow.lib", (1_003_600, 1_003_600))
+    code, lines = check(tree)
+    assert code != 0
+    assert any("at slow" in line and "has no shift arcs" in line for line in lines), lines
+    assert not any("at typ" in line for line in lines)
+
+
+def test_handoff_fails_on_parasitics_of_another_database(tree):
+    export = tree / "build" / "signoff" / "rtr_port" / "layout" / "export.tcl"
+    export.write_text(f'set ::so::odb "{tree / "build/rtr_port/results/ihp-sg13g2/rtr_port/base/6_final.odb"}"\n')
+    code, lines = check(tree)
+    assert code != 0
+    assert any(line.startswith("FAIL: rtr_port parasitics: sign-off extracted") for line in lines), lines
+
+
+def test_handoff_stops_before_its_tools_without_a_database(tree):
+    (tree / TOP_RESULTS / "6_final.odb").unlink()
+    out = tree / "build" / "handoff"
+    code, lines = run_script("handoff.py", "--root", tree, "--out", out)
+    assert lines[-1] == "FAIL"
+    assert code != 0
+    assert any(line.startswith("FAIL: rtr_top database: no file") for line in lines)
+    assert not (out / "MANIFEST.txt").exists()
+
+
+def test_handoff_names_no_run_that_has_no_record(tree):
+    code, lines = check(tree, "--run", "rtr_top_final_99")
+    assert code != 0
+    assert "FAIL: no run record runs/rtr_top_final_99.rst" in lines
+
+
+# SCAN CHAIN ROWS
+
+def traced(*flops, port="scan_out[0]", clock="clk_core"):
+    return {"steps": [{"flop": flop, "clock": clock} for flop in flops] + [{"port": port}], "fault": None}
+
+
+def test_scan_rows_follow_a_partition_chain_through_the_top():
+    listed = handoff.read_chain_list(CASES / "handoff_port_chains.txt")
+    faults = []
+    port_rows = handoff.chain_rows("rtr_port", listed, {
+        "0": traced(r"u_credit.count_q\[0\]$_DFFE_PN0P_", r"u_credit.count_q\[1\]$_DFFE_PN0P_"),
+        "1": traced(r"u_decoder.sym_q\[1\]$_DFF_PN0_", port="scan_out[1]", clock="rx_clk")}, {}, faults)
+    assert faults == []
+    assert port_rows[0]["first"] == "u_credit.count_q[0]$_DFFE_PN0P_"
+    assert port_rows[1]["scan_out"] == "scan_out[1]"
+
+    passing = {"steps": [{"block": "u_port2", "master": "rtr_port", "index": 1, "clocks": {"rx_clk": "rx_clk2"}},
+                         {"port": "scan_out[7]"}], "fault": None}
+    top_rows = handoff.chain_rows("rtr_top", {7: {"clock": "partition", "length": 0, "flops": []}}, {"7": passing},
+                                  {("rtr_port", row["chain"]): row for row in port_rows}, faults)
+    assert faults == []
+    assert top_rows == [{"chain": 7, "clock": "rx_clk2", "length": 1, "scan_in": "scan_in[7]",
+                         "scan_out": "scan_out[7]", "first": "u_port2/u_decoder.sym_q[1]$_DFF_PN0_",
+                         "last": "u_port2/u_decoder.sym_q[1]$_DFF_PN0_", "derived": "ports,clock,length,first,last"}]
+
+
+def test_scan_rows_fail_where_the_database_and_the_list_part():
+    listed = handoff.read_chain_list(CASES / "handoff_port_chains.txt")
+    faults = []
+    rows = handoff.chain_rows("rtr_port", listed, {
+        "0": traced(r"u_credit.count_q\[1\]$_DFFE_PN0P_", r"u_credit.count_q\[0\]$_DFFE_PN0P_"),
+        "1": traced(r"u_decoder.sym_q\[1\]$_DFF_PN0_", port="scan_out[1]", clock="clk_core")}, {}, faults)
+    assert rows == []
+    assert faults == ["rtr_port chain 0: the database chains 2 flops, the flow's list 2; they part at position 0",
+                      "rtr_port chain 1: the list says clock rx_clk, the flops are clocked from clk_core"]
+
