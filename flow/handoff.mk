@@ -8,8 +8,16 @@ HANDOFF_PYTHON ?= python3
 OUT ?= $(HANDOFF_ROOT)/build/handoff
 RUN ?=
 
-.PHONY: handoff
+.PHONY: handoff doc-schedule
 
 handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py --out $(OUT) $(if $(strip $(RUN)),--run $(RUN))
 
+# SKEW SCHEDULE TABLE
+# doc/skew_schedule.rst from the schedule and the top's last clock report; RUN names the report's run record
+SCHEDULE_LOG ?= $(HANDOFF_ROOT)/build/checks_clock_top.log
+
+doc-schedule:
+	@test -n "$(strip $(RUN))" || { echo "doc-schedule: name the clock report's run record, RUN=rtr_top_..."; exit 1; }
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/schedule_table.py --log $(SCHEDULE_LOG) --run $(RUN) \
+	  --schedule $(HANDOFF_ROOT)/constraints/skew_schedule.csv --out $(HANDOFF_ROOT)/doc/skew_schedule.rst
