@@ -169,7 +169,7 @@ def test_scan_rows_fail_where_the_database_and_the_list_part():
 def test_schedule_table_matches_register_names_to_the_report(tmp_path):
     out = tmp_path / "skew_schedule.rst"
     code, lines = run_script("schedule_table.py", "--schedule", CASES / "handoff_schedule.csv",
-                             "--log", CASES / "handoff_clock.log", "--run", "rtr_top_final_53", "--out", out)
+                             "--log", CASES / "handoff_clock_report.txt", "--run", "rtr_top_final_53", "--out", out)
     assert lines[-1] == f"PASS: {out}", lines
     assert code == 0
     text = out.read_text()
@@ -182,7 +182,7 @@ def test_schedule_table_matches_register_names_to_the_report(tmp_path):
 def test_schedule_table_fails_on_a_sink_with_no_measured_line(tmp_path):
     out = tmp_path / "skew_schedule.rst"
     code, lines = run_script("schedule_table.py", "--schedule", CASES / "handoff_schedule.csv",
-                             "--log", CASES / "handoff_clock_missing.log", "--run", "rtr_top_final_53", "--out", out)
+                             "--log", CASES / "handoff_clock_report_missing.txt", "--run", "rtr_top_final_53", "--out", out)
     assert code != 0
     assert lines[-1] == "FAIL: u_port2/g_xp[0].u_xp.head_q[3]$_DFFE_PN0P_/CLK: no measured line at typ"
     assert not out.exists()
