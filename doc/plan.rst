@@ -152,7 +152,7 @@ Clocks, modes and resets
      - 9.998 ns (100 MHz + 200 ppm)
      - decoder, framer, FIFO write side
    * - ``scan_clk``
-     - port, south edge
+     - port, south edge; a partition's pin on its north edge beside ``clk_core``
      - 40 ns
      - every flop in shift mode
 
@@ -371,17 +371,25 @@ The enables are short (an OR of a few registers): the worst, the top's
 request OR from the partitions' ``xp_req`` registers, has about 5 ns at the
 slow corner. Each gate adds its delay (about 0.25 ns at the slow corner) to
 its group's insertion, which the tree stage balances against the free group;
-the mean budget and the 5.1 ns limit are kept by smaller trees below the
-gates (the top's tree uses ``buf_8`` with ``buf_16`` only at the root).
+the top's clock script measures and pads each group after the tree is
+built, and the mean budget and the 5.1 ns limit are checked on the routed
+design.
 
-Shift-mode clocks at the top. ``scan_clk`` enters through one root buffer
-beside the core root mux, and from there feeds the core mux, a trunk to each
-partition's ``scan_clk`` pin, and the ``clk_cfg`` mux through delay cells.
-Each is padded so that its arrival in shift equals the functional one: a
-partition's ``scan_clk`` pin is fed early by the partition's shift-mode
-insertion to its core tree, as its ``clk_core`` pin is by the functional one,
-and the ``clk_cfg`` mux's scan input by the divider's clock-to-output and
-buffer. The shift skew between trees is then the functional skew.
+Shift-mode clocks at the top. In the first top run (runs/rtr_top_final_53)
+``scan_clk`` reached the partitions' pins on their south edges straight from
+the port, 1.3 ns or more ahead of the top's trees, and the ``clk_cfg`` mux
+ahead of the divider's delay: flat shift hold failed by 1.27 ns and the top's
+own shift hold by 0.18 ns. A partition's ``scan_clk`` pin now stands on its
+north edge beside ``clk_core`` (a change from the first plan's pin table, for
+that cause), and the top feeds it from a trunk that runs beside the
+``clk_core`` trunk, with the same buffers at the same places, taken from the
+``scan_clk`` net at the core root mux. The ``clk_cfg`` mux's scan input is fed
+from the same point through delay cells that stand for the divider's
+clock-to-output and buffer. Each group is then padded so that its arrival in
+shift, less the core root's, equals the functional one: a partition by its
+own shift-mode insertion to its core tree (written beside its views), against
+its functional one. The shift skew between trees is then the functional
+skew, and the trunks, built alike, scale alike over the corners.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@ include = "signoff/rtr_top.limits.toml"
 design = "designs/rtr_top.json"
 # clk_cfg is clk_core divided by two on the block, so their edges keep a fixed phase
 related_clocks = [["clk_cfg", "clk_core"]]
-patience = 4
+patience = 10
 
 [vars]
 results = "build/rtr_top/results/ihp-sg13g2/rtr_top/eco"

@@ -58,6 +58,7 @@ export ENABLE_DPO = 0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts.tcl
 # Detailed routing moved hold at the SRAM write ports by up to 0.09 ns against the global route's estimate
 export HOLD_SLACK_MARGIN = 0.1

@@ -6,6 +6,7 @@
 # arrival at the slow corner.
 source $::env(COMMON_FLOW)/floorplan.tcl
 source $::env(COMMON_FLOW)/clock_schedule.tcl
+source $::env(COMMON_FLOW)/clock_tree.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set corner slow
@@ -118,6 +119,7 @@ foreach {term prefix} {clk_core clock_core_trunk clk_cfg clock_cfg_trunk} {
     lassign [$bterm getFirstPinLocation] found source_x source_y
     set source_y [expr { $source_y - [ord::microns_to_dbu 20] }]
   }
+  dict set trunk_sources $term [list $source_x $source_y]
   foreach tap [build_trunk $prefix $source_net $source_x $source_y $trunk_y [dict get $trunk_sinks $term]] {
     lappend taps [list $term {*}$tap]
   }
@@ -227,6 +229,123 @@ foreach tap $taps {
 dict for {group measure} $measures {
   utl::info FLW 955 [format "clock balance: %s %.3f ns after padding (target %.3f)" $group [{*}$measure] $target]
 }
+
+# SCAN CLOCK ENTRY
+# In shift mode the core root mux passes scan_clk. Each partition's scan_clk pin is fed from the scan_clk net at that
+# mux by a trunk beside the clk_core trunk, with its buffers at the same places, and the clk_cfg mux's scan input by a
+# chain of its own. Every group is then padded until its shift arrival, less its functional one, is the same for all:
+# the core root mux, the clk_cfg mux, and each partition with its own insertion from each pin.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set core_mux [$block findInst u_core_mux.u_cell]
+set cfg_mux [$block findInst u_cfg_mux.u_cell]
+set scan_net [[$core_mux findITerm A1] getNet]
+if { $scan_net eq "NULL" } {
+  utl::error FLW 957 "scan clock entry: the core root mux has no scan input"
+}
+set scan_sinks {}
+set dangling {}
+foreach partition [$block getInsts] {
+  if { ![[$partition getMaster] isBlock] } {
+    continue
+  }
+  set iterm [$partition findITerm scan_clk]
+  lappend dangling [$iterm getNet]
+  $iterm disconnect
+  set box [$iterm getBBox]
+  lappend scan_sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMax]]
+}
+set cfg_scan [$cfg_mux findITerm A1]
+lappend dangling [$cfg_scan getNet]
+$cfg_scan disconnect
+set removed 0
+foreach net $dangling {
+  if { $net ne "NULL" && $net ne $scan_net } {
+    incr removed [remove_dangling_buffers $net]
+  }
+}
+utl::info FLW 958 "scan clock entry: [llength $scan_sinks] partition pins and the clk_cfg mux taken off, $removed buffers removed"
+
+lassign [dict get $trunk_sources clk_core] source_x source_y
+set scan_taps [build_trunk clock_scan_trunk $scan_net $source_x [expr { $source_y - $row_height }] \
+  [expr { $trunk_y + $row_height }] $scan_sinks]
+lassign [$cfg_mux getLocation] cfg_x cfg_y
+lassign [$core_mux getLocation] core_x core_y
+set cfg_taps [build_trunk clock_scan_cfg $scan_net $core_x [expr { $core_y - $row_height }] $cfg_y \
+  [list [list $cfg_scan $cfg_x $cfg_y]]]
+
+create_clock -name scan_balance -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+estimate_parasitics -placement
+
+proc pin_of { inst term } {
+  return [sta::find_pin [$inst getName]/$term]
+}
+proc shift_offset { shift_pin shift_extra func_pin func_clock func_extra corner } {
+  set shift [clock_arrival $shift_pin scan_balance $corner rise]
+  set func [clock_arrival $func_pin $func_clock $corner rise]
+  if { $shift eq "" || $func eq "" } {
+    utl::error FLW 959 "scan clock entry: no arrival at [get_full_name $shift_pin] or [get_full_name $func_pin]"
+  }
+  return [expr { $shift + $shift_extra - $func - $func_extra }]
+}
+
+set shift_insertion [dict create]
+foreach {corner_name} {slow fast} {
+  dict set shift_insertion $corner_name [partition_insertion $corner_name]
+}
+proc partition_key { insertion key } {
+  if { ![dict exists $insertion $key] } {
+    utl::error FLW 964 "scan clock entry: the partition's insertion file has no $key line"
+  }
+  return [dict get $insertion $key]
+}
+set shift_groups [dict create]
+dict set shift_groups core_mux [list [pin_of $core_mux A1] 0.0 [pin_of $core_mux A0] clk_core 0.0]
+dict set shift_groups cfg_mux [list [pin_of $cfg_mux A1] 0.0 [pin_of $cfg_mux A0] clk_cfg 0.0]
+foreach sink $scan_sinks {
+  set partition [[lindex $sink 0] getInst]
+  dict set shift_groups [$partition getName] [list [pin_of $partition scan_clk] scan_clk/core \
+    [pin_of $partition clk_core] clk_core clk_core]
+}
+proc shift_measure { group corner } {
+  lassign [dict get $::rtr_top_shift_groups $group] shift_pin shift_key func_pin func_clock func_key
+  set insertion [dict get $::rtr_top_shift_insertion $corner]
+  set shift_extra [expr { [string is double $shift_key] ? $shift_key : [partition_key $insertion $shift_key] }]
+  set func_extra [expr { [string is double $func_key] ? $func_key : [partition_key $insertion $func_key] }]
+  return [shift_offset $shift_pin $shift_extra $func_pin $func_clock $func_extra $corner]
+}
+set ::rtr_top_shift_groups $shift_groups
+set ::rtr_top_shift_insertion $shift_insertion
+
+set shift_target -1e9
+foreach group [dict keys $shift_groups] {
+  set value [shift_measure $group slow]
+  utl::info FLW 965 [format "scan clock entry: %s shift less functional arrival %.3f ns before padding" $group $value]
+  set shift_target [expr { max($shift_target, $value) }]
+}
+utl::info FLW 966 [format "scan clock entry: every group to %.3f ns at the slow corner" $shift_target]
+
+lassign [$core_mux getLocation] mux_x mux_y
+pad_group [$scan_net getName] [list [pin_of $core_mux A1]] [list shift_measure core_mux slow] $shift_target \
+  $tolerance [list [to_microns $mux_x] [to_microns $mux_y]]
+foreach tap [concat $cfg_taps $scan_taps] {
+  lassign $tap iterm cell
+  set group [expr { [[$iterm getInst] getName] eq [$cfg_mux getName] ? "cfg_mux" : [[$iterm getInst] getName] }]
+  lassign [$cell getLocation] tap_x tap_y
+  pad_group [[[$cell findITerm A] getNet] getName] [list [pin_of $cell A]] [list shift_measure $group slow] \
+    $shift_target $tolerance [list [to_microns $tap_x] [to_microns $tap_y]]
+}
+foreach corner_name {slow fast} {
+  foreach group [dict keys $shift_groups] {
+    utl::info FLW 967 [format "scan clock entry: %s %s shift less functional arrival %.3f ns after padding" \
+      $corner_name $group [shift_measure $group $corner_name]]
+  }
+}
+delete_clock [get_clocks scan_balance]
+
+# FAN-OUT OF THE TREE BUILDER'S BUFFERS
+split_clock_fanout 8
 
 # The trunks and pads keep their cells through repair
 foreach inst [$block getInsts] {

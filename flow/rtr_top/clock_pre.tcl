@@ -28,3 +28,9 @@ set iterm [$divider findITerm CLK]
 lappend ::rtr_top_detached [list [$divider getName] CLK [[$iterm getNet] getName]]
 $iterm disconnect
 utl::info FLW 952 "clock pins: [llength $::rtr_top_detached] pins taken off the trees"
+
+# ROOT GATES
+source $::env(COMMON_FLOW)/clock_tree.tcl
+place_root_gates
+detailed_placement -max_displacement $::env(RTR_TOP_DISPLACEMENT)
+check_placement -verbose

@@ -1,0 +1,104 @@
+# ROOT GATES
+# A clock gate fed straight by a root multiplexer stands beside it. The always-running tree above the gate is then a
+# few microns long, and everything the tree builder hangs below the gate stops with it.
+proc place_root_gates { } {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set root [$driver getInst]
+    lassign [$root getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 960 "root gates: [$inst getName] beside [$root getName]"
+    incr moved
+  }
+  if { $moved == 0 } {
+    utl::error FLW 961 "root gates: no clock gate is fed by a root multiplexer"
+  }
+  return $moved
+}
+
+# CLOCK FAN-OUT
+# The tree builder's root buffer of a gated branch can drive more loads than the kit's fan-out limit. Such a buffer
+# gets a twin on its input net, and the twins take the loads west and east of their median.
+proc split_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set split 0
+  set pending [list]
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" } {
+      lappend pending $net
+    }
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      set name [expr { $driver eq "NULL" ? "a port" : [[$driver getInst] getName] }]
+      utl::warn FLW 962 "clock fan-out: [$net getName] from $name has [llength $loads] loads and no buffer to split"
+      continue
+    }
+    set buffer [$driver getInst]
+    set ordered [lsort -real -index 0 [lmap iterm $loads {
+      set box [$iterm getBBox]
+      list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] $iterm
+    }]]
+    set east [lrange $ordered [expr { [llength $ordered] / 2 }] end]
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $twin setLocation $buffer_x $buffer_y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    foreach entry $east {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    utl::info FLW 963 "clock fan-out: [$net getName] split, [llength $east] of [llength $loads] loads to [$twin getName]"
+    incr split
+    lappend pending $net $twin_net [[$buffer findITerm A] getNet]
+  }
+  return $split
+}
+
+# DANGLING BUFFERS
+# Buffers left without loads once their net's pins are taken elsewhere, back towards the net's source
+proc remove_dangling_buffers { net } {
+  set removed 0
+  while { $net ne "NULL" } {
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] > 0 || [llength [$net getBTerms]] > 0 } {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
