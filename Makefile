@@ -61,10 +61,10 @@ rtr_port-trial-route: rtr_port-place
 # The tree, the skew schedule and the functional repair come first. Hold is then repaired again in shift mode, in a
 # session of its own, since scan_clk replaces every functional clock there.
 rtr_port-cts: rtr_port-place
-	@$(PORT_STAGE) cts --after place --files $(PORT_SDC) $(PORT_SCHEDULE) flow/rtr_port/shift_hold.tcl \
+	@$(PORT_STAGE) cts --after place --files $(PORT_SDC) $(PORT_SCHEDULE) flow/common/shift_hold.tcl \
 	  --outputs $(PORT_RESULTS)/4_cts.odb -- bash -c '\
 	  $(PORT_ORFS) do-4_1_cts SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) && \
-	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
+	  $(PORT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
 	    SHIFT_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc && \
 	  cp $(PORT_RESULTS)/4_2_cts_shift.odb $(PORT_RESULTS)/4_cts.odb'
 

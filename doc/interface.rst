@@ -325,12 +325,7 @@ Partition to top
      - clk_core
      - south
      - credits and link
-   * - ``scan_clk``
-     - in
-     -
-     - north, beside ``clk_core``
-     - test clock
-   * - ``scan_mode``, ``scan_en``, ``scan_in[2:0]``
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[2:0]``
      - in
      -
      - south

@@ -152,7 +152,7 @@ Clocks, modes and resets
      - 9.998 ns (100 MHz + 200 ppm)
      - decoder, framer, FIFO write side
    * - ``scan_clk``
-     - port, south edge; a partition's pin on its north edge beside ``clk_core``
+     - port, south edge
      - 40 ns
      - every flop in shift mode
 
@@ -376,20 +376,23 @@ built, and the mean budget and the 5.1 ns limit are checked on the routed
 design.
 
 Shift-mode clocks at the top. In the first top run (runs/rtr_top_final_53)
-``scan_clk`` reached the partitions' pins on their south edges straight from
-the port, 1.3 ns or more ahead of the top's trees, and the ``clk_cfg`` mux
-ahead of the divider's delay: flat shift hold failed by 1.27 ns and the top's
-own shift hold by 0.18 ns. A partition's ``scan_clk`` pin now stands on its
-north edge beside ``clk_core`` (a change from the first plan's pin table, for
-that cause), and the top feeds it from a trunk that runs beside the
-``clk_core`` trunk, with the same buffers at the same places, taken from the
-``scan_clk`` net at the core root mux. The ``clk_cfg`` mux's scan input is fed
-from the same point through delay cells that stand for the divider's
-clock-to-output and buffer. Each group is then padded so that its arrival in
-shift, less the core root's, equals the functional one: a partition by its
-own shift-mode insertion to its core tree (written beside its views), against
-its functional one. The shift skew between trees is then the functional
-skew, and the trunks, built alike, scale alike over the corners.
+``scan_clk`` reached the partitions' pins straight from the port, 1.3 ns or
+more ahead of the top's trees, and the ``clk_cfg`` mux ahead of the
+divider's delay: flat shift hold failed by 1.27 ns and the top's own shift
+hold by 0.18 ns. Now ``scan_clk`` enters through one root buffer at its port
+in the middle channel. A trunk of ``buf_16`` along the rows under the
+partitions feeds their ``scan_clk`` pins on the south edges, and a chain up
+the middle channel feeds the core root mux and, from there, the ``clk_cfg``
+mux through cells that stand for the divider's clock-to-output and buffer.
+Each group is then padded so that its arrival in shift, less its functional
+arrival, is the same for all: a partition counts its own shift-mode
+insertion to its core tree from the ``scan_clk`` pin (written beside its
+views) against its functional one from ``clk_core``. The shift skew between
+trees is then the functional skew at the slow corner; the flow reports the
+fast corner's too. A partition's ``scan_clk`` pin stays on its south edge: on
+the north edge beside ``clk_core`` it would put the lane tree 1.4 ns after the
+mean of ``scan_clk`` in the partition alone, over the 1.2 ns port-register
+bar (runs/rtr_port_final_53: +0.78 ns now).
 
 Floorplan
 ---------

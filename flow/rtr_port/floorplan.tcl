@@ -58,8 +58,7 @@ proc crosspoint_pins { dest } {
   return [concat [bus_bits xp_data$dest] [list "xp_valid\[$dest\]" "xp_req\[$dest\]" \
     "xp_last\[$dest\]" "xp_gnt\[$dest\]"]]
 }
-# scan_clk stands beside clk_core, so that in shift mode it enters the core tree where clk_core does
-set core_pins [concat [bus_bits stat_event] tbl_live tbl_valid clk_core scan_clk rst_core_n]
+set core_pins [concat [bus_bits stat_event] tbl_live tbl_valid clk_core rst_core_n]
 set table_pins [concat clk_cfg rst_cfg_n tbl_wr_en [bus_bits tbl_wr_addr] [bus_bits tbl_wr_data]]
 set pin_layer_ns Metal4
 # Every channel's ends lie along an SRAM's pin side, whose escapes fill the first few microns of Metal2 and Metal4
@@ -74,7 +73,7 @@ place_pin_groups [list [crosspoint_pins 2] [lreverse [crosspoint_pins 3]]] north
 # The lane enters west of the route table, with rx_clk amid its symbols
 set lane_pins [concat rx_rst_n [lrange [bus_bits rx_sym] 0 9] rx_clk [lrange [bus_bits rx_sym] 10 19] \
   [bus_bits rx_credit] rx_link]
-set test_pins [concat scan_mode scan_en [bus_bits scan_in] [bus_bits scan_out]]
+set test_pins [concat scan_clk scan_mode scan_en [bus_bits scan_in] [bus_bits scan_out]]
 set table_west [lindex $table_box 0]
 place_pins_along $lane_pins south [expr {$core_x0 + 60}] [expr {$table_west - 120}] $pin_layer_ns
 place_pins_along $test_pins south [expr {$table_west - 110}] [expr {$table_west - 30}] $pin_layer_ns

@@ -10,7 +10,7 @@ source $::env(COMMON_FLOW)/clock_tree.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set corner slow
-set tolerance 0.05
+set tolerance 0.03
 set_propagated_clock [all_clocks]
 
 proc partition_insertion { corner } {
@@ -39,7 +39,7 @@ proc new_clock_buffer { name master x y input_net } {
 # A root buffer beside the source, then a spine to the west and one to the east, and a tap buffer beside each sink
 # pin fed from the spine buffer nearest to it. A buf_16 drives 450 um of clock wire with little slew, and each
 # stage costs about 0.1 ns at the slow corner, so the spine's buffers stand that far apart.
-proc build_trunk { prefix source_net source_x source_y trunk_y sinks } {
+proc build_trunk { prefix source_net source_x source_y trunk_y sinks { tap_y "" } } {
   set step [ord::microns_to_dbu 450]
   set root_net [new_clock_buffer ${prefix}_root sg13g2_buf_16 $source_x $source_y $source_net]
   set taps {}
@@ -68,7 +68,8 @@ proc build_trunk { prefix source_net source_x source_y trunk_y sinks } {
       lassign $sink iterm x y
       set k [expr { min([llength $spine] - 2, round(abs($x - $source_x) / double($step))) }]
       set name ${prefix}_tap_[[$iterm getInst] getName]
-      set tap_net [new_clock_buffer $name sg13g2_buf_16 $x [expr { $y + [ord::microns_to_dbu 8] }] \
+      set tap_row [expr { $tap_y eq "" ? $y + [ord::microns_to_dbu 8] : $tap_y }]
+      set tap_net [new_clock_buffer $name sg13g2_buf_16 $x $tap_row \
         [lindex $spine [expr { $k + 1 }]]]
       $iterm connect $tap_net
       lappend taps [list $iterm [[ord::get_db_block] findInst $name]]
@@ -231,18 +232,23 @@ dict for {group measure} $measures {
 }
 
 # SCAN CLOCK ENTRY
-# In shift mode the core root mux passes scan_clk. Each partition's scan_clk pin is fed from the scan_clk net at that
-# mux by a trunk beside the clk_core trunk, with its buffers at the same places, and the clk_cfg mux's scan input by a
-# chain of its own. Every group is then padded until its shift arrival, less its functional one, is the same for all:
-# the core root mux, the clk_cfg mux, and each partition with its own insertion from each pin.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+# In shift mode every root mux passes scan_clk, which enters at its port in the middle channel on the south edge. The
+# channels hold no cells, so a root buffer in the row under the partitions drives a trunk of buf_16 along that row to
+# each partition's scan_clk pin on its south edge, and a second one drives the channel's wire up to the core root
+# mux, beside which a chain of its own starts for the clk_cfg mux. Every group is then padded until its arrival in
+# shift, less its functional one, is the same for all: the core root mux, the clk_cfg mux, and each partition with
+# its own insertion from each pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bottom_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
 set core_mux [$block findInst u_core_mux.u_cell]
 set cfg_mux [$block findInst u_cfg_mux.u_cell]
-set scan_net [[$core_mux findITerm A1] getNet]
-if { $scan_net eq "NULL" } {
-  utl::error FLW 957 "scan clock entry: the core root mux has no scan input"
+set scan_port [$block findBTerm scan_clk]
+if { $scan_port eq "NULL" || $core_mux eq "NULL" || $cfg_mux eq "NULL" } {
+  utl::error FLW 957 "scan clock entry: no scan_clk port or no root mux"
 }
+set port_net [$scan_port getNet]
+lassign [$scan_port getFirstPinLocation] found port_x port_y
+
 set scan_sinks {}
 set dangling {}
 foreach partition [$block getInsts] {
@@ -253,25 +259,30 @@ foreach partition [$block getInsts] {
   lappend dangling [$iterm getNet]
   $iterm disconnect
   set box [$iterm getBBox]
-  lappend scan_sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMax]]
+  lappend scan_sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin]]
 }
-set cfg_scan [$cfg_mux findITerm A1]
-lappend dangling [$cfg_scan getNet]
-$cfg_scan disconnect
+foreach mux [list $core_mux $cfg_mux] {
+  set iterm [$mux findITerm A1]
+  lappend dangling [$iterm getNet]
+  $iterm disconnect
+}
 set removed 0
 foreach net $dangling {
-  if { $net ne "NULL" && $net ne $scan_net } {
+  if { $net ne "NULL" && $net ne $port_net } {
     incr removed [remove_dangling_buffers $net]
   }
 }
-utl::info FLW 958 "scan clock entry: [llength $scan_sinks] partition pins and the clk_cfg mux taken off, $removed buffers removed"
+utl::info FLW 958 "scan clock entry: [llength $scan_sinks] partition pins and both root muxes taken off, $removed buffers removed"
 
-lassign [dict get $trunk_sources clk_core] source_x source_y
-set scan_taps [build_trunk clock_scan_trunk $scan_net $source_x [expr { $source_y - $row_height }] \
-  [expr { $trunk_y + $row_height }] $scan_sinks]
-lassign [$cfg_mux getLocation] cfg_x cfg_y
+set scan_taps [build_trunk clock_scan_trunk $port_net $port_x $bottom_y $bottom_y $scan_sinks $bottom_y]
 lassign [$core_mux getLocation] core_x core_y
-set cfg_taps [build_trunk clock_scan_cfg $scan_net $core_x [expr { $core_y - $row_height }] $cfg_y \
+set core_scan_net [new_clock_buffer clock_scan_channel sg13g2_buf_16 $port_x $bottom_y $port_net]
+set core_scan_net [new_clock_buffer clock_scan_core sg13g2_buf_16 $core_x [expr { $core_y - $row_height }] \
+  $core_scan_net]
+[$core_mux findITerm A1] connect $core_scan_net
+lassign [$cfg_mux getLocation] cfg_x cfg_y
+set cfg_scan [$cfg_mux findITerm A1]
+set cfg_taps [build_trunk clock_scan_cfg $core_scan_net $core_x [expr { $core_y - $row_height }] $cfg_y \
   [list [list $cfg_scan $cfg_x $cfg_y]]]
 
 create_clock -name scan_balance -period 40.0 [get_ports scan_clk]
@@ -327,7 +338,7 @@ foreach group [dict keys $shift_groups] {
 utl::info FLW 966 [format "scan clock entry: every group to %.3f ns at the slow corner" $shift_target]
 
 lassign [$core_mux getLocation] mux_x mux_y
-pad_group [$scan_net getName] [list [pin_of $core_mux A1]] [list shift_measure core_mux slow] $shift_target \
+pad_group [$core_scan_net getName] [list [pin_of $core_mux A1]] [list shift_measure core_mux slow] $shift_target \
   $tolerance [list [to_microns $mux_x] [to_microns $mux_y]]
 foreach tap [concat $cfg_taps $scan_taps] {
   lassign $tap iterm cell

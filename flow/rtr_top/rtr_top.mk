@@ -59,9 +59,16 @@ rtr_top-congestion: rtr_top-place
 	  $(RTR_TOP_ORFS) run ODB=$(RTR_TOP_RESULTS)/3_place.odb REPORT=$(RTR_TOP_REPORTS)/band_congestion.rpt \
 	  RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/congestion.tcl RUN_LOG_NAME_STEM=band_congestion
 
+# The trees and the functional repair first, then hold again in shift mode in a session of its own, with the
+# partition's shift arcs from its views
 rtr_top-cts: rtr_top-place
-	@$(RTR_TOP_STAGE) cts --after place --outputs $(RTR_TOP_RESULTS)/4_cts.odb -- \
-	  $(RTR_TOP_ORFS) do-cts
+	@$(RTR_TOP_STAGE) cts --after place --files $(RTR_TOP_ROOT)/flow/common/shift_hold.tcl \
+	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc --outputs $(RTR_TOP_RESULTS)/4_cts.odb -- bash -c '\
+	  $(RTR_TOP_ORFS) do-4_1_cts && \
+	  $(RTR_TOP_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift \
+	    SHIFT_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc && \
+	  cp $(RTR_TOP_RESULTS)/4_2_cts_shift.odb $(RTR_TOP_RESULTS)/4_cts.odb && \
+	  $(RTR_TOP_ORFS) $(RTR_TOP_RESULTS)/4_cts.sdc'
 
 rtr_top-route: rtr_top-cts
 	@$(RTR_TOP_STAGE) route --after cts --outputs $(RTR_TOP_RESULTS)/5_route.odb -- \
