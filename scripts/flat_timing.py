@@ -240,8 +240,9 @@ foreach {check side} {setup max hold min} {
 }
 
 # WORST PATHS
-report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 3 > @REPORT@
-report_checks -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 3 >> @REPORT@
+# Clock paths in full, as sign-off reports them, so that the two can be read side by side
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 4 > @REPORT@
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> @REPORT@
 """
 
 
