@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 PDK_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 SRAMS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist")
 # Flow variant of each level's last results, those of its ECO on the routed database
 VARIANTS = {"rtr_port": "eco", "rtr_top": "eco"}
@@ -37,9 +38,11 @@ def existing(path, what):
     return path.resolve()
 
 
+# The cells are timed by the flow platform's Liberty, as the flow and sign-off time them. The kit's own later release
+# gives each input pin a capacitance range, which the timer splits into a larger late and a smaller early load.
 def liberty_files(corner):
     cell_view, sram_view = CORNERS[corner]
-    files = [PDK_LIBS / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{cell_view}.lib"]
+    files = [PLATFORM / "lib" / f"sg13g2_stdcell_{cell_view}.lib"]
     files += [PDK_LIBS / "sg13g2_sram" / "lib" / f"{sram}_{sram_view}.lib" for sram in SRAMS]
     return [existing(path, f"{corner} Liberty") for path in files]
 
@@ -207,8 +210,7 @@ def layout_tcl(layout, lefs):
     layout = existing(layout, "layout")
     if layout.suffix != ".def":
         return [f"read_db {layout}"]
-    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lef"
-    files = [kit / "sg13g2_tech.lef", kit / "sg13g2_stdcell.lef"]
+    files = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"]
     files += [PDK_LIBS / "sg13g2_sram" / "lef" / f"{sram}.lef" for sram in SRAMS]
     files += [Path(lef) for lef in lefs]
     return [f"read_lef {existing(lef, 'LEF')}" for lef in files] + [f"read_def {layout}"]

@@ -1,3 +1,4 @@
+import os
 import re
 import subprocess
 import sys
@@ -20,9 +21,9 @@ CLOCK_TOP = [
 ]
 
 
-def run(script, *arguments):
+def run(script, *arguments, environment=None):
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / script), *arguments],
-                            capture_output=True, text=True, timeout=120)
+                            capture_output=True, text=True, timeout=120, env={**os.environ, **(environment or {})})
     lines = result.stdout.strip().splitlines()
     assert lines and lines[-1] in ("PASS", "FAIL"), result.stdout + result.stderr
     assert (result.returncode == 0) == (lines[-1] == "PASS")
@@ -49,8 +50,27 @@ def test_flat_timing_passes_with_the_block_crossings(tmp_path):
 def test_flat_timing_fails_on_a_short_period(tmp_path):
     verdict, output = run("flat_timing.py", *FLAT_DESIGN, "--modes", "tight", "--corners", "slow", "--out", str(tmp_path))
     assert verdict == "FAIL"
-    assert "FAIL: tight_slow: setup WNS -1.264 ns over 6 endpoints" in output
-    assert "tight_slow setup -1.2640 u_block0/core_ff/Q to u_block1/core_ff/D" in output
+    assert "FAIL: tight_slow: setup WNS -1.2509 ns over 6 endpoints" in output
+    assert "tight_slow setup -1.2509 u_block0/core_ff/Q to u_block1/core_ff/D" in output
+
+
+def test_flat_timing_loads_the_clock_root_alike_early_and_late(tmp_path):
+    verdict, output = run("flat_timing.py", *FLAT_DESIGN, "--modes", "tight", "--corners", "slow", "--out", str(tmp_path))
+    assert verdict == "FAIL"
+    assert "/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" in (tmp_path / "tight_slow.tcl").read_text()
+
+    # The worst path launches and captures through root_buf, once late and once early
+    worst = (tmp_path / "tight_slow.rpt").read_text().split("slack (VIOLATED)")[0]
+    loads = re.findall(r"^\s+6\s+(\S+)\s.*\broot_buf/X\b", worst, re.M)
+    assert len(loads) == 2 and loads[0] == loads[1], loads
+
+
+def test_flat_timing_fails_without_the_flows_cell_library(tmp_path):
+    verdict, output = run("flat_timing.py", *FLAT_DESIGN, "--modes", "func", "--corners", "slow", "--out", str(tmp_path),
+                          environment={"FLOW_HOME": str(tmp_path / "flow")})
+    assert verdict == "FAIL"
+    assert f"slow Liberty: no file {tmp_path}/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" in output
+    assert "FIGURE" not in output
 
 
 def test_flat_timing_fails_without_parasitics(tmp_path):
