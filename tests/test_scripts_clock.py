@@ -58,8 +58,8 @@ def test_clock_report_passes_with_the_divider_on_its_own_line(tmp_path):
     assert float(found["clk_core_skew_slow_ns"]) < 0.6
     assert "slow clk_core 8 sinks: 5 unscheduled, 2 scheduled, 1 tree sources" in output
     assert "slow scheduled u_port1/u_xp.xp_req$_DFF_PN0_/CLK planned +0.600" in output
-    assert "slow clk_core earliest 0.873 ns at u_out.word_q$_DFF_PN0_/CLK" in output
-    assert re.search(r"^clk_core tree source u_cfg_div\.divider\$_DFF_P_/CLK arrives slow 0\.149, typ \d\.\d{3}, "
+    assert "slow clk_core earliest 0.870 ns at u_out.word_q$_DFF_PN0_/CLK" in output
+    assert re.search(r"^clk_core tree source u_cfg_div\.divider\$_DFF_P_/CLK arrives slow 0\.148, typ \d\.\d{3}, "
                      r"fast \d\.\d{3} ns; left out of the unscheduled clk_core sinks as the register that makes "
                      r"clk_cfg from clk_core$", output, re.M)
 
@@ -76,23 +76,23 @@ def test_clock_report_fails_without_the_generated_clock(tmp_path):
     assert verdict == "FAIL"
     assert "slow unclocked u_regs.cfg_q$_DFF_PN0_/CLK: reached by no clock" in output
     assert "FAIL: slow: no clock reaches 1 of the register clock pins" in output
-    assert "slow clk_core earliest 0.149 ns at u_cfg_div.divider$_DFF_P_/CLK" in output
-    assert "FAIL: slow: clk_core skew 0.936 ns among unscheduled sinks is over 0.6 ns" in output
+    assert "slow clk_core earliest 0.148 ns at u_cfg_div.divider$_DFF_P_/CLK" in output
+    assert "FAIL: slow: clk_core skew 0.932 ns among unscheduled sinks is over 0.6 ns" in output
 
 
 def test_clock_report_fails_over_the_insertion_limit(tmp_path):
     verdict, output = report(tmp_path, replaced(TOP, "clock_top.spef", CASES / "clock_top_heavy_root.spef"))
     assert verdict == "FAIL"
     assert failures(output) == [
-        "FAIL: slow: clk_core insertion 6.083 ns at u_port0/u_xp.xp_req$_DFF_PN0_/CLK is over 5.1 ns",
-        "FAIL: slow: mean clk_core arrival 5.421 ns is over the 4.350 ns budget",
+        "FAIL: slow: clk_core insertion 6.076 ns at u_port0/u_xp.xp_req$_DFF_PN0_/CLK is over 5.1 ns",
+        "FAIL: slow: mean clk_core arrival 5.416 ns is over the 4.350 ns budget",
     ]
 
 
 def test_clock_report_fails_on_an_unscheduled_late_sink(tmp_path):
     verdict, output = report(tmp_path, TOP, CASES / "clock_schedule_unscheduled.csv")
     assert verdict == "FAIL"
-    assert failures(output) == ["FAIL: slow: clk_core skew 0.832 ns among unscheduled sinks is over 0.6 ns"]
+    assert failures(output) == ["FAIL: slow: clk_core skew 0.828 ns among unscheduled sinks is over 0.6 ns"]
 
 
 def test_clock_report_fails_on_lane_skew(tmp_path):
@@ -105,7 +105,7 @@ def test_clock_report_fails_off_the_plan(tmp_path):
     verdict, output = report(tmp_path, TOP, CASES / "clock_schedule_off_plan.csv")
     assert verdict == "FAIL"
     assert failures(output) == [
-        f"FAIL: slow: u_port{copy}/u_xp.xp_req$_DFF_PN0_/CLK arrives +0.662 ns from the mean, planned +0.300 ns"
+        f"FAIL: slow: u_port{copy}/u_xp.xp_req$_DFF_PN0_/CLK arrives +0.660 ns from the mean, planned +0.300 ns"
         for copy in (0, 1)
     ]
 

@@ -127,7 +127,7 @@ def test_clock_report_fails_on_an_unscheduled_late_sink(tmp_path):
     schedule.write_text((CASES / "sta_schedule.csv").read_text().splitlines()[0] + "\n")
     verdict, output = run("clock_report.py", *CLOCK_TOP, "--schedule", str(schedule), "--corners", "slow", "--out", str(tmp_path))
     assert verdict == "FAIL"
-    assert "FAIL: slow: clk_core skew 1.300 ns among unscheduled sinks is over 0.6 ns" in output
+    assert "FAIL: slow: clk_core skew 1.296 ns among unscheduled sinks is over 0.6 ns" in output
 
 
 def test_clock_report_fails_on_bad_schedule_rows(tmp_path):

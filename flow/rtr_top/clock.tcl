@@ -233,11 +233,12 @@ dict for {group measure} $measures {
 
 # SCAN CLOCK ENTRY
 # In shift mode every root mux passes scan_clk, which enters at its port in the middle channel on the south edge. The
-# channels hold no cells, so a root buffer in the row under the partitions drives a trunk of buf_16 along that row to
-# each partition's scan_clk pin on its south edge, and a second one drives the channel's wire up to the core root
-# mux, beside which a chain of its own starts for the clk_cfg mux. Every group is then padded until its arrival in
-# shift, less its functional one, is the same for all: the core root mux, the clk_cfg mux, and each partition with
-# its own insertion from each pin.
+# channels hold no cells, so their wires run unbuffered: a buffer at the port drives the channel up to the core root
+# mux, and from there a second buffer drives the same channel down again to a trunk of buf_16 along the row under
+# the partitions, which feeds each partition's scan_clk pin on its south edge. The partitions' path so holds a wire
+# like the core root's, which scales alike over the corners. A chain of its own runs from the core root mux to the
+# clk_cfg mux. Every group is then padded until its arrival in shift, less its functional one, is the same for all:
+# the core root mux, the clk_cfg mux, and each partition with its own insertion from each pin.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bottom_y [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
 set core_mux [$block findInst u_core_mux.u_cell]
@@ -274,12 +275,13 @@ foreach net $dangling {
 }
 utl::info FLW 958 "scan clock entry: [llength $scan_sinks] partition pins and both root muxes taken off, $removed buffers removed"
 
-set scan_taps [build_trunk clock_scan_trunk $port_net $port_x $bottom_y $bottom_y $scan_sinks $bottom_y]
 lassign [$core_mux getLocation] core_x core_y
 set core_scan_net [new_clock_buffer clock_scan_channel sg13g2_buf_16 $port_x $bottom_y $port_net]
 set core_scan_net [new_clock_buffer clock_scan_core sg13g2_buf_16 $core_x [expr { $core_y - $row_height }] \
   $core_scan_net]
 [$core_mux findITerm A1] connect $core_scan_net
+set down_net [new_clock_buffer clock_scan_down sg13g2_buf_16 $port_x $trunk_y $core_scan_net]
+set scan_taps [build_trunk clock_scan_trunk $down_net $port_x $bottom_y $bottom_y $scan_sinks $bottom_y]
 lassign [$cfg_mux getLocation] cfg_x cfg_y
 set cfg_scan [$cfg_mux findITerm A1]
 set cfg_taps [build_trunk clock_scan_cfg $core_scan_net $core_x [expr { $core_y - $row_height }] $cfg_y \
