@@ -13,7 +13,8 @@ module credit_return
   input  logic [4:0]      ingress_return,
   output logic [4:0]      rx_credit,
   output logic            rx_link,
-  output logic            counts_open
+  output logic            counts_open,
+  output logic            active             // the link, the guard or the credit count moves
 );
 
   // LINK
@@ -85,6 +86,12 @@ module credit_return
       wait_q <= step ? 2'(CREDIT_STEP_CYCLES - 1) : wait_q - 2'(wait_q != 2'd0);
     end
   end
+
+  // CLOCK ENABLE
+  // While the link is low the settle count runs or the link waits to rise, and after the rise the guard
+  // counts; neither needs an edge once counts are open. Returned blocks arrive from registers whose
+  // units keep the core gate open themselves.
+  assign active = !rst_n || !lane_rst_n || flush || !counts_open || pending_q != 6'd0 || wait_q != 2'd0;
 
   // GRAY COUNT
   logic [4:0] count_q;

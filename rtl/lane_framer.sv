@@ -2,7 +2,8 @@
 module lane_framer
   import rtr_pkg::*;
 (
-  input  logic            clk,
+  input  logic            clk,              // free-running, for the line errors
+  input  logic            assembly_clk,     // lane gate, for frames and count sets
   input  logic            rst_n,
   input  logic            sym_valid,
   input  logic [1:0][7:0] sym_byte,
@@ -11,7 +12,8 @@ module lane_framer
   input  logic [1:0]      sym_disp_error,
   output logic            entry_valid,
   output fifo_entry_t     entry,
-  output logic            line_error_toggle
+  output logic            line_error_toggle,
+  output logic            active            // enable of the lane gate
 );
 
   // STATE
@@ -145,7 +147,7 @@ module lane_framer
   end
 
   // REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge assembly_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame_q <= 1'b0;
       word_q <= '0;
@@ -170,6 +172,14 @@ module lane_framer
       entry <= out;
     end
   end
+
+  // CLOCK ENABLE
+  // Out of frame and count set, an idle character changes no register above. The entry returns to
+  // zero on the edge after a write, which entry_valid keeps open.
+  logic [1:0] sym_idle;
+
+  assign sym_idle = ~{2{sym_valid}} | (sym_control & {sym_byte[1] == K_IDLE, sym_byte[0] == K_IDLE});
+  assign active = !rst_n || in_frame_q || set_state_q != 2'd0 || entry_valid || !(&sym_idle);
 
   // LINE ERRORS
   // Errors outside frames leave as a toggle, at most one per LINE_ERR_GAP_CYCLES, so that the

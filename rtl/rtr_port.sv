@@ -63,6 +63,28 @@ module rtr_port
     .clk(lane_clk)
   );
 
+  // ROOT GATES
+  // Each root mux feeds a small free group (the decoder, the synchronizers and their checks) and one gate
+  // beside it, so a closed gate stops the whole tree below it.
+  logic gated_core_clk;
+  logic gated_lane_clk;
+  logic core_active;
+  logic lane_active;
+
+  clock_gate u_core_gate (
+    .clk(core_clk),
+    .enable(core_active),
+    .test_enable(scan_en),
+    .gated_clk(gated_core_clk)
+  );
+
+  clock_gate u_lane_gate (
+    .clk(lane_clk),
+    .enable(lane_active),
+    .test_enable(scan_en),
+    .gated_clk(gated_lane_clk)
+  );
+
   // RESETS
   // A reset of either side flushes both sides of the receive FIFO, so the two raw resets are
   // combined ahead of a synchronizer in each domain.
@@ -148,6 +170,7 @@ module rtr_port
 
   lane_framer u_framer (
     .clk(lane_clk),
+    .assembly_clk(gated_lane_clk),
     .rst_n(lane_rx_rst_n),
     .sym_valid(sym_valid),
     .sym_byte(sym_byte),
@@ -156,7 +179,8 @@ module rtr_port
     .sym_disp_error(sym_disp_error),
     .entry_valid(entry_valid),
     .entry(entry),
-    .line_error_toggle(line_error_toggle)
+    .line_error_toggle(line_error_toggle),
+    .active(lane_active)
   );
 
   // RECEIVE FIFO
@@ -164,13 +188,16 @@ module rtr_port
   logic                   fifo_valid;
   logic [ENTRY_WIDTH-1:0] fifo_entry;
 
+  // The write side moves only on entry_valid, which the framer's enable covers
   rx_fifo u_fifo (
-    .wr_clk(lane_clk),
+    .wr_clk(gated_lane_clk),
+    .wr_sync_clk(lane_clk),
     .wr_rst_n(lane_rx_rst_n),
     .scan_en(scan_en),
     .wr_valid(entry_valid),
     .wr_data(entry),
-    .rd_clk(core_clk),
+    .rd_clk(gated_core_clk),
+    .rd_sync_clk(core_clk),
     .rd_rst_n(lane_core_rst_n),
     .rd_pop(fifo_pop),
     .rd_valid(fifo_valid),
@@ -220,7 +247,7 @@ module rtr_port
   logic [4:0]  ingress_return;
 
   clock_gate u_ingress_gate (
-    .clk(core_clk),
+    .clk(gated_core_clk),
     .enable(ingress_busy),
     .test_enable(scan_en),
     .gated_clk(ingress_clk)
@@ -276,10 +303,11 @@ module rtr_port
   logic [3:0][31:0] xp_data;
   logic [3:0][3:0]  xp_return;
   logic [3:0][4:0]  xp_held;
+  logic [3:0]       xp_active;
 
   for (genvar d = 0; d < NUM_DEST; d++) begin : g_xp
     xp_buffer u_xp (
-      .clk(core_clk),
+      .clk(gated_core_clk),
       .write_clk(ingress_clk),
       .rst_n(core_rst_n),
       .scan_mode(scan_mode),
@@ -299,7 +327,8 @@ module rtr_port
       .xp_data(xp_data[d]),
       .xp_valid(xp_valid[d]),
       .return_blocks(xp_return[d]),
-      .blocks_held(xp_held[d])
+      .blocks_held(xp_held[d]),
+      .active(xp_active[d])
     );
   end
 
@@ -309,8 +338,10 @@ module rtr_port
   assign xp_data3 = xp_data[3];
 
   // CREDITS AND LINK
+  logic credit_active;
+
   credit_return u_credit (
-    .clk(core_clk),
+    .clk(gated_core_clk),
     .rst_n(core_rst_n),
     .lane_rst_n(lane_core_rst_n),
     .flush(flush),
@@ -321,8 +352,15 @@ module rtr_port
     .ingress_return(ingress_return),
     .rx_credit(rx_credit),
     .rx_link(rx_link),
-    .counts_open(counts_open)
+    .counts_open(counts_open),
+    .active(credit_active)
   );
+
+  // CORE GATE ENABLE
+  // A crosspoint's commit and every returned block come from registers that the ingress path's or the
+  // crosspoint's own enable covers, and line errors reach the ingress path's. The FIFO read side clears
+  // with the lane reset, which the credit return's enable holds.
+  assign core_active = fifo_valid || ingress_busy || (|xp_active) || credit_active;
 
   // SCAN
   assign scan_out = '0;

@@ -3,14 +3,16 @@ module rx_fifo
   import rtr_pkg::*;
 (
   // WRITE SIDE (rx_clk)
-  input  logic                   wr_clk,
+  input  logic                   wr_clk,         // lane gate, for the write pointer and the entries
+  input  logic                   wr_sync_clk,    // free-running, for the read pointer's synchronizer
   input  logic                   wr_rst_n,
   input  logic                   scan_en,
   input  logic                   wr_valid,
   input  logic [ENTRY_WIDTH-1:0] wr_data,
 
   // READ SIDE (clk_core)
-  input  logic                   rd_clk,
+  input  logic                   rd_clk,         // core gate, for the read pointer
+  input  logic                   rd_sync_clk,    // free-running, for the write pointer's synchronizer
   input  logic                   rd_rst_n,
   input  logic                   rd_pop,
   output logic                   rd_valid,
@@ -112,9 +114,11 @@ module rx_fifo
   end
 
   // POINTER SYNCHRONIZERS
+  // Both run on the free clocks, so a pointer that moves while the other side's gate is closed still
+  // crosses, and the valid or full flag is right on the edge on which that gate opens.
   for (genvar b = 0; b <= IB; b++) begin : g_wr_sync
     sync_2ff u_sync (
-      .clk(rd_clk),
+      .clk(rd_sync_clk),
       .rst_n(rd_rst_n),
       .d(wr_gray_q[b]),
       .q(wr_gray_sync[b])
@@ -123,7 +127,7 @@ module rx_fifo
 
   for (genvar b = 0; b < IB; b++) begin : g_rd_sync
     sync_2ff u_sync (
-      .clk(wr_clk),
+      .clk(wr_sync_clk),
       .rst_n(wr_rst_n),
       .d(pair_gray_q[b]),
       .q(pair_gray_sync[b])
@@ -139,7 +143,7 @@ module rx_fifo
   assign wr_gray_step = wr_gray_sync ^ wr_gray_seen_q;
   assign pair_gray_step = pair_gray_sync ^ pair_gray_seen_q;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge rd_sync_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_gray_seen_q <= '0;
     end else begin
@@ -148,7 +152,7 @@ module rx_fifo
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  always_ff @(posedge wr_sync_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       pair_gray_seen_q <= '0;
     end else begin

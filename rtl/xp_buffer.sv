@@ -2,7 +2,7 @@
 module xp_buffer
   import rtr_pkg::*;
 (
-  input  logic        clk,              // clk_core after the root mux, feeds the read-side gate
+  input  logic        clk,              // core gate, feeds the read-side gate
   input  logic        write_clk,        // ingress path clock
   input  logic        rst_n,
   input  logic        scan_mode,
@@ -28,7 +28,9 @@ module xp_buffer
 
   // BLOCKS
   output logic [3:0]  return_blocks,    // blocks of a frame read out, one cycle
-  output logic [4:0]  blocks_held
+  output logic [4:0]  blocks_held,
+
+  output logic        active            // the read side or the descriptor store moves
 );
 
   logic        read_clk;
@@ -117,28 +119,28 @@ module xp_buffer
   logic       take_header_q;
   logic       take_body_q;
   logic       take_last_q;
-  logic       read_enable;
 
   // The gate also runs during reset, so the gated registers see their reset in simulation too
-  assign read_enable = !rst_n || count_q != 5'd0 || store_q || commit_q || take_header_q || take_body_q || xp_valid
-                    || return_blocks != 4'd0;
+  assign active = !rst_n || count_q != 5'd0 || store_q || commit_q || take_header_q || take_body_q || xp_valid
+               || return_blocks != 4'd0;
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_enable),
+    .enable(active),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 
   // DESCRIPTOR STORE
-  // The commit is taken on the ungated clock, so the late commit decision never reaches a gate enable
+  // The commit is taken ahead of the read gate, so the late commit decision never reaches a gate enable.
+  // The block count loads only with a commit and is zero whenever store_q is, so it needs no edge of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_q <= 1'b0;
       store_blocks_q <= '0;
     end else begin
       store_q <= commit;
-      store_blocks_q <= blocks_now;
+      store_blocks_q <= commit ? blocks_now : 4'd0;
       assert (!commit || !frame_overflow);
     end
   end
