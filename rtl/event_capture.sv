@@ -8,7 +8,8 @@ module event_capture #(
   input  logic             cfg_phase,
   input  logic [WIDTH-1:0] pulse,
   output logic [WIDTH-1:0] pending,         // at least one pulse in the last clk_cfg cycle
-  output logic [WIDTH-1:0] pending_second   // two pulses in the last clk_cfg cycle
+  output logic [WIDTH-1:0] pending_second,  // two pulses in the last clk_cfg cycle
+  output logic             active           // pulses held; arriving ones are the caller's to add
 );
 
   // A clk_cfg cycle spans two clk_core cycles. The first pulse waits in gather, and both
@@ -44,6 +45,10 @@ module event_capture #(
       pending_second <= gather & pulse;
     end
   end
+
+  // CLOCK ENABLE
+  // With no pulse held or arriving, gather and pending hold their zeros
+  assign active = !rst_n || gather != '0 || pending != '0;
 
   // ASSERTIONS
   // Gather covers more than one clk_core cycle only while rst_core_n stops clk_cfg,

@@ -9,7 +9,8 @@ module out_arbiter (
   input  logic       round_robin,
   output logic [3:0] gnt,
   output logic       take,
-  output logic       take_last
+  output logic       take_last,
+  output logic       active       // a request waits or the mode bit changes
 );
 
   logic [3:0] owner;        // lane of the frame in progress, one-hot, zero between frames
@@ -68,6 +69,10 @@ module out_arbiter (
       end
     end
   end
+
+  // CLOCK ENABLE
+  // With no request there is no grant, and only the mode register can change
+  assign active = !rst_n || (|req) || mode != round_robin;
 
   // ASSERTIONS
   logic checking;

@@ -9,7 +9,8 @@ module out_merge (
   input  logic [3:0][31:0] xp_data,
   output logic            out_valid,
   output logic            out_last,
-  output logic [31:0]     out_data
+  output logic [31:0]     out_data,
+  output logic            active        // a word of the output is between its grant and the encoder
 );
 
   // TAGS OF THE GRANT, TWO CYCLES TO THE PARTITION DATA
@@ -50,6 +51,11 @@ module out_merge (
       end
     end
   end
+
+  // CLOCK ENABLE
+  // A grant comes only with a request, which the arbiter's enable covers, so take stays out of this
+  // one and off the grant loop. Its word arrives as the delay line's last stage is set.
+  assign active = !rst_n || take_delay != 2'd0 || last_delay != 2'd0 || arriving || out_valid || out_last;
 
   // MERGE REGISTER
   always_ff @(posedge data_clk) begin

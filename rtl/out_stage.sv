@@ -22,6 +22,7 @@ module out_stage (
   output logic        done_last,
   output logic        drop_frame,
   output logic        busy,
+  output logic        active,           // a word is owed, queued or at the port
 
   // MEMORY WRITE PORT
   output logic        mem_valid,
@@ -127,6 +128,11 @@ module out_stage (
       stall <= (reserved - 4'(taken)) >= 4'(DEPTH - 1);
     end
   end
+
+  // CLOCK ENABLE
+  // The credit counts a word from its grant to the port, and the registered stall follows the count one
+  // edge later. A grant comes only with a request, which the arbiter's enable covers.
+  assign active = !rst_n || busy || reserved != 4'd0 || stall;
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin

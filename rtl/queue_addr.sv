@@ -24,7 +24,9 @@ module queue_addr (
   output logic        ring_enable,
   output logic        ring_full,
   output logic [23:0] ring_addr,
-  output logic        tail_moved
+  output logic        tail_moved,
+  output logic        tail_due,         // a frame's last word waits at the port, tail_moved may follow
+  output logic        active            // a register write, a pointer move, or either reset
 );
 
   localparam logic [2:0] REG_BASE = 3'd0;
@@ -79,6 +81,7 @@ module queue_addr (
   assign either_rst_n = rst_n & regs_rst_n;
 
   // CLOCK GATES
+  // The ring registers are read through the bus multiplexer as they stand, so a read needs no edge
   logic base_clk;
   logic size_clk;
   logic head_clk;
@@ -106,9 +109,14 @@ module queue_addr (
     .gated_clk(head_clk)
   );
 
+  logic pointer_enable;
+
+  assign pointer_enable = !regs_rst_n | write_pulse | stage_busy | settle | restart;
+  assign active = !rst_n | pointer_enable;
+
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(!regs_rst_n | write_pulse | stage_busy | settle | restart),
+    .enable(pointer_enable),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );
@@ -172,6 +180,7 @@ module queue_addr (
 
   // TAIL
   assign tail_moved = done_last & pending_valid & ~init;
+  assign tail_due = pending_valid;
 
   always_ff @(posedge pointer_clk or negedge regs_rst_n) begin
     if (!regs_rst_n) begin

@@ -326,6 +326,7 @@ module rtr_top
   // OUTPUT PATHS
   logic [3:0]  arb_rr;
   logic [3:0]  tail_moved;
+  logic [3:0]  tail_wake;
   logic        mem_valid [4];
   logic [38:0] mem_data [4];
   logic [23:0] mem_addr [4];
@@ -368,19 +369,38 @@ module rtr_top
     logic        done_last;
     logic        drop_frame;
     logic        busy;
+    logic        tail_due;
+
+    // OUTPUT GATE
+    // The output's units hang below one gate beside the core root mux. The partitions' xp_req and
+    // xp_valid registers wake it, through the arbiter's and the merge's enables, as a side branch of
+    // the grant loop.
+    logic dest_clk;
+    logic arbiter_active;
+    logic merge_active;
+    logic encoder_active;
+    logic stage_active;
+    logic queue_active;
+
+    clock_gate u_dest_gate (
+      .clk(core_clk),
+      .enable(arbiter_active | merge_active | encoder_active | stage_active | queue_active),
+      .test_enable(scan_en),
+      .gated_clk(dest_clk)
+    );
 
     // Gate for the merge and encoder registers, open while a word passes
     logic data_clk;
 
     clock_gate u_data_gate (
-      .clk(core_clk),
+      .clk(dest_clk),
       .enable(|valid | merge_valid),
       .test_enable(scan_en),
       .gated_clk(data_clk)
     );
 
     out_arbiter u_arbiter (
-      .clk(core_clk),
+      .clk(dest_clk),
       .rst_n(core_rst_n),
       .req(req),
       .last(last),
@@ -389,11 +409,12 @@ module rtr_top
       .round_robin(arb_rr[d]),
       .gnt(gnt),
       .take(take),
-      .take_last(take_last)
+      .take_last(take_last),
+      .active(arbiter_active)
     );
 
     out_merge u_merge (
-      .clk(core_clk),
+      .clk(dest_clk),
       .data_clk(data_clk),
       .rst_n(core_rst_n),
       .take(take),
@@ -402,11 +423,12 @@ module rtr_top
       .xp_data(data),
       .out_valid(merge_valid),
       .out_last(merge_last),
-      .out_data(merge_data)
+      .out_data(merge_data),
+      .active(merge_active)
     );
 
     secded_enc u_encoder (
-      .clk(core_clk),
+      .clk(dest_clk),
       .data_clk(data_clk),
       .rst_n(core_rst_n),
       .in_valid(merge_valid),
@@ -414,11 +436,12 @@ module rtr_top
       .in_data(merge_data),
       .out_valid(code_valid),
       .out_last(code_last),
-      .out_code(code)
+      .out_code(code),
+      .active(encoder_active)
     );
 
     out_stage u_stage (
-      .clk(core_clk),
+      .clk(dest_clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
       .take(take),
@@ -434,6 +457,7 @@ module rtr_top
       .done_last(done_last),
       .drop_frame(drop_frame),
       .busy(busy),
+      .active(stage_active),
       .mem_valid(mem_valid[d]),
       .mem_data(mem_data[d]),
       .mem_addr(mem_addr[d]),
@@ -441,7 +465,7 @@ module rtr_top
     );
 
     queue_addr u_queue (
-      .clk(core_clk),
+      .clk(dest_clk),
       .rst_n(core_rst_n),
       .regs_rst_n(regs_rst_n),
       .core_alive(core_alive),
@@ -461,8 +485,12 @@ module rtr_top
       .ring_enable(ring_enable),
       .ring_full(ring_full),
       .ring_addr(ring_addr),
-      .tail_moved(tail_moved[d])
+      .tail_moved(tail_moved[d]),
+      .tail_due(tail_due),
+      .active(queue_active)
     );
+
+    assign tail_wake[d] = tail_due;
   end
 
   assign mem0_valid = mem_valid[0];
@@ -488,16 +516,34 @@ module rtr_top
   logic [3:0]      tail_second;     // a ring's tail moves at most every second cycle
   // verilator lint_on UNUSEDSIGNAL
 
+  // EVENT GATE
+  // Pulses wake the gate from their source registers: the partitions' stat_event, and for a tail the
+  // last word waiting at the memory port, since tail_moved itself depends on memN_ready late in the cycle.
+  logic event_clk;
+  logic capture_active;
+  logic event_active;
+
+  assign event_active = capture_active | (|port_stat[0]) | (|port_stat[1]) | (|port_stat[2]) | (|port_stat[3])
+                      | (|tail_wake);
+
+  clock_gate u_event_gate (
+    .clk(core_clk),
+    .enable(event_active),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
   event_capture #(
     .WIDTH(36)
   ) u_event_capture (
-    .clk(core_clk),
+    .clk(event_clk),
     .rst_n(regs_rst_n),
     .scan_en(scan_en),
     .cfg_phase(cfg_phase),
     .pulse({tail_moved, port_stat[3], port_stat[2], port_stat[1], port_stat[0]}),
     .pending({tail_pending, stat_pending}),
-    .pending_second({tail_second, stat_second})
+    .pending_second({tail_second, stat_second}),
+    .active(capture_active)
   );
 
   // REGISTER BLOCK

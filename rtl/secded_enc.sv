@@ -8,7 +8,8 @@ module secded_enc (
   input  logic [31:0] in_data,
   output logic        out_valid,
   output logic        out_last,
-  output logic [38:0] out_code
+  output logic [38:0] out_code,
+  output logic        active
 );
 
   // CODE TABLE
@@ -78,6 +79,8 @@ module secded_enc (
       out_last <= in_last;
     end
   end
+
+  assign active = !rst_n || in_valid || in_last || out_valid || out_last;
 
   // The code register is read only while out_valid is set and loads on every edge of the gated clock
   always_ff @(posedge data_clk) begin
