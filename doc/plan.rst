@@ -346,17 +346,26 @@ that everything below a closed gate, wires and buffers included, stops:
    * - ``rtr_top``
      - ``g_dest[d].u_dest_gate`` (``clk_core``), one per output
      - the arbiter, merge, encoder, output stage and ring queue of output d
-     - a lane requests output d, a word of output d is in the merge, encoder
-       or output stage, its ring registers are written or read, or the reset
+     - a lane requests output d, a word of output d is between its grant and
+       the memory port, its ring registers are written, its ``CTRL.arb_rr``
+       bit changes, or the reset
    * - ``rtr_top``
      - ``u_event_gate`` (``clk_core``)
      - the event capture
-     - an event pulse arrives or an event is pending
+     - a partition's event register is set, a frame's last word waits at a
+       memory port, or an event is pending
 
 Free at their roots stay only the lane decoders and the framers' character
-detection, the FIFO pointer synchronizers, the reset and flag synchronizers,
-the divider and the trunks to the partitions. An enable is a function of the
-free group's registers and of registers below the same gate, so a gate opens
+detection with the out-of-frame error toggle, the FIFO pointer synchronizers
+and their step checks, the reset and flag synchronizers, the divider, the
+table select and the trunks to the partitions. A ring register read needs no
+edge, since the register file reads the ring registers as they stand, and its
+read select holds between reads, so a read term would keep one output's gate
+open. A tail pulse depends on ``memN_ready`` late in the cycle, so the event
+gate opens for the last word waiting at the port instead. An enable is a
+function of the free group's registers, of registers below the same gate and
+of the registers that feed the group (the partitions' request, valid and event
+registers, the register file's strobes), so a gate opens
 on the edge on which its group must first act, with no added cycle: a frame's
 first word reaches every stage in the cycle it did before, and the 5-cycle
 header and 7-cycle grant budgets of the pipeline are unchanged. The leaf gates
