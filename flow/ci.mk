@@ -1,21 +1,25 @@
 # CONTINUOUS INTEGRATION
-# The landing checks: model and script tests, the bench and its coverage at both levels, the
+# The landing checks: model and script tests, the bench, its mutants and coverage at both levels, the
 # partition through global placement with its checks, and the constraints of
 # every level against their limits before routing.
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF = signoff run -j 4
 
-.PHONY: ci ci-tests ci-bench ci-port-early ci-top-early
+.PHONY: ci ci-tests ci-bench ci-bench-port ci-bench-top ci-port-early ci-top-early
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-tests ci-bench ci-port-early ci-top-early
+	$(MAKE) --no-print-directory -j 5 ci-tests ci-bench-port ci-bench-top ci-port-early ci-top-early
 
 ci-tests:
 	python3 -m pytest -p no:cacheprovider tests
 
-ci-bench:
-	$(CI_SIGNOFF) signoff/rtr_port.toml --only lock,design,bench,coverage --out $(CI_OUT)/rtr_port_bench
-	$(CI_SIGNOFF) signoff/rtr_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/rtr_top_bench
+ci-bench: ci-bench-port ci-bench-top
+
+ci-bench-port:
+	$(CI_SIGNOFF) signoff/rtr_port.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rtr_port_bench
+
+ci-bench-top:
+	$(CI_SIGNOFF) signoff/rtr_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rtr_top_bench
 
 ci-port-early: ci-flow
 	$(CI_SIGNOFF) signoff/rtr_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/rtr_port_early

@@ -1,9 +1,11 @@
 # ROOT GATES
-# A clock gate fed straight by a root multiplexer stands beside it. The always-running tree above the gate is then a
-# few microns long, and everything the tree builder hangs below the gate stops with it.
+# A clock gate fed straight by a root multiplexer stands beside it, so that the always-running tree between them is a
+# few microns long and everything the tree builder hangs below the gate stops with it. A multiplexer that feeds one
+# gate joins that gate, where the placer put it among its sinks, so that the gated tree keeps a central root; one
+# that feeds several stays, and its gates join it.
 proc place_root_gates { } {
   set block [ord::get_db_block]
-  set moved 0
+  set roots [dict create]
   foreach inst [$block getInsts] {
     if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
       continue
@@ -16,17 +18,28 @@ proc place_root_gates { } {
     if { $driver eq "NULL" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
-    set root [$driver getInst]
-    lassign [$root getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    utl::info FLW 960 "root gates: [$inst getName] beside [$root getName]"
-    incr moved
+    dict lappend roots [[$driver getInst] getName] $inst
   }
-  if { $moved == 0 } {
+  if { [dict size $roots] == 0 } {
     utl::error FLW 961 "root gates: no clock gate is fed by a root multiplexer"
   }
-  return $moved
+  dict for {root_name gates} $roots {
+    set root [$block findInst $root_name]
+    if { [llength $gates] == 1 } {
+      lassign [[lindex $gates 0] getLocation] x y
+      $root setLocation $x $y
+      $root setPlacementStatus PLACED
+      utl::info FLW 960 "root gates: $root_name beside [[lindex $gates 0] getName]"
+      continue
+    }
+    lassign [$root getLocation] x y
+    foreach gate $gates {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      utl::info FLW 960 "root gates: [$gate getName] beside $root_name"
+    }
+  }
+  return [dict size $roots]
 }
 
 # CLOCK FAN-OUT

@@ -56,7 +56,9 @@ export ENABLE_DPO = 0
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# With the root gate, 100 um between the tree's buffers gave a clk_core mean of 3.99 ns at the slow corner against
+# 3.09 before, more than the top's 5.1 ns insertion can hold; a buf_16 drives 200 um of clock wire with little slew
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(BLOCK_FLOW)/cts.tcl
