@@ -115,3 +115,48 @@ proc remove_dangling_buffers { net } {
   }
   return $removed
 }
+
+# ROOT BUFFERS
+# A clock gate or a root multiplexer drives a tree's root wire weakly: sg13g2_slgcp_1 took 0.59 ns (slow) to drive the
+# tree builder's first buffer among its sinks. A buf_16 beside the cell takes its loads, so that the cell drives only
+# that buffer's pin.
+proc buffer_clock_output { inst output } {
+  set iterm [$inst findITerm $output]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 968 "root buffers: [$inst getName]/$output drives nothing"
+  }
+  lassign [$inst getLocation] x y
+  set name clock_root_[string map {. _ \[ _ \] _ \\ {}} [$inst getName]]
+  set before [lmap cell [[ord::get_db_block] getInsts] { $cell getName }]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+  set buffer ""
+  foreach cell [[ord::get_db_block] getInsts] {
+    if { [string match ${name}* [$cell getName]] && [$cell getName] ni $before } {
+      set buffer $cell
+    }
+  }
+  if { $buffer eq "" || [[$buffer findITerm X] getNet] ne $net } {
+    utl::error FLW 969 "root buffers: no buffer $name after [$inst getName]"
+  }
+  set name [$buffer getName]
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  utl::info FLW 970 "root buffers: $name after [$inst getName]/$output"
+  return $buffer
+}
+
+proc buffer_root_gates { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] } {
+      buffer_clock_output $inst GCLK
+      incr count
+    }
+  }
+  return $count
+}
