@@ -319,3 +319,87 @@ Findings from the model and the RTL
        SRAM output whose net runs over 150 um.
      - ``signoff`` slack and electrical on the partition (run record
        rtr_port_final_53)
+
+Review of the root clock gates and shift-mode clocking
+------------------------------------------------------
+
+The idle-power change (plan, "Power and clock gating") changes the
+architecture, so the revised plan went to one reviewer with no part in it,
+who had only the plan and the interface specification and worked cases
+through the gates' enable timing, wake-up latency, the insertion budget and
+the skew schedule, scan, resets and the shift-mode clock entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A root gate at the top sees the clock about 4 ns before the sinks'
+       mean, not 2 ns. With ``stat_event`` at its 5.0 ns output budget, the
+       event gate's enable would miss by about 1 ns and a pulse would be
+       lost.
+     - high
+     - The enable is taken from the partitions' ``stat_event`` registers
+       (their arcs in the partition's view, not the budget), a frame's last
+       word waiting at a memory port and the held events, never from the
+       late tail pulse. Sign-off's gating check times it on the routed top.
+     - ``signoff`` slack (gating) on the top, run record rtr_top_final_54
+   * - G2
+     - An isolated two-word frame into an idle output: the request drops
+       after the second grant, and with only request and held words in the
+       enable, the gate would close on the edges that capture both words.
+     - high
+     - The output gate stays open while a word is owed between its grant and
+       the memory port.
+     - bench gate checks (each tree runs on the cycle its group first acts)
+       in every run; random lengths from 8 bytes in ``traffic`` and
+       ``uniform``
+   * - G3
+     - Line errors and queued event pulses of an idle lane had no term in the
+       partition's core gate enable; a noisy idle lane would count too few.
+     - high
+     - The ingress path's enable, which the core gate's includes, holds the
+       line-error pulse, the pending event queue and its spacing.
+     - bench ``errors`` (code errors in idle, counted) with the gate checks
+   * - G4
+     - The table swap registers (``tbl_live``, ``tbl_valid``) are in no group
+       that opens for a ``TBL_CMD`` write; a swap on an idle block would be
+       lost.
+     - high
+     - The table select stays on the free root (plan's free-group list).
+     - bench ``table`` (swaps with the lanes idle)
+   * - G5
+     - Each gate adds about 0.26 ns to its group's insertion, which leaves
+       almost nothing of the 4.6 ns mean budget and the 5.1 ns limit.
+     - medium
+     - Measured, not assumed: the first partition run with the gate beside
+       its mux gave a ``clk_core`` mean of 3.99 ns (flow's session, slow)
+       against 3.09 before. The mux now joins its single gate among the
+       sinks, a ``buf_16`` beside each root gate drives the tree's root wire
+       (the gate took 0.59 ns to drive it), and the tree's buffers stand
+       200 um apart: 3.49 ns. The top's core root mux gets the same buffer.
+     - scripts/clock_report.py on the routed top (insertion, mean), run
+       record rtr_top_final_54
+   * - G6
+     - The partition's core gate moves its shift-mode offset between the
+       table-port tree and the core tree from 1.05 ns to about 1.31 ns.
+     - medium
+     - None needed: the clock stage delays the table-port root to 1.05 ns
+       ahead of the measured core mean, gate included.
+     - ``signoff`` clocks (port skew in shift) on the partition, run record
+       rtr_port_final_54
+   * - G7
+     - In shift at the fast corner, delay cells that stand for the divider
+       shrink 2.3 times and the flop and buffer they replace less, so the
+       top's ``clk_cfg`` tree runs up to 0.25 ns early against ``clk_core``.
+     - medium
+     - The flow reports every group's shift offset at the fast corner beside
+       the slow one, and the top's shift-mode hold session repairs what is
+       left.
+     - ``signoff`` slack in shift at the fast corner on the top, run record
+       rtr_top_final_54

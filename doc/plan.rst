@@ -373,16 +373,23 @@ header and 7-cycle grant budgets of the pipeline are unchanged. The leaf gates
 counters) stay below the root gates. In shift mode every gate is held open by
 ``scan_en`` at its test enable, as the leaf gates are.
 
-Timing of the gates. A root gate stands beside the root mux, so its clock
-pin sees the root's arrival, about 2 ns ahead of the sinks' mean; its enable
-is launched from sinks at the mean and must arrive before that early edge.
-The enables are short (an OR of a few registers): the worst, the top's
-request OR from the partitions' ``xp_req`` registers, has about 5 ns at the
-slow corner. Each gate adds its delay (about 0.25 ns at the slow corner) to
-its group's insertion, which the tree stage balances against the free group;
-the top's clock script measures and pads each group after the tree is
-built, and the mean budget and the 5.1 ns limit are checked on the routed
-design.
+Timing of the gates. In a partition the root mux joins its one gate among
+the gate's sinks; at the top the gates join the core root mux. Each root gate
+and the top's core root mux drive a ``buf_16`` beside them, which takes the
+tree's root wire. A root gate's clock pin sees the root's arrival: about
+2 ns ahead of the sinks' mean in a partition and about 4 ns at the top, where
+the mux stands by the port. Its enable is launched from sinks at the mean
+and must arrive before that early edge. The enables are short (an OR of a
+few registers); the top's come from the partitions' ``xp_req``, ``xp_valid``
+and ``stat_event`` registers, with about 1 ns to spare at the slow corner by
+the partition's arcs (not by the port budgets, which leave less), and
+sign-off's gating check times each on the routed top (design review G1).
+Each gate adds its delay to its group's insertion; the partition's first run
+with a gate gave a ``clk_core`` mean of 3.99 ns against 3.09 (flow's session,
+slow), and with the mux at the gate, the root buffer and the tree's buffers
+200 um apart, 3.49 ns (design review G5). The top's clock script measures
+and pads each group after the tree is built, and the mean budget and the
+5.1 ns limit are checked on the routed design.
 
 Shift-mode clocks at the top. In the first top run (runs/rtr_top_final_53)
 ``scan_clk`` reached the partitions' pins straight from the port, 1.3 ns or
