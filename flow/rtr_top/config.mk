@@ -83,7 +83,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {$(RTR_TOP_DISPLACEMENT)}
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree as well
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Each output's gated tree starts at the core root mux in the middle and runs up to 1.9 mm to its output, so its
+# buffers stand 200 um apart, as in the partition
+export CTS_BUF_DISTANCE = 200
 # The routed trial top lost 0.28 ns of setup and 0.08 ns of hold from global route to the final extraction, on
 # cfg-to-core paths with long wires, so repair keeps that much in hand
 export SETUP_SLACK_MARGIN = 0.3
