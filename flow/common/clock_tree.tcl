@@ -1,13 +1,25 @@
 # ROOT GATES
-# A clock gate fed straight by a root multiplexer stands beside it, so that the always-running tree between them is a
+# The plan's root gates, named by pattern, each fed straight by a root multiplexer. Such a gate stands beside it, so that the always-running tree between them is a
 # few microns long and everything the tree builder hangs below the gate stops with it. A multiplexer that feeds one
 # gate joins that gate, where the placer put it among its sinks, so that the gated tree keeps a central root; one
 # that feeds several stays, and its gates join it.
-proc place_root_gates { } {
+proc is_root_gate { inst patterns } {
+  if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach pattern $patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_root_gates { patterns } {
   set block [ord::get_db_block]
   set roots [dict create]
   foreach inst [$block getInsts] {
-    if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    if { ![is_root_gate $inst $patterns] } {
       continue
     }
     set net [[$inst findITerm CLK] getNet]
@@ -21,7 +33,7 @@ proc place_root_gates { } {
     dict lappend roots [[$driver getInst] getName] $inst
   }
   if { [dict size $roots] == 0 } {
-    utl::error FLW 961 "root gates: no clock gate is fed by a root multiplexer"
+    utl::error FLW 961 "root gates: no gate named $patterns is fed by a root multiplexer"
   }
   dict for {root_name gates} $roots {
     set root [$block findInst $root_name]
@@ -146,10 +158,10 @@ proc buffer_clock_output { inst output } {
   return $buffer
 }
 
-proc buffer_root_gates { } {
+proc buffer_root_gates { patterns } {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } {
+    if { ![is_root_gate $inst $patterns] } {
       continue
     }
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]

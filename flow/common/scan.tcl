@@ -119,7 +119,7 @@ proc scan_order { insts band { split_y {} } { split_x {} } } {
 }
 
 # Stitch one chain per clock port into scan_in[k] and scan_out[k]; chains is a list of port names by index
-proc scan_stitch { chains list_file { band 40.0 } { split_y {} } { split_x {} } } {
+proc scan_stitch { chains list_file { band 40.0 } { split_y {} } { split_x {} } { by_clock_net 0 } } {
   set block [ord::get_db_block]
   set members [dict create]
   foreach port $chains {
@@ -148,7 +148,11 @@ proc scan_stitch { chains list_file { band 40.0 } { split_y {} } { split_x {} } 
   puts $listing "# Written by flow/common/scan.tcl (scan_stitch)"
   set index 0
   foreach port $chains {
-    set flops [scan_order [dict get $members $port] $band $split_y $split_x]
+    if { $by_clock_net } {
+      set flops [scan_order_by_clock_net [dict get $members $port] $band]
+    } else {
+      set flops [scan_order [dict get $members $port] $band $split_y $split_x]
+    }
     set count [llength $flops]
 
     # A synchronizer's first stage may not drive scan_out
@@ -191,6 +195,36 @@ proc scan_stitch { chains list_file { band 40.0 } { split_y {} } { split_x {} } 
     incr index
   }
   close $listing
+}
+
+# Flops grouped by the net on their clock pin, each group in bands and the groups in the bands' order of their
+# centres. A chain then steps between the tree's gated branches only once for each branch, and most of its hops join
+# flops that the tree builder clusters on one leaf buffer, where the skew that scan hops need hold buffers for is
+# smallest.
+proc scan_order_by_clock_net { insts band } {
+  set groups [dict create]
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr { $x + $inst_x }]
+      set y [expr { $y + $inst_y }]
+    }
+    set x [expr { $x / [llength $members] }]
+    set y [expr { $y / [llength $members] }]
+    set row [expr { int([to_microns $y] / $band) }]
+    lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $net]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[scan_order [dict get $groups [lindex $entry 2]] $band]
+  }
+  return $ordered
 }
 
 # Remove a net that now drives nothing, and its tie or buffer driver

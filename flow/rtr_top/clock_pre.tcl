@@ -31,8 +31,8 @@ utl::info FLW 952 "clock pins: [llength $::rtr_top_detached] pins taken off the 
 
 # ROOT GATES
 source $::env(COMMON_FLOW)/clock_tree.tcl
-place_root_gates
-buffer_root_gates
+place_root_gates {g_dest*.u_dest_gate.* u_event_gate.*}
+buffer_root_gates {g_dest*.u_dest_gate.* u_event_gate.*}
 buffer_clock_output [$block findInst u_core_mux.u_cell] X
 detailed_placement -max_displacement $::env(RTR_TOP_DISPLACEMENT)
 check_placement -verbose

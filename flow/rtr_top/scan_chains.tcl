@@ -3,6 +3,7 @@ source $::env(BLOCK_FLOW)/scan.tcl
 
 # SCAN CHAINS
 # Chains 0 to 11 are the partitions' own, passed through the top's ports, so the top stitches only chain 12
-# (clk_core) and chain 13 (clk_cfg), each through its flops in bands across the die
+# (clk_core) and chain 13 (clk_cfg). Each runs through its flops one clock net at a time, in bands across the die:
+# stitched by location alone, the first top run needed 430 hold cells on scan inputs (runs/rtr_top_final_53).
 set chains [concat [lrepeat 12 partition] {clk_core clk_cfg}]
-scan_stitch $chains $::env(RESULTS_DIR)/scan_chains.txt 60.0
+scan_stitch $chains $::env(RESULTS_DIR)/scan_chains.txt 60.0 {} {} 1
