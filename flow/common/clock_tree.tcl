@@ -85,12 +85,16 @@ proc split_clock_fanout { limit } {
       list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] $iterm
     }]]
     set east [lrange $ordered [expr { [llength $ordered] / 2 }] end]
-    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    set number 0
+    while { [$block findInst [$buffer getName]_split$number] ne "NULL" } {
+      incr number
+    }
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$number]
     lassign [$buffer getLocation] buffer_x buffer_y
     $twin setLocation $buffer_x $buffer_y
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect [[$buffer findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block [$net getName]_split]
+    set twin_net [odb::dbNet_create $block [$twin getName]_net]
     $twin_net setSigType CLOCK
     [$twin findITerm X] connect $twin_net
     foreach entry $east {

@@ -23,6 +23,13 @@ delay_tree_root $cfg_root clk_cfg clk_core slow -1.05 0.05
 # Scheduled sinks get their offsets ahead of repair, so that repair works against the planned edges
 apply_skew_schedule $::env(SKEW_SCHEDULE) rtr_port clk_core slow
 
+# FAN-OUT
+# The tree builder's delay buffers and the root gates' branches can drive more loads than the kit's limit of 8
+source $::env(COMMON_FLOW)/clock_tree.tcl
+if { [catch { split_clock_fanout 8 } message] } {
+  utl::error FLW 971 "clock fan-out: $message: $::errorInfo"
+}
+
 # The edits' cells join the supplies before they are held, since global_connect skips a held cell
 global_connect
 protect_clock_edits

@@ -358,7 +358,9 @@ foreach corner_name {slow fast} {
 delete_clock [get_clocks scan_balance]
 
 # FAN-OUT OF THE TREE BUILDER'S BUFFERS
-split_clock_fanout 8
+if { [catch { split_clock_fanout 8 } message] } {
+  utl::error FLW 971 "clock fan-out: $message: $::errorInfo"
+}
 
 # The trunks and pads keep their cells through repair
 foreach inst [$block getInsts] {
