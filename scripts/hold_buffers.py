@@ -53,7 +53,53 @@ def measure(layout, lefs):
                 clock_nets.add(input_net)
                 grown = True
 
+    # ENDPOINTS
+    # What a hold cell delays for: the first pin past the chain of one-input, one-output cells it stands in
+    def endpoint_kind(inst):
+        for _ in range(64):
+            outputs = signal_pins(inst, "OUTPUT")
+            net = outputs[0].getNet()
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if not loads:
+                return "port" if net.getBTerms() else "nothing"
+            if len(loads) == 1 and len(signal_pins(loads[0].getInst(), "INPUT")) == 1 \
+                    and len(signal_pins(loads[0].getInst(), "OUTPUT")) == 1 and not loads[0].getInst().getMaster().isBlock():
+                inst = loads[0].getInst()
+                continue
+            load = loads[0]
+            master = load.getInst().getMaster()
+            pin = load.getMTerm().getName()
+            if master.isBlock() or master.getType() == "BLOCK":
+                return "macro_pin"
+            if pin in ("SCD", "SCE"):
+                return "scan_input"
+            if pin == "D":
+                return "flop_data"
+            if pin in ("RESET_B", "SET_B"):
+                return "flop_reset"
+            return "logic_input"
+        return "chain_over_64"
+
+    def source_kind(inst):
+        for _ in range(64):
+            net = signal_pins(inst, "INPUT")[0].getNet()
+            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+            if driver is None:
+                return "port" if net.getBTerms() else "nothing"
+            source = driver.getInst()
+            if not source.getMaster().isBlock() and len(signal_pins(source, "INPUT")) == 1 \
+                    and len(signal_pins(source, "OUTPUT")) == 1:
+                inst = source
+                continue
+            if source.getMaster().isBlock():
+                return "macro_pin"
+            if any(iterm.getMTerm().getName() == "CLK" for iterm in source.getITerms()):
+                return "flop"
+            return "logic"
+        return "chain_over_64"
+
     # CELLS
+    serves = collections.Counter()
     counts = collections.Counter()
     areas = collections.Counter()
     masters = collections.Counter()
@@ -81,6 +127,7 @@ def measure(layout, lefs):
         counts[kind] += 1
         areas["hold"] += area
         masters[name] += 1
+        serves[f"{source_kind(inst)}_to_{endpoint_kind(inst)}"] += area
 
     for key in ("cells", "hold_by_name", "hold_by_master", "clock_delay_cells"):
         print(f"RESULT {key} {counts[key]}")
@@ -88,6 +135,8 @@ def measure(layout, lefs):
     print(f"RESULT hold_area {areas['hold']:.3f}")
     for name, count in sorted(masters.items()):
         print(f"RESULT master {name} {count}")
+    for kind, area in sorted(serves.items()):
+        print(f"RESULT serves {kind}={area:.1f}")
     print("RESULT done 1")
 
 
@@ -125,6 +174,9 @@ def main():
         for key, value in results:
             if key == "master":
                 print(f"{level} hold master {value}")
+            elif key == "serves":
+                kind, area = value.split("=")
+                print(f"{level} hold area from {kind.replace('_to_', ' to ')}: {area} um2")
             else:
                 values[key] = value
         try:

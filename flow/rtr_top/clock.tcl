@@ -2,7 +2,7 @@
 # Each partition's clk_core and clk_cfg pins are fed by a trunk of buf_16 along the band's south edge, early by the
 # partition's own insertion (its mean arrival from the pin, written beside its views). The divider register is
 # clocked from the root of the core tree. Every group of sinks (the top's clk_core registers, its clk_cfg
-# registers, and each partition pin with its insertion) is then padded with delay cells to the latest group's mean
+# registers, and each partition pin with its insertion) is then padded with buffers to the latest group's mean
 # arrival at the slow corner.
 source $::env(COMMON_FLOW)/floorplan.tcl
 source $::env(COMMON_FLOW)/clock_schedule.tcl
@@ -170,7 +170,24 @@ dict for {group measure} $measures {
 utl::info FLW 954 [format "clock balance: every group to %.3f ns at the %s corner" $target $corner]
 
 # PADDING
-# Delay cells go in front of a group's loads one at a time, each the largest that keeps the group at or under the
+# Pads are buffers, not delay cells: a group padded by 1 ns or more with delay cells at the slow corner came out
+# early at the fast one, where delay cells shrink 2.3 times and the trees they stand against less, and the first top
+# run put 43% of its hold-buffer area on such paths (runs/rtr_top_final_53)
+proc fit_pad_cell { cell measure limit } {
+  foreach master {sg13g2_buf_4 sg13g2_buf_2} {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set value [{*}$measure]
+    if { $value <= $limit } {
+      return $value
+    }
+  }
+  remove_inserted $cell
+  estimate_parasitics -placement
+  return ""
+}
+
+# Pad cells go in front of a group's loads one at a time, each the largest that keeps the group at or under the
 # target's upper tolerance
 proc pad_group { net_name load_pins measure target tolerance location } {
   set value [{*}$measure]
@@ -179,10 +196,10 @@ proc pad_group { net_name load_pins measure target tolerance location } {
   while { $value < $target - $tolerance } {
     set before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
     if { [llength $load_pins] > 0 } {
-      insert_buffer -net $net -load_pins $load_pins -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+      insert_buffer -net $net -load_pins $load_pins -buffer_cell sg13g2_buf_4 -location $location \
         -buffer_name clock_pad_cell -net_name clock_pad_net
     } else {
-      insert_buffer -net $net -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
         -buffer_name clock_pad_cell -net_name clock_pad_net
     }
     set cell ""
@@ -195,7 +212,7 @@ proc pad_group { net_name load_pins measure target tolerance location } {
       utl::error FLW 956 "clock balance: insert_buffer on $net_name left no new cell"
     }
     [[$cell findITerm X] getNet] setSigType CLOCK
-    set value [fit_delay_cell $cell $measure [expr { $target + $tolerance }]]
+    set value [fit_pad_cell $cell $measure [expr { $target + $tolerance }]]
     if { $value eq "" } {
       break
     }
