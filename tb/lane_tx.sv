@@ -181,6 +181,7 @@ module lane_tx
       queue.push_back(data_char(count_byte));
       queue.push_back(data_char(~count_byte));
       since_count = 0;
+      count_sets_sent[LANE]++;
       if (link_up)
         trusted_count(LANE, count_byte, 0);
     end else begin
@@ -338,7 +339,7 @@ module lane_tx
       lane_reset_cycles = 0;
     since_step++;
 
-    if (rx_link && (core_reset_cycles > 2 || lane_reset_cycles > 3))
+    if (rx_link && (core_reset_cycles > 2 || lane_reset_cycles > 3) && !scan_phase)
       fail($sformatf("lane %0d: rx_link is high while a reset behind the lane is asserted", LANE));
     if (!rx_link && link_seen && rst_core_n && rx_rst_n && core_reset_cycles == 0 && lane_reset_cycles == 0)
       fail($sformatf("lane %0d: rx_link fell with no reset asserted", LANE));

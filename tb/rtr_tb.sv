@@ -18,7 +18,7 @@ module rtr_tb;
       clk_core_period = period;
     high = $floor(clk_core_period * 500.0) / 1000.0;
     forever begin
-      #(clk_core_period - high) clk_core = 1'b1;
+      #(clk_core_period - high) clk_core = !functional_stopped;
       #(high) clk_core = 1'b0;
     end
   end
@@ -29,10 +29,33 @@ module rtr_tb;
       #($urandom_range(100, 9900) / 1000.0);
       forever begin
         high = $floor(rx_period[lane] * 500.0) / 1000.0;
-        #(high) rx_clk[lane] = 1'b1;
+        #(high) rx_clk[lane] = !functional_stopped;
         #(rx_period[lane] - high) rx_clk[lane] = 1'b0;
       end
     end
+  end
+
+  // SCAN CLOCK AND MODE
+  // In scan mode the functional clocks stop low and scan_clk drives every domain, so the lane and link models
+  // take scan_clk in their place.
+  localparam real SCAN_PERIOD = 40.0;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  bit   scan_running = 0;
+  logic model_core_clk;
+  logic model_rx_clk [4];
+
+  initial begin : scan_clock
+    forever begin
+      #(SCAN_PERIOD / 2.0) scan_clk = scan_running;
+      #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+    end
+  end
+
+  assign model_core_clk = clk_core | scan_clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : model_clock
+    assign model_rx_clk[lane] = rx_clk[lane] | scan_clk;
   end
 
   // DESIGN
@@ -123,8 +146,8 @@ module rtr_tb;
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
     .irq         (irq),
-    .scan_clk    (1'b0),
-    .scan_mode   (1'b0),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (14'd0),
     .scan_out    (scan_out)
@@ -133,9 +156,9 @@ module rtr_tb;
   // LANES, MEMORY PORTS AND AXI MASTER
   for (genvar lane = 0; lane < 4; lane++) begin : lane_model
     lane_tx #(.LANE(lane)) u_lane (
-      .rx_clk     (rx_clk[lane]),
+      .rx_clk     (model_rx_clk[lane]),
       .rx_rst_n   (rx_rst_n[lane]),
-      .clk_core   (clk_core),
+      .clk_core   (model_core_clk),
       .rst_core_n (rst_core_n),
       .rx_credit  (rx_credit[lane]),
       .rx_link    (rx_link[lane]),
@@ -201,6 +224,10 @@ module rtr_tb;
   always @(posedge rst_core_n)
     core_edges_since_release = 0;
 
+  // In scan mode the divider runs on scan_clk
+  always @(posedge scan_clk)
+    last_core_rise = $realtime;
+
   always @(negedge clk_core)
     if (core_edges_in_reset > 4 && clk_cfg_out !== 1'b0)
       fail("clk_cfg_out is not stopped low while rst_core_n is asserted");
@@ -217,6 +244,94 @@ module rtr_tb;
       if (core_edges_since_release > restart_worst)
         restart_worst = core_edges_since_release;
       core_edges_since_release = -1;
+    end
+  end
+
+  // OUTPUTS IN RESET
+  // A reset clears the outputs that it covers as it asserts, and its two-stage synchronizer keeps them at their
+  // reset values through the first clock edge after the release. Edges are counted on the clock that the
+  // domain runs on, scan_clk in scan mode.
+  // From a random start a register whose reset synchronizer already reads low sees no reset edge, so in
+  // simulation the power-on reset acts on the domain's first clock edge, and is judged from there.
+  int core_released_edges = 3;
+  int cfg_released_edges = 3;
+  int lane_released_edges [4] = '{default: 3};
+  int lane_reset_edges [4] = '{default: 0};
+  bit powered = 0;
+  bit core_acted = 0;
+  bit cfg_acted = 0;
+  real core_released_at = 0.0;
+  real cfg_released_at = 0.0;
+  real lane_released_at [4] = '{default: 0.0};
+
+  always @(negedge rst_core_n)
+    core_acted = powered;
+
+  always @(posedge rst_core_n) begin
+    core_released_edges = 0;
+    core_released_at = $realtime;
+  end
+
+  always @(negedge rst_cfg_n)
+    cfg_acted = powered;
+
+  always @(posedge rst_cfg_n) begin
+    cfg_released_edges = 0;
+    cfg_released_at = $realtime;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lane_release_edges
+    always @(posedge rx_rst_n[lane]) begin
+      lane_released_edges[lane] = 0;
+      lane_released_at[lane] = $realtime;
+    end
+
+    always @(negedge rx_rst_n[lane])
+      lane_reset_edges[lane] = powered ? 1 : 0;
+  end
+
+  // An edge at the instant of the release is not counted, since the synchronizer may take it either way
+  always @(posedge model_core_clk) begin
+    if (!rst_core_n)
+      core_acted = 1;
+    if (core_released_edges < 3 && $realtime > core_released_at)
+      core_released_edges++;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_released_edges[lane] < 3 && $realtime > lane_released_at[lane])
+        lane_released_edges[lane]++;
+      if (!rx_rst_n[lane] && lane_reset_edges[lane] < 3)
+        lane_reset_edges[lane]++;
+    end
+  end
+
+  always @(posedge clk_cfg_out) begin
+    if (!rst_cfg_n)
+      cfg_acted = 1;
+    if (cfg_released_edges < 3 && $realtime > cfg_released_at)
+      cfg_released_edges++;
+  end
+
+  always @(negedge clk_core) begin
+    bit core_held;
+    bit cfg_held;
+    core_held = core_acted && (!rst_core_n || core_released_edges < 2);
+    cfg_held = cfg_acted && (!rst_cfg_n || cfg_released_edges < 2);
+    if (!scan_phase) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit lane_held;
+        lane_held = lane_reset_edges[lane] > 0 && (!rx_rst_n[lane] || lane_released_edges[lane] < 2);
+        if ((core_held || lane_held) && rx_link[lane] !== 1'b0)
+          fail($sformatf("rx_link%0d is high in reset or in the first cycle after it", lane));
+        // The credit count clears with the link, one edge after a lane reset asserts
+        if ((core_held || (lane_held && lane_reset_edges[lane] > 1)) && rx_credit[lane] !== 5'd0)
+          fail($sformatf("rx_credit%0d is %b in reset or in the first cycle after it", lane, rx_credit[lane]));
+      end
+      for (int dest = 0; dest < 4; dest++)
+        if (core_held && mem_valid[dest] !== 1'b0)
+          fail($sformatf("mem%0d_valid is high in rst_core_n or in the first cycle after it", dest));
+      if (cfg_held && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq} !== 6'b0)
+        fail($sformatf("AXI ready, valid or irq (%b) high in rst_cfg_n or in the first clk_cfg cycle after it",
+                       {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq}));
     end
   end
 
@@ -501,6 +616,7 @@ module rtr_tb;
     rst_cfg_n = 1'b1;
     repeat (2)
       @(posedge clk_cfg_out);
+    powered = 1;
   endtask
 
   task automatic setup();
@@ -673,7 +789,9 @@ module rtr_tb;
   task automatic test_idle();
     setup();
     counters_clear();
+    idle_window = 1;
     #20000;
+    idle_window = 0;
     for (int dest = 0; dest < 4; dest++)
       if (words_written[dest] != 0)
         fail($sformatf("idle: output %0d wrote %0d words", dest, words_written[dest]));
@@ -1345,12 +1463,79 @@ module rtr_tb;
   endtask
 
   // Resets together, from random states, and at each cycle of a transfer between clocks
+  // SCAN MODE
+  // With scan_mode high every root mux passes scan_clk and the resets are bypassed. The functional clocks stop,
+  // lanes 2 and 3 stay in their rx reset, and each lane spends credits on a frame whose SOF is lost. Only the
+  // count set after it brings them back, through the decoder, framer, FIFO, ingress and credit return, and the
+  // clk_cfg divider must run on scan_clk as well. No SRAM is written or read on the way.
+  localparam int SCAN_CYCLES = 400;
+
+  task automatic scan_check();
+    int cycles;
+    int cfg_rises;
+    logic cfg_before;
+    bit link_lost [4];
+    bit returned;
+    frame lost [4];
+    drain();
+    @(negedge clk_core);
+    functional_stopped = 1;
+    #(12.0);
+    scan_mode = 1'b1;
+    scan_phase = 1;
+    scan_running = 1;
+    for (int lane = 2; lane < 4; lane++)
+      rx_rst_n[lane] = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      lost[lane] = send(lane, 70 + 60 * lane, address_for(lane), INJ_BAD_SOF);
+
+    cycles = 0;
+    cfg_rises = 0;
+    cfg_before = clk_cfg_out;
+    link_lost = '{default: 0};
+    do begin
+      @(negedge scan_clk);
+      cycles++;
+      if (clk_cfg_out && !cfg_before)
+        cfg_rises++;
+      cfg_before = clk_cfg_out;
+      returned = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        returned &= lost[lane].ended && !lane_busy[lane] && lane_available[lane] == 16;
+        if (rx_link[lane] !== 1'b1 && !link_lost[lane]) begin
+          fail($sformatf("scan mode: rx_link%0d fell%s", lane, lane >= 2 ? " with its rx reset bypassed" : ""));
+          link_lost[lane] = 1;
+        end
+      end
+    end while (!returned && cycles < SCAN_CYCLES);
+    if (!returned)
+      for (int lane = 0; lane < 4; lane++)
+        if (!lost[lane].ended || lane_available[lane] != 16)
+          fail($sformatf("scan mode: lane %0d holds %0d credits after %0d scan_clk cycles, not 16", lane,
+                         lane_available[lane], cycles));
+    if (cfg_rises < cycles / 2 - 1)
+      fail($sformatf("scan mode: clk_cfg_out rose %0d times in %0d scan_clk cycles", cfg_rises, cycles));
+
+    for (int lane = 2; lane < 4; lane++)
+      rx_rst_n[lane] = 1'b1;
+    repeat (4)
+      @(negedge scan_clk);
+    scan_running = 0;
+    #(SCAN_PERIOD);
+    scan_mode = 1'b0;
+    scan_phase = 0;
+    #(12.0);
+    functional_stopped = 0;
+    note($sformatf("scan mode: credits of every lane back after %0d scan_clk cycles", cycles));
+  endtask
+
   task automatic test_reset_mix();
     logic [1:0] response;
     real accepted;
     real answered;
     bit completed;
     setup();
+    scan_check();
 
     // All resets together, released together and then each at its own minimum
     for (int variant = 0; variant < 2; variant++) begin

@@ -177,6 +177,10 @@ package rtr_tb_pkg;
   real clk_core_period = 8.333;
   real rx_period [4] = '{10.0, 10.0, 10.0, 10.0};
   int credit_delay [4] = '{default: 0};        // extra rx_clk cycles on the transmitter's credit input
+  bit functional_stopped = 0;                  // clk_core and the rx clocks held low
+  bit scan_phase = 0;                          // scan_mode high, so the resets are bypassed
+  bit idle_window = 0;                         // every lane sends idle characters and count sets alone
+  int count_sets_sent [4] = '{default: 0};
   int serial_next = 1;
 
   function automatic void fail(string text);
