@@ -1,0 +1,252 @@
+`timescale 1ns/1ps
+
+// SRAM PORT ENABLES
+// A macro's enable may only be high in a cycle where its port is accessed, and never in scan mode.
+module sram_enable_probe #(
+  parameter string NAME = ""
+) (
+  input logic a_clk,
+  input logic a_men,
+  input logic a_wr,
+  input logic b_clk,
+  input logic b_men,
+  input logic b_rd,
+  input logic scan_mode
+);
+  import rtr_tb_pkg::*;
+
+  int reported = 0;
+
+  always @(posedge a_clk)
+    if (a_men && (!a_wr || scan_mode) && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: A_MEN high with no write%s", NAME, scan_mode ? " in scan mode" : ""));
+    end
+
+  always @(posedge b_clk)
+    if (b_men && (!b_rd || scan_mode) && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: B_MEN high with no read%s", NAME, scan_mode ? " in scan mode" : ""));
+    end
+endmodule
+
+// ROOT GATE
+// The gate must pass every edge on which its group is asked to act, and is counted while the bench's idle
+// window is open. Demands are sampled at the root edge, the gated clock just after it.
+module root_gate_probe #(
+  parameter string NAME = ""
+) (
+  input logic root_clk,
+  input logic gated_clk,
+  input logic demand,
+  input logic [7:0] demand_bits
+);
+  import rtr_tb_pkg::*;
+
+  int open_cycles = 0;
+  int cycles = 0;
+  int bursts = 0;
+  int total_open = 0;
+  int total_cycles = 0;
+  int reported = 0;
+  bit was_open = 0;
+
+  always @(posedge root_clk) begin
+    logic       wanted;
+    logic [7:0] why;
+    wanted = demand;
+    why = demand_bits;
+    #0.05;
+    if (wanted && gated_clk !== 1'b1 && reported < 5) begin
+      reported++;
+      fail($sformatf("%s: closed on an edge where its group must act (demand %b)", NAME, why));
+    end
+    total_cycles++;
+    if (gated_clk === 1'b1)
+      total_open++;
+    if (idle_window) begin
+      cycles++;
+      if (gated_clk === 1'b1) begin
+        open_cycles++;
+        if (!was_open)
+          bursts++;
+      end
+    end
+    was_open = gated_clk === 1'b1;
+  end
+
+  function automatic void window_start();
+    open_cycles = 0;
+    cycles = 0;
+    bursts = 0;
+  endfunction
+
+  final
+    if (total_cycles > 0)
+      $display("GATE %s open %0d of %0d root cycles (%.2f%%)", NAME, total_open, total_cycles,
+               100.0 * total_open / total_cycles);
+endmodule
+
+// PARTITION PROBES
+`define PORT_GATES(N) \
+  root_gate_probe #(.NAME($sformatf("u_port%0d.u_core_gate", N))) u_core_gate``N ( \
+    .root_clk(tb.dut.u_port``N.core_clk), \
+    .gated_clk(tb.dut.u_port``N.gated_core_clk), \
+    .demand(|core_demand``N), \
+    .demand_bits(core_demand``N)); \
+  root_gate_probe #(.NAME($sformatf("u_port%0d.u_lane_gate", N))) u_lane_gate``N ( \
+    .root_clk(tb.dut.u_port``N.lane_clk), \
+    .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
+    .demand(|lane_demand``N), \
+    .demand_bits(lane_demand``N)); \
+  sram_enable_probe #(.NAME($sformatf("u_port%0d.u_table", N))) u_table_sram``N ( \
+    .a_clk(tb.dut.u_port``N.u_table.u_sram.a_clk), .a_men(tb.dut.u_port``N.u_table.u_sram.a_men), \
+    .a_wr(tb.dut.u_port``N.u_table.u_sram.a_wr), .b_clk(tb.dut.u_port``N.u_table.u_sram.b_clk), \
+    .b_men(tb.dut.u_port``N.u_table.u_sram.b_men), .b_rd(tb.dut.u_port``N.u_table.u_sram.b_rd), \
+    .scan_mode(tb.scan_mode)); \
+  for (genvar d = 0; d < 4; d++) begin : g_xp_sram``N \
+    sram_enable_probe #(.NAME($sformatf("u_port%0d.g_xp[%0d]", N, d))) u_sram ( \
+      .a_clk(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.a_clk), .a_men(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.a_men), \
+      .a_wr(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.a_wr), .b_clk(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.b_clk), \
+      .b_men(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.b_men), .b_rd(tb.dut.u_port``N.g_xp[d].u_xp.u_sram.b_rd), \
+      .scan_mode(tb.scan_mode)); \
+  end
+
+// Partition core gate: a FIFO entry waits, the ingress path is busy, a crosspoint is written, granted or
+// drives a word, or a reset or flush is on. Lane gate: the decoder holds anything but two idle characters, the
+// framer writes the FIFO, or the rx side is in reset.
+`define PORT_DEMANDS(N) \
+  logic [7:0] core_demand``N; \
+  logic [7:0] lane_demand``N; \
+  assign core_demand``N = {2'b00, tb.dut.u_port``N.fifo_valid, tb.dut.u_port``N.ingress_busy, \
+                           |tb.dut.u_port``N.xp_write, |tb.dut.u_port``N.xp_gnt, |tb.dut.u_port``N.xp_valid, \
+                           !tb.dut.u_port``N.core_rst_n || !tb.dut.u_port``N.lane_core_rst_n || tb.dut.u_port``N.flush}; \
+  assign lane_demand``N = {5'b00000, \
+                           tb.dut.u_port``N.sym_valid && !(tb.dut.u_port``N.sym_k == 2'b11 && \
+                             tb.dut.u_port``N.sym_byte == {K28_5, K28_5} && tb.dut.u_port``N.sym_code_error == 2'b00 && \
+                             tb.dut.u_port``N.sym_disp_error == 2'b00), \
+                           tb.dut.u_port``N.entry_valid, !tb.dut.u_port``N.lane_rx_rst_n};
+
+module gate_monitor;
+  import rtr_tb_pkg::*;
+
+  rtr_tb tb ();
+
+  // PARTITIONS
+  `PORT_DEMANDS(0)
+  `PORT_DEMANDS(1)
+  `PORT_DEMANDS(2)
+  `PORT_DEMANDS(3)
+  `PORT_GATES(0)
+  `PORT_GATES(1)
+  `PORT_GATES(2)
+  `PORT_GATES(3)
+
+  // OUTPUTS
+  // An output's gate: a lane requests it, a word of it leaves a partition or waits at the memory port, its ring
+  // registers are written, or the core reset is on.
+  for (genvar d = 0; d < 4; d++) begin : g_dest
+    logic [7:0] demand;
+    logic       ring_write;
+
+    assign ring_write = tb.dut.ring_write && tb.dut.ring_write_dest == 2'(d);
+    assign demand = {3'b000, |tb.dut.g_dest[d].req, |tb.dut.g_dest[d].valid, tb.dut.mem_valid[d], 1'b0,
+                     !tb.dut.core_rst_n};
+
+    root_gate_probe #(.NAME($sformatf("g_dest[%0d].u_dest_gate", d))) u_probe (
+      .root_clk(tb.dut.core_clk),
+      .gated_clk(tb.dut.g_dest[d].dest_clk),
+      .demand(|demand),
+      .demand_bits(demand)
+    );
+
+    // A ring register write is held for a clk_cfg cycle, and one of its clk_core edges must reach the queue
+    int write_edges = 0;
+    bit writing = 0;
+
+    always @(posedge tb.dut.core_clk) begin
+      bit wanted;
+      wanted = ring_write;
+      #0.05;
+      if (wanted && tb.dut.g_dest[d].dest_clk === 1'b1)
+        write_edges++;
+      if (wanted)
+        writing = 1;
+      if (!wanted && writing) begin
+        if (write_edges == 0)
+          fail($sformatf("g_dest[%0d].u_dest_gate passed no edge during a ring register write", d));
+        write_edges = 0;
+        writing = 0;
+      end
+    end
+  end
+
+  // EVENTS
+  logic [7:0] event_demand;
+
+  assign event_demand = {6'd0, |{tb.dut.port_stat[0], tb.dut.port_stat[1], tb.dut.port_stat[2], tb.dut.port_stat[3]},
+                         |tb.dut.tail_moved};
+
+  root_gate_probe #(.NAME("u_event_gate")) u_event_gate (
+    .root_clk(tb.dut.core_clk),
+    .gated_clk(tb.dut.event_clk),
+    .demand(|event_demand),
+    .demand_bits(event_demand)
+  );
+
+  // IDLE WINDOW
+  // In idle only count sets move. Per set, the lane gate may open for the set's three characters in the
+  // decoder's output (two cycles) and the FIFO write, and the core gate for the FIFO entry, its read and the
+  // ingress stages that take the count. The plan gives no figure, so these bounds are the ones tested.
+  localparam int LANE_OPEN_PER_SET = 4;
+  localparam int CORE_OPEN_PER_SET = 6;
+  int sets_at_start [4];
+
+  always @(posedge idle_window) begin
+    sets_at_start = count_sets_sent;
+    u_core_gate0.window_start();
+    u_core_gate1.window_start();
+    u_core_gate2.window_start();
+    u_core_gate3.window_start();
+    u_lane_gate0.window_start();
+    u_lane_gate1.window_start();
+    u_lane_gate2.window_start();
+    u_lane_gate3.window_start();
+    g_dest[0].u_probe.window_start();
+    g_dest[1].u_probe.window_start();
+    g_dest[2].u_probe.window_start();
+    g_dest[3].u_probe.window_start();
+    u_event_gate.window_start();
+  end
+
+  function automatic void idle_judge(string name, int part, int open_cycles, int cycles, int bursts, int per_set);
+    int sets;
+    sets = count_sets_sent[part] - sets_at_start[part];
+    $display("IDLE %s open %0d of %0d cycles (%.2f%%) in %0d bursts, %0d count sets", name, open_cycles, cycles,
+             100.0 * open_cycles / cycles, bursts, sets);
+    if (sets == 0)
+      fail($sformatf("idle: lane %0d sent no count set in the window", part));
+    if (open_cycles > per_set * (sets + 1))
+      fail($sformatf("idle: %s open %0d cycles for %0d count sets, over %0d a set", name, open_cycles, sets, per_set));
+    if (bursts > sets + 1)
+      fail($sformatf("idle: %s opened %0d times for %0d count sets", name, bursts, sets));
+  endfunction
+
+  always @(negedge idle_window) begin
+    idle_judge("u_port0.u_core_gate", 0, u_core_gate0.open_cycles, u_core_gate0.cycles, u_core_gate0.bursts, CORE_OPEN_PER_SET);
+    idle_judge("u_port1.u_core_gate", 1, u_core_gate1.open_cycles, u_core_gate1.cycles, u_core_gate1.bursts, CORE_OPEN_PER_SET);
+    idle_judge("u_port2.u_core_gate", 2, u_core_gate2.open_cycles, u_core_gate2.cycles, u_core_gate2.bursts, CORE_OPEN_PER_SET);
+    idle_judge("u_port3.u_core_gate", 3, u_core_gate3.open_cycles, u_core_gate3.cycles, u_core_gate3.bursts, CORE_OPEN_PER_SET);
+    idle_judge("u_port0.u_lane_gate", 0, u_lane_gate0.open_cycles, u_lane_gate0.cycles, u_lane_gate0.bursts, LANE_OPEN_PER_SET);
+    idle_judge("u_port1.u_lane_gate", 1, u_lane_gate1.open_cycles, u_lane_gate1.cycles, u_lane_gate1.bursts, LANE_OPEN_PER_SET);
+    idle_judge("u_port2.u_lane_gate", 2, u_lane_gate2.open_cycles, u_lane_gate2.cycles, u_lane_gate2.bursts, LANE_OPEN_PER_SET);
+    idle_judge("u_port3.u_lane_gate", 3, u_lane_gate3.open_cycles, u_lane_gate3.cycles, u_lane_gate3.bursts, LANE_OPEN_PER_SET);
+    if (g_dest[0].u_probe.open_cycles + g_dest[1].u_probe.open_cycles + g_dest[2].u_probe.open_cycles +
+        g_dest[3].u_probe.open_cycles != 0)
+      fail($sformatf("idle: output gates passed %0d, %0d, %0d and %0d edges", g_dest[0].u_probe.open_cycles,
+                     g_dest[1].u_probe.open_cycles, g_dest[2].u_probe.open_cycles, g_dest[3].u_probe.open_cycles));
+    if (u_event_gate.open_cycles != 0)
+      fail($sformatf("idle: u_event_gate passed %0d edges", u_event_gate.open_cycles));
+  end
+
+endmodule
