@@ -82,7 +82,7 @@ module axi_master
       cfg_reset_cycles++;
     else
       cfg_reset_cycles = 0;
-    if (cfg_reset_cycles > 1 && (axi_awready || axi_wready || axi_arready))
+    if (cfg_reset_cycles > 1 && (axi_awready || axi_wready || axi_arready) && !scan_phase)
       fail("AXI: a ready is high while rst_cfg_n is asserted");
     if (rst_cfg_n && axi_bvalid && !write_open)
       fail("AXI: bvalid with no write accepted");

@@ -320,6 +320,27 @@ module lane_tx
     rx_sym <= {second, first};
   end
 
+  // LINK RISE AFTER A RESET
+  // The link rises no earlier than LINK_RISE_EDGES clk_core edges after the later release of rst_core_n and
+  // rx_rst_n: the lane reset's synchronizer, the flush synchronizer, the 8 settle cycles and the link register.
+  // The specification fixes only the 8 cycles, so this is the design's own bound.
+  localparam int LINK_RISE_EDGES = 13;
+  int  edges_since_release = -1;
+  real released_at = 0.0;
+
+  always @(posedge rst_core_n or posedge rx_rst_n)
+    if (rst_core_n && rx_rst_n) begin
+      edges_since_release = 0;
+      released_at = $realtime;
+    end
+
+  always @(negedge rst_core_n or negedge rx_rst_n)
+    edges_since_release = -1;
+
+  always @(posedge clk_core)
+    if (edges_since_release >= 0 && $realtime > released_at)
+      edges_since_release++;
+
   // CORE-SIDE CHECKS OF LINK AND CREDIT
   logic [4:0] credit_seen = '0;
   logic       link_seen = '0;
@@ -345,8 +366,14 @@ module lane_tx
       fail($sformatf("lane %0d: rx_link fell with no reset asserted", LANE));
     if (!rx_link && link_seen)
       link_fell_at[LANE] = $realtime;
-    if (rx_link && !link_seen)
+    if (rx_link && !link_seen) begin
       link_rose_at[LANE] = $realtime;
+      if (edges_since_release >= 0 && !scan_phase) begin
+        if (edges_since_release < LINK_RISE_EDGES)
+          fail($sformatf("lane %0d: rx_link rose %0d clk_core edges after the reset's release, before %0d", LANE,
+                         edges_since_release, LINK_RISE_EDGES));
+      end
+    end
     if (!rx_link)
       link_low_cycles++;
     else

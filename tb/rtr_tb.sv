@@ -1465,9 +1465,11 @@ module rtr_tb;
   // Resets together, from random states, and at each cycle of a transfer between clocks
   // SCAN MODE
   // With scan_mode high every root mux passes scan_clk and the resets are bypassed. The functional clocks stop,
-  // lanes 2 and 3 stay in their rx reset, and each lane spends credits on a frame whose SOF is lost. Only the
-  // count set after it brings them back, through the decoder, framer, FIFO, ingress and credit return, and the
-  // clk_cfg divider must run on scan_clk as well. No SRAM is written or read on the way.
+  // rst_core_n, rst_cfg_n and the rx resets of lanes 2 and 3 are asserted, and each lane spends credits on a
+  // frame whose SOF is lost. Only the count set after it brings them back, through the decoder, framer, FIFO,
+  // ingress and credit return. Once rst_core_n is released the clk_cfg divider must run on scan_clk as well.
+  // No SRAM is written or read on the way. The divider and the ring enables take rst_core_n as data, so the
+  // rings are set up again afterwards.
   localparam int SCAN_CYCLES = 400;
 
   task automatic scan_check();
@@ -1484,21 +1486,18 @@ module rtr_tb;
     scan_mode = 1'b1;
     scan_phase = 1;
     scan_running = 1;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
     for (int lane = 2; lane < 4; lane++)
       rx_rst_n[lane] = 1'b0;
     for (int lane = 0; lane < 4; lane++)
       lost[lane] = send(lane, 70 + 60 * lane, address_for(lane), INJ_BAD_SOF);
 
     cycles = 0;
-    cfg_rises = 0;
-    cfg_before = clk_cfg_out;
     link_lost = '{default: 0};
     do begin
       @(negedge scan_clk);
       cycles++;
-      if (clk_cfg_out && !cfg_before)
-        cfg_rises++;
-      cfg_before = clk_cfg_out;
       returned = 1;
       for (int lane = 0; lane < 4; lane++) begin
         returned &= lost[lane].ended && !lane_busy[lane] && lane_available[lane] == 16;
@@ -1513,20 +1512,31 @@ module rtr_tb;
         if (!lost[lane].ended || lane_available[lane] != 16)
           fail($sformatf("scan mode: lane %0d holds %0d credits after %0d scan_clk cycles, not 16", lane,
                          lane_available[lane], cycles));
-    if (cfg_rises < cycles / 2 - 1)
-      fail($sformatf("scan mode: clk_cfg_out rose %0d times in %0d scan_clk cycles", cfg_rises, cycles));
 
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
     for (int lane = 2; lane < 4; lane++)
       rx_rst_n[lane] = 1'b1;
-    repeat (4)
+    cfg_rises = 0;
+    cfg_before = clk_cfg_out;
+    repeat (16) begin
       @(negedge scan_clk);
+      if (clk_cfg_out && !cfg_before)
+        cfg_rises++;
+      cfg_before = clk_cfg_out;
+    end
+    if (cfg_rises < 5)
+      fail($sformatf("scan mode: clk_cfg_out rose %0d times in 16 scan_clk cycles after rst_core_n", cfg_rises));
     scan_running = 0;
     #(SCAN_PERIOD);
     scan_mode = 1'b0;
     scan_phase = 0;
     #(12.0);
     functional_stopped = 0;
-    note($sformatf("scan mode: credits of every lane back after %0d scan_clk cycles", cycles));
+    if (returned)
+      note($sformatf("scan mode: credits of every lane back after %0d scan_clk cycles", cycles));
+    ring_core_reset($realtime);
+    rings_default();
   endtask
 
   task automatic test_reset_mix();
