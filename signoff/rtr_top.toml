@@ -135,3 +135,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.3, 20.0]
 output_ns = [0.0, 20.0]
+
+# DRC
+# The kit's extra decks, its maximal rule set and its latch-up rules, run flat on one thread over the whole merged
+# top. On the first top's GDS the maximal set took 98 minutes for 0 items, and the latch-up set had not finished
+# after two hours (signoff run --only drc, patience 10). Sign-off's release leaves them out above 10,000 cells, as
+# here; the partitions, whose GDS is most of the top's, pass them in their own sign-off.
+[decks]
+extra_rules = false
