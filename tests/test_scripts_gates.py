@@ -1,0 +1,71 @@
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+CHECK = ROOT / "scripts" / "gate_check.py"
+TIMEOUT = 900
+
+# Each model takes the build of the whole bench, so the three are built side by side, on four jobs in all
+MODELS = {
+    "rtl": ["--jobs", "2"],
+    "always_open": ["--gate", CASES / "gate_always_open.sv", "--test", "idle", "--jobs", "1"],
+    "late_open": ["--gate", CASES / "gate_late_open.sv", "--test", "idle", "--jobs", "1"],
+}
+
+
+@pytest.fixture(scope="module")
+def checks(tmp_path_factory):
+    work = tmp_path_factory.mktemp("gates")
+    started = {}
+    for name, arguments in MODELS.items():
+        started[name] = subprocess.Popen([sys.executable, str(CHECK), *map(str, arguments), "--work", work / name],
+                                         cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                         start_new_session=True)
+    finished = {}
+
+    def result(name):
+        if name not in finished:
+            output, _ = started[name].communicate(timeout=TIMEOUT)
+            finished[name] = (started[name].returncode, output.strip().splitlines())
+        return finished[name]
+
+    yield result
+    for process in started.values():
+        if process.poll() is None:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+
+
+@pytest.mark.skipif(shutil.which("verilator") is None, reason="needs Verilator")
+def test_gate_check_passes_every_bench_run_on_the_rtl(checks):
+    code, lines = checks("rtl")
+    assert lines[-1] == "PASS", lines
+    assert code == 0
+    for test in ["idle", "workload", "traffic", "ring", "reset_mix"]:
+        assert any(line.startswith(f"{test}: PASS") for line in lines), lines
+    assert any(line.startswith("idle: IDLE u_port0.u_lane_gate open") for line in lines)
+
+
+def test_gate_check_fails_on_a_gate_that_never_closes(checks):
+    code, lines = checks("always_open")
+    assert lines[-1] == "FAIL", lines
+    assert code != 0
+    assert any(line.startswith("idle: FAIL") for line in lines)
+    assert any(re.search(r"ERROR idle: u_port0\.u_core_gate open \d+ cycles for \d+ count sets", line)
+               for line in lines), lines
+
+
+def test_gate_check_fails_on_a_gate_that_opens_an_edge_late(checks):
+    code, lines = checks("late_open")
+    assert lines[-1] == "FAIL", lines
+    assert code != 0
+    assert any(line.startswith("idle: FAIL") for line in lines)
+    assert any("closed on an edge where its group must act" in line for line in lines), lines
