@@ -8,7 +8,7 @@ CI_SIGNOFF = signoff run -j 4
 .PHONY: ci ci-tests ci-bench ci-bench-port ci-bench-top ci-port-early ci-top-early
 
 ci:
-	$(MAKE) --no-print-directory -j 5 ci-tests ci-bench-port ci-bench-top ci-port-early ci-top-early
+	$(MAKE) --no-print-directory -j 5 ci-tests ci-bench-port ci-bench-top ci-port-early ci-top-early checks-gates
 
 ci-tests:
 	python3 -m pytest -p no:cacheprovider tests

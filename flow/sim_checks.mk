@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 .PHONY: checks-scan checks-reset checks-idle-power
 .PHONY: checks-scan-rtr_port checks-scan-rtr_top checks-reset-rtr_port checks-reset-rtr_top
-.PHONY: checks-idle-power-rtr_port checks-idle-power-rtr_top
+.PHONY: checks-idle-power-rtr_port checks-idle-power-rtr_top checks-gates
 
 checks-scan: checks-scan-rtr_port checks-scan-rtr_top
 
@@ -30,3 +30,7 @@ checks-idle-power-rtr_port:
 
 checks-idle-power-rtr_top:
 	$(PYTHON) scripts/idle_power.py --level rtr_top
+
+# The root gates against the gate monitor in every bench run, on the RTL rather than a level's results
+checks-gates:
+	$(PYTHON) scripts/gate_check.py
