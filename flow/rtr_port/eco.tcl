@@ -49,34 +49,6 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# FAN-OUT BUFFERS
-# repair_design adds single-strength buffers for fan-out. One drove eight loads at 0.65 ns on the partition's path to
-# xp_data3, which sign-off missed by 0.20 ns (rtr_port_final_54, first ECO); this session, with both corners loaded,
-# measured the port budget otherwise and left it. Every single- or double-strength buffer that drives four loads or
-# more becomes a buf_4, ahead of repair_design, which then mends the load that the larger inputs put on their
-# drivers (the first such ECO left 411 fF on one).
-set fanout_drivers 0
-foreach inst [$block getInsts] {
-  if { ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
-    continue
-  }
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set loads 0
-  foreach load [$net getITerms] {
-    if { [$load isInputSignal] } {
-      incr loads
-    }
-  }
-  if { $loads >= 4 } {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
-    incr fanout_drivers
-  }
-}
-eco_log "fan-out buffers made buf_4: $fanout_drivers"
 
 # LOAD, SLEW, SETUP, HOLD
 # Margins as the flow's own repair uses them, so that a pin just inside its limit on the flow's extraction stays
@@ -143,6 +115,37 @@ foreach inst [$block getInsts] {
   }
 }
 eco_log "SRAM input drivers made buf_4: $sram_drivers"
+
+# FAN-OUT BUFFERS
+# repair_design adds single-strength buffers for fan-out. One drove eight loads at 0.65 ns on the partition's path to
+# xp_data3, which sign-off missed by 0.20 ns (rtr_port_final_54, first ECO); this session, with both corners loaded,
+# measured the port budget otherwise and left it. Every single- or double-strength buffer that drives four loads or
+# more becomes a buf_4 after repair_design, which otherwise takes such nets apart and buffers them with buf_1
+# again, and repair_design then runs once more for the load that the larger inputs put on their drivers (411 fF
+# on one).
+set fanout_drivers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+    continue
+  }
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads >= 4 } {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr fanout_drivers
+  }
+}
+eco_log "fan-out buffers made buf_4: $fanout_drivers"
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
 
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
