@@ -328,8 +328,9 @@ module lane_tx
   int  edges_since_release = -1;
   real released_at = 0.0;
 
+  // A netlist starts from a random state, and its resets step from X at time 0: that is no release
   always @(posedge rst_core_n or posedge rx_rst_n)
-    if (rst_core_n && rx_rst_n) begin
+    if (rst_core_n && rx_rst_n && $realtime > 0.0) begin
       edges_since_release = 0;
       released_at = $realtime;
     end
