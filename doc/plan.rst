@@ -373,6 +373,18 @@ header and 7-cycle grant budgets of the pipeline are unchanged. The leaf gates
 counters) stay below the root gates. In shift mode every gate is held open by
 ``scan_en`` at its test enable, as the leaf gates are.
 
+Measured after the root gates, on the routed partition of
+runs/rtr_port_final_54 (same method): idle 3.16 mW against 14.54 mW in the
+workload, 21.8%, from 32.8%. What still runs in idle: the free ``clk_core``
+and ``rx_clk`` trees, 0.73 and 0.71 mW, most of it chains of ``buf_16``
+that the tree builder's latency balancing put ahead of the registers beside
+the gates (75 delay buffers on ``clk_core`` and 26 on ``rx_clk``); the
+ingress path's tree and registers, 0.73 mW, which open for each count set
+(16.7% of the cycles); and the 83 free registers, 0.37 mW. Balancing the
+free registers with delay cells in place of those chains, and taking count
+sets without the whole ingress path, are the next steps; the figure is
+listed as open.
+
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
 and the top's core root mux drive a ``buf_16`` beside them, which takes the
