@@ -97,6 +97,24 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - see the record
      - 413,725 um2 (40.05% of the band)
+   * - rtr_port_final_54
+     - rtr_port, 930 x 1,489 um, root clock gates
+     - ECO, GDS, sign-off
+     - +0.160 (sign-off, propagated)
+     - 0
+     - +0.059 func, +0.039 shift (fast); 1.68% hold buffers
+     - 0
+     - 0
+     - 452,034 um2 (53.26%)
+   * - rtr_top_final_54
+     - rtr_top, 3,855 x 1,827 um, root gates, balanced scan_clk entry
+     - ECO, GDS, sign-off
+     - -0.020 (sign-off, propagated)
+     - -0.023
+     - +0.093 func; -0.127 shift (slow); 4.38% hold buffers
+     - 0
+     - 0 (without the kit's extra decks)
+     - 398,451 um2 (38.57% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -113,5 +131,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record rtr_port_final_53); signoff's record check compares later runs'
+(last by run records rtr_port_final_54 and rtr_top_final_54); signoff's record check compares later runs'
 main figures with it.

@@ -134,6 +134,12 @@ def flop_count(module):
     return sum(count for name, count in module["cells"].items() if re.match(r"sg13g2_s?df", name))
 
 
+# FLOPS LEFT OFF THE CHAINS
+# The top's clk_cfg divider is clocked at the core root, ahead of every tree, and the flow leaves it a plain flop
+# off the chains (flow/rtr_top/scan_flops.tcl). Each such flop must be in the netlist and on no chain.
+OFF_CHAIN = {"rtr_top": ["u_cfg_div.divider$_DFF_P_"]}
+
+
 def unknown_flops(chains, module):
     """Names of the chain file that are no flop of the netlist, as a stale chain file gives."""
     names = [re.sub(r"\\(.)", r"\1", name) for chain in chains.values() for name in chain["flops"]]
@@ -336,6 +342,13 @@ def check(args, netlist, chain_file, port_netlist, port_chain_file, work):
     off_chain = sum(flops[name] - chained[name] for name in flops)
     print(f"FIGURE scan_flops_off_chain {off_chain}")
     for name in flops:
+        for flop in OFF_CHAIN.get(name, []):
+            if flop not in modules[name]["flops"]:
+                problems.append(f"{name}: {flop}, left off the chains by the flow, is no flop of the netlist")
+            elif any(flop in chain["flops"] for chain in tables[name].values()):
+                problems.append(f"{name}: {flop} is on a chain, though the flow leaves it off")
+            else:
+                flops[name] -= 1
         if flops[name] != chained[name]:
             problems.append(f"{name} has {flops[name]} flops and its chains list {chained[name]}")
         strangers = unknown_flops(tables[name], modules[name])
