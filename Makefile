@@ -141,13 +141,16 @@ rtr_port-eco-timing: rtr_port-eco
 
 # Views for the top from the ECO's database: one session a corner and a mode, since a session with several corners
 # gives every view the slow corner's clock-to-output. flow/rtr_port/abstract.tcl leaves the SDC's driving cells out
-# of the views. A corner's shift session follows its functional one, whose insertion file it adds its scan_clk lines
-# to, and scripts/merge_liberty.py then adds the shift model's scan_clk arcs to each corner's functional model.
+# of the views, and measures each setup and hold check again with the derates and over a row of input slews, which
+# scripts/view_checks.py writes into the view as tables. A corner's shift session follows its functional one, whose
+# insertion file it adds its scan_clk lines to, and scripts/merge_liberty.py then adds the shift model's scan_clk arcs
+# to each corner's functional model.
 PORT_ABSTRACT = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/abstract.tcl \
   ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef
 rtr_port-abstract: rtr_port-eco
-	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl flow/common/clock_schedule.tcl \
-	  constraints/rtr_port.shift.sdc scripts/merge_liberty.py --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
+	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl flow/rtr_port/view_checks.tcl \
+	  flow/common/clock_schedule.tcl constraints/rtr_port.shift.sdc scripts/merge_liberty.py scripts/view_checks.py \
+	  --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
 	  $(foreach corner,slow typ fast,$(addprefix $(PORT_ECO_RESULTS)/rtr_port_,$(corner).lib func_$(corner).lib \
 	    shift_$(corner).lib insertion_$(corner).txt)) -- bash -c 'set -e; \
 	  for corner in fast typ slow; do \
@@ -155,6 +158,10 @@ rtr_port-abstract: rtr_port-eco
 	      RUN_LOG_NAME_STEM=abstract_func_$$corner; \
 	    $(PORT_ABSTRACT) ABSTRACT_MODE=shift ABSTRACT_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc CORNERS=$$corner \
 	      RUN_LOG_NAME_STEM=abstract_shift_$$corner; \
+	    for mode in func shift; do \
+	      $(PYTHON) scripts/view_checks.py --lib $(PORT_ECO_RESULTS)/rtr_port_$${mode}_$$corner.lib \
+	        --checks $(PORT_ECO_RESULTS)/rtr_port_$${mode}_$${corner}_checks.tsv; \
+	    done; \
 	  done; \
 	  for corner in fast typ slow; do \
 	    $(PYTHON) scripts/merge_liberty.py --func $(PORT_ECO_RESULTS)/rtr_port_func_$$corner.lib \

@@ -139,3 +139,8 @@ if { $mode eq "func" } {
 set insertion [open $insertion_file w]
 puts $insertion [join $lines \n]
 close $insertion
+
+# CHECK ARCS WITH OCV AND INPUT SLEW
+# Measured last, after the insertion, since the measurement changes the derates and input slews of the session
+source [file join [file dirname [info script]] view_checks.tcl]
+measure_view_checks $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${mode}_${corner}_checks.tsv
