@@ -82,8 +82,10 @@ rtr_top-final: rtr_top-route
 # extraction, the touched nets routed again, then the flow's own final report and GDS in a variant of their own
 RTR_TOP_ECO_RESULTS = $(RTR_TOP_BUILD)/results/ihp-sg13g2/rtr_top/eco
 RTR_TOP_ECO_REPORTS = $(RTR_TOP_BUILD)/reports/ihp-sg13g2/rtr_top/eco
-# Sign-off's slow corner read the trial top's worst path 0.49 ns later than the flow's extraction
-RTR_TOP_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
+# Sign-off's slow corner read the trial top's worst path 0.49 ns later than the flow's extraction, and the grant path
+# into u_port2's xp_gnt[0] 0.39 ns later (0.049 against 0.436 ns, rtr_top_final_57 with the partition views that carry
+# OCV and input slew), so the top repairs to 0.7 ns on its own extraction
+RTR_TOP_ECO_MARGIN = ECO_SETUP_MARGIN=0.7 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
 RTR_TOP_ECO_ORFS = $(RTR_TOP_ORFS) FLOW_VARIANT=eco $(RTR_TOP_ECO_MARGIN)
 RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
