@@ -564,3 +564,20 @@ two corners in one session the divided ``clk_cfg`` took the slow corner's
 latency up to its divider at the fast corner too, and the ECO put 3.1 ns of
 hold cells on ``clk_core`` to ``clk_cfg`` paths that sign-off then missed
 by 0.227 ns (runs/rtr_top_final_56).
+
+Timing views. The top reads each partition through its timing view, written
+by ``write_timing_model`` in a session of its own for each corner and mode
+(flow/rtr_port/abstract.tcl). That command gives every setup and hold check of
+an input one value, measured without the session's 5% derates and for an input
+edge of no slew. In the top's routed database (runs/rtr_top_final_57) the
+grant path from ``u_port3``'s ``xp_req[0]`` into ``u_port2``'s ``xp_gnt[0]``
+read +0.558 ns in the top's sign-off and -0.006 ns in flat timing: the
+partition's own derates moved its check by 0.23 ns, and the 0.45 ns of slew
+with which the top drives the pin by 0.17 ns more. Every check of a view is
+therefore measured again in the same session as the worst slack from its input
+to its clock, once as ``write_timing_model`` saw it and then with the derates
+at input slews of 0, 0.25, 0.5, 1 and 2 ns (flow/rtr_port/view_checks.tcl),
+and scripts/view_checks.py adds the differences to the model's values as
+tables over the input's transition. The top's slack on that pin then read
++0.049 ns, within 55 ps of flat timing. Clock-to-output arcs need no change:
+the top's derates apply to them as to any cell delay.

@@ -178,3 +178,12 @@ by the specification's 52% and not by routability.
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
 (last by run records rtr_port_final_56 and rtr_top_final_57); signoff's record check compares later runs'
 main figures with it.
+   * - rtr_top_views_57
+     - rtr_top and rtr_port of runs 57 and 56, partition views against flat
+     - timing sessions only, no layout
+     - +0.049 at ``u_port2/xp_gnt[0]`` with the new view (+0.558 before; flat -0.006)
+     - -
+     - the views' hold checks grow by up to 0.28 ns
+     - -
+     - -
+     - -
