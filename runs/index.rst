@@ -160,6 +160,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 (without the kit's extra decks)
      - 385,116 um2 (37.28% of the band)
+   * - rtr_top_views_57
+     - rtr_top and rtr_port of runs 57 and 56, partition views against flat
+     - timing sessions only, no layout
+     - +0.049 at ``u_port2/xp_gnt[0]`` with the new view (+0.558 before; flat -0.006)
+     - -
+     - the views' hold checks grow by up to 0.28 ns
+     - -
+     - -
+     - -
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -178,12 +187,3 @@ by the specification's 52% and not by routability.
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
 (last by run records rtr_port_final_56 and rtr_top_final_57); signoff's record check compares later runs'
 main figures with it.
-   * - rtr_top_views_57
-     - rtr_top and rtr_port of runs 57 and 56, partition views against flat
-     - timing sessions only, no layout
-     - +0.049 at ``u_port2/xp_gnt[0]`` with the new view (+0.558 before; flat -0.006)
-     - -
-     - the views' hold checks grow by up to 0.28 ns
-     - -
-     - -
-     - -
