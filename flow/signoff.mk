@@ -3,7 +3,9 @@
 # top's flow reads the partition's views, so it starts in a make of its own once they exist. A failed check does not
 # stop the later ones, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_RUN = signoff run -j 8
+# SIGNOFF_FLAGS="--release --record" for a release: its bars, and the figures into runs/signoff.csv
+SIGNOFF_FLAGS =
+SIGNOFF_RUN = signoff run -j 8 $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
 signoff:
