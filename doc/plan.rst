@@ -522,15 +522,6 @@ twelve to a partition pitch (79.6 um), so each channel lies midway between two
 of them. The routed partition on the 930 um outline has 50.92% utilization on
 its final database (run record of the final partition).
 
-After the clock trees lost their delay buffers and the ECO its wide fan-out
-buffers, the routed partition held 428,186 um2 of cells, 50.45% of the free
-core (runs/rtr_port_final_56), outside the 52% within one point. The outline
-is now seven rows lower, 930.24 um by 1,462.86 um (1,360,811 um2, the
-die-area goal's least outline in whole rows), which the same cells fill to
-51.9%. The rows come off the south part, under the SRAM row; the width, the
-channels and every pin's position along the edges stay, and at the top the
-band above the partitions grows by 26.46 um within the same die.
-
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.
 These are port registers, and sign-off holds port registers to 0.5 ns of skew,
