@@ -522,6 +522,13 @@ twelve to a partition pitch (79.6 um), so each channel lies midway between two
 of them. The routed partition on the 930 um outline has 50.92% utilization on
 its final database (run record of the final partition).
 
+Later the routed cells came to 428,186 um2, 50.45% (runs/rtr_port_final_56).
+An outline seven rows lower, the die-area goal's least in whole rows, gave
+52.09%, but its layout missed sign-off on a functional output budget and on
+port-register skew, for causes in the ECO's shift-mode hold stage and the
+skew schedule's delay cells that the new placement brought out
+(runs/rtr_port_preview_58). The outline stays at 930.24 um by 1,489.32 um.
+
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.
 These are port registers, and sign-off holds port registers to 0.5 ns of skew,

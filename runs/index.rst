@@ -169,6 +169,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - -
      - -
      - -
+   * - rtr_port_preview_58
+     - rtr_port, outline seven rows lower (930.24 x 1,462.86 um)
+     - ECO, views, partial sign-off (reverted)
+     - -0.157 (sign-off, output xp_last[1])
+     - -0.157
+     - +0.004 (sign-off); port skew 0.530 ns
+     - 0
+     - 0
+     - 429,434 um2 (52.09%)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
