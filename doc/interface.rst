@@ -18,7 +18,7 @@ Clocks and resets
      - Period
      - Notes
    * - ``clk_core``
-     - 8.333 ns, up to 12.5 ns
+     - 8.333 ns
      - main clock, input
    * - ``clk_cfg``
      - 16.667 ns
@@ -32,14 +32,6 @@ Clocks and resets
    * - ``scan_clk``
      - 40 ns
      - shift only
-
-``clk_core`` may also run slower than 8.333 ns, down to 12.5 ns (80 MHz), as
-a standby clock. The behaviour at the ports is the same, counted in
-``clk_core`` cycles; only the throughput figures scale with the clock. At
-12.5 ns an output still carries 2.56 Gb/s, 1.6 times a lane's rate, and a
-lane's word every 20 ns reaches the ingress path in 1.6 cycles, so that
-receive FIFO entries meet it in consecutive cycles. The ingress path takes
-one entry per cycle at any of these periods.
 
 AXI inputs are sampled, and AXI outputs and ``irq`` change, on the rising edge
 of ``clk_cfg_out``. ``clk_cfg_out`` rises on a rising edge of ``clk_core``.
