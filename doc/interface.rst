@@ -33,6 +33,10 @@ Clocks and resets
      - 40 ns
      - shift only
 
+``clk_core`` must run faster than every ``rx_clkN``. Each receive FIFO's read
+side takes the synchronized write pointer once a ``clk_core`` cycle and
+expects it to have moved by one step at most; the RTL asserts this.
+
 AXI inputs are sampled, and AXI outputs and ``irq`` change, on the rising edge
 of ``clk_cfg_out``. ``clk_cfg_out`` rises on a rising edge of ``clk_core``.
 
