@@ -92,7 +92,7 @@ RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_
 rtr_top-eco: rtr_top-final
 	@$(RTR_TOP_STAGE) eco --after final --files $(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl \
-	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl \
+	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl $(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl \
 	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc \
 	  --set $(RTR_TOP_ECO_MARGIN) \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
@@ -100,6 +100,10 @@ rtr_top-eco: rtr_top-final
 	  for f in $(RTR_TOP_ECO_COPIES); do cp $(RTR_TOP_RESULTS)/$$f $(RTR_TOP_ECO_RESULTS)/; done; \
 	  for ext in odb sdc spef; do cp $(RTR_TOP_RESULTS)/6_final.$$ext $(RTR_TOP_ECO_RESULTS)/eco_in.$$ext; done; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco CORNERS=slow; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_load; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
+	    ECO_LOAD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc CORNERS=slow \
+	    ECO_LOAD_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
 	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=0.08; \
