@@ -570,7 +570,12 @@ corner alone. The top's functional ECO runs at the slow corner alone: with
 two corners in one session the divided ``clk_cfg`` took the slow corner's
 latency up to its divider at the fast corner too, and the ECO put 3.1 ns of
 hold cells on ``clk_core`` to ``clk_cfg`` paths that sign-off then missed
-by 0.227 ns (runs/rtr_top_final_56).
+by 0.227 ns (runs/rtr_top_final_56). At the top a load step follows the
+functional ECO on its own extraction (flow/rtr_top/eco_load.tcl): every
+driver that this extraction loads past 80% of its Liberty limit takes the
+next drive strength, since sign-off's slow corner reads a long band wire
+about 12% heavier (308.6 fF against 275.7 fF on ``slice_read_data[26]``,
+over the 300 fF limit of an ``and2_1``).
 
 Timing views. The top reads each partition through its timing view, written
 by ``write_timing_model`` in a session of its own for each corner and mode
