@@ -178,6 +178,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0
      - 429,434 um2 (52.09%)
+   * - release_1_0
+     - rtr_port and rtr_top from their sources, commit c506813
+     - every stage, sign-off of both levels, own scripts, --release
+     - +0.208 partition, +0.045 top (sign-off); flat +0.045
+     - 0
+     - +0.050 partition, +0.106 top (fast); 1.28% and 4.63% hold buffers
+     - 0
+     - 0 at both levels
+     - 428,186 um2 (50.45%); top 387,984 um2 (37.56% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -194,5 +203,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run records rtr_port_final_56 and rtr_top_final_57); signoff's record check compares later runs'
+(last by run record release_1_0); signoff's record check compares later runs'
 main figures with it.

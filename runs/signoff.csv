@@ -22,16 +22,16 @@ rtr_top,bench_lane_mbps,6400
 rtr_top,bench_short_mbps,6400
 rtr_top,bench_single_mbps,4614.2
 rtr_top,bench_uniform_mbps,6335.6
-rtr_top,cell_area_um2,385115
+rtr_top,cell_area_um2,387984
 rtr_top,core_area_um2,6.71499e+06
 rtr_top,die_area_um2,7.04212e+06
-rtr_top,excepted_endpoints,2173
+rtr_top,excepted_endpoints,2253
 rtr_top,exceptions,18
-rtr_top,hold_slack_ns,0.111758
+rtr_top,hold_slack_ns,0.106034
 rtr_top,max_delays_ns,65
 rtr_top,period_ns,8.333
-rtr_top,power_mw,52.4852
-rtr_top,setup_slack_ns,0.07681
+rtr_top,power_mw,52.5606
+rtr_top,setup_slack_ns,0.044455
 rtr_top,synth_cells,14167
-rtr_top,timed_endpoints,14908
-rtr_top,wire_length_um,2.23681e+06
+rtr_top,timed_endpoints,14948
+rtr_top,wire_length_um,2.24782e+06

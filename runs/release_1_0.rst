@@ -1,0 +1,151 @@
+Release 1.0
+===========
+
+.. image:: release_1_0_top.png
+
+.. image:: release_1_0_port.png
+
+``make signoff SIGNOFF_FLAGS=--record`` on a checkout of main in a folder of
+its own, with an empty HOME and an empty build folder, then ``signoff run
+... --release`` on each level. Both levels were laid out from their sources
+in this run; nothing was taken from earlier builds.
+
+How it ran
+----------
+
+- 10:19:55 UTC: clone of commit 67cfcef, ``make signoff`` started.
+- 12:18 UTC: stopped by hand in the top's ECO stage. A preview of the same
+  layout in another checkout had shown one pin over its capacitance limit at
+  the top (sign-off 308.6 fF against 300 fF at
+  ``g_dest[2].u_queue._1234_/X``). Commit c506813 adds a load step to the
+  top's ECO (flow/rtr_top/eco_load.tcl) and changes nothing else that a stage
+  reads.
+- 12:18:33 UTC: the checkout fast-forwarded to **c506813** and ``make
+  signoff`` started again. By the stages' content stamps, every stage up to
+  the top's final stage was up to date; the top's ECO stage and everything
+  after it ran again. The partition's layout is bit-identical to the one
+  that a third checkout built from 67cfcef (equal ``6_final.v`` and
+  ``6_final.def``), and its sign-off figures equal those of
+  runs/rtr_port_final_56.
+- 13:5x UTC: ``make signoff`` ended; then the two ``--release`` runs.
+
+Stages (seconds): partition synthesis 13, floorplan 8, global placement 58,
+placement 28, clock tree 197, routing 1,187, final 79, ECO 736, views 609;
+top synthesis 22, floorplan 17, placement 213, clock tree 590, routing
+1,858, final 115, ECO with the load step 2,357 (after the restart). The
+partition's sign-off took 19 minutes and the top's 12, on 8 threads each.
+
+Sign-off verdicts
+-----------------
+
+.. code-block:: text
+
+   SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+
+   --release:
+   SIGNOFF FAIL rtr_port (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL rtr_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a checkout outside the project's home, where
+the locked limits are not beside it; the limits files themselves are the
+project's committed copies. Release 1.0 is **not signed off**: the
+partition's mutants stand at 25 of 30 (26 needed), and the top's levels
+check follows the partition's verdict. Everything else passes at both levels.
+
+.. code-block:: text
+
+   rtr_port mutants: fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   rtr_top  levels:  fail rtr_port: build/signoff/rtr_port/report.json says OPEN
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rtr_port``
+     - ``rtr_top``
+   * - Setup, func, slow / typical / fast
+     - +0.208 / +0.614 / +0.831 ns
+     - +0.045 / +2.057 / +2.833 ns
+   * - Hold, func, slow / typical / fast
+     - +0.163 / +0.158 / +0.050 ns
+     - +0.370 / +0.215 / +0.113 ns
+   * - Setup, shift, slow
+     - +16.989 ns
+     - +0.942 ns
+   * - Hold, shift, slow / typical / fast
+     - +0.296 / +0.177 / +0.093 ns
+     - +0.187 / +0.187 / +0.106 ns
+   * - Power (sign-off, workload)
+     - 10.80 mW
+     - 52.56 mW with the partitions' SRAMs
+   * - Static IR drop
+     - 0.031% (0.368 mV)
+     - 0.240% (2.881 mV)
+   * - Standard-cell area
+     - 428,186 um2
+     - 387,984 um2
+   * - Detailed-route and DRC violations
+     - 0 and 0
+     - 0 and 0
+   * - Mutants, all / control
+     - 25 of 30 / 15 of 20
+     - 26 of 30 / 19 of 20
+   * - Line and branch coverage
+     - 99.1% / 97.0%
+     - 99.3% / 98.0%
+   * - ``lane_mbps`` (workload)
+     - 6,400
+     - 6,400
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Figure
+     - Verdict
+   * - scripts/flat_timing.py
+     - func setup +0.045 ns (slow), hold +0.164 ns (slow) and +0.017 ns
+       (fast); shift setup +15.13 ns, hold +0.133 ns (slow) and +0.017 ns
+       (fast)
+     - PASS
+   * - scripts/clock_report.py, top flat
+     - insertion 4.806 ns (limit 5.1), mean 4.186 ns (budget 4.6); rx_clk
+       skew 0.161 ns (limit 0.5); unscheduled ``clk_core`` skew 0.668 ns
+       slow, 0.448 typical, 0.335 fast (limit 0.6); scheduled sinks up to
+       0.269 ns from plan slow, 0.149 typical, 0.095 fast (limit 0.15)
+     - FAIL (skew and schedule at the slow corner)
+   * - scripts/clock_report.py, partition alone
+     - skew 0.322 ns slow; rx_clk 0.161 ns; scheduled sinks up to 0.176 ns
+       from plan slow (0.088 typical, 0.059 fast)
+     - FAIL (schedule at the slow corner)
+   * - scripts/hold_buffers.py
+     - partition 336 cells, 1.28%; top 1,100 cells, 4.63% (under 10%)
+     - PASS
+   * - scripts/utilization.py
+     - partition 50.45% of 848,763 um2 of free core (target 52% within a
+       point); top 37.56% of the band
+     - the script measures and does not judge the target; 50.45% misses it
+   * - scripts/scan_shift.py
+     - partition 3 chains, 3,569 flops; top 14 chains, 17,297 flops, one
+       flop off the chains as in runs/rtr_top_final_57; no chain failed
+     - PASS
+   * - scripts/reset_xsim.py
+     - no unknown control output after reset on RTL and netlist, at both
+       levels
+     - PASS
+   * - scripts/idle_power.py
+     - partition 2.312 of 12.830 mW, 18.0% (limit 16%); top: see below
+     - FAIL
+
+Hand-off
+--------
+
+``make handoff RUN="release_1_0 release_1_0"`` in the same checkout after
+the run; its manifest is below.

@@ -11,24 +11,29 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions](runs/rtr_top_final_57.png)
+![Routed top with its four partitions, release 1.0](runs/release_1_0_top.png)
 
-## Status
+## Status: release 1.0
 
-The design is **not signed off**. After the root clock gates, both levels were
-laid out again with clock trees built without the tree builder's latency
-balancer (plan, "Skew schedule", clock trees) and with ECO stages that repair
-hold one mode at a time (plan, "ECO stages"). The partition's whole `signoff`
-run on commit 5f8a3e5 says SIGNOFF OPEN: 28 checks pass, setup and hold in both
-modes, clocks and electrical among them, and its mutants stand open at 25 of
-30, none of the five survivors showing at the ports under traffic the
-specification allows (runs/rtr_port_final_56). The top's whole run
-on commit dab42f8 says SIGNOFF OPEN too: 29 checks pass, slack in both modes,
-clocks, electrical, crossings, constrained, drc, lvs, gatesim and mutants among
-them, and its levels check stays open with the partition's mutants
-(runs/rtr_top_final_57). Every open item and own-target miss stands in
-signoff/pending with its figure and cause. Figures name their run record in
-runs/.
+Release 1.0 is commit c506813. Its figures below come from one `make signoff`
+in a checkout of its own with an empty build folder, and from `signoff run
+--release` on each level afterwards (runs/release_1_0; the record says how the
+run was restarted once at the top's ECO stage). The design is **not signed
+off**:
+
+```
+SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+--release: SIGNOFF FAIL rtr_port (mutants), SIGNOFF FAIL rtr_top (levels)
+```
+
+Every check passes at both levels except the partition's mutants (25 of 30
+caught, 26 needed) and the top's levels check, which follows the partition's
+verdict. None of the five surviving mutants shows at the ports under traffic
+and clocks that the specification allows (signoff/pending). Of the own
+targets, flat timing across the hierarchy now passes; clock skew and the skew
+schedule at the slow corner, idle power and the partition's utilization are
+missed, each with its figure and cause in signoff/pending.
 
 | Item | State |
 |---|---|
@@ -37,32 +42,34 @@ runs/.
 | RTL | root clock gates added after the freeze, for the idle-power report (plan) |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS; sign-off OPEN on its levels check alone (the partition's mutants) |
+| Top | routed, ECO, GDS; sign-off OPEN on its levels check alone |
 | Hand-off | `make handoff` builds the views (doc/integration.rst) |
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 | bench `workload`, runs/rtr_port_final_56 |
-| Setup, partition, sign-off | 0 | +0.208 ns func (slow), +16.99 ns shift | runs/rtr_port_final_56 |
-| Hold, partition, sign-off | 0 | +0.050 ns func, +0.093 ns shift (fast) | runs/rtr_port_final_56 |
-| Setup, top, sign-off | 0 | +0.077 ns func (slow), +0.558 ns shift (slow) | runs/rtr_top_final_57 |
-| Hold, top, sign-off | 0 | +0.120 ns func (fast), +0.112 ns shift (fast) | runs/rtr_top_final_57 |
-| Flat timing across the hierarchy | 0 | func setup -0.006 ns (slow, 1 endpoint); func hold +0.048 ns; shift setup and hold pass (shift hold -0.081 ns before) | runs/rtr_top_final_57 (scripts/flat_timing.py) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.831 ns (slow); mean 4.137 ns against a 4.6 ns budget | runs/rtr_top_final_56 (scripts/clock_report.py) |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.717 ns (slow), 0.476 ns (typical), flat; partition alone 0.322 ns | runs/rtr_top_final_56, runs/rtr_port_final_56 |
-| Skew within each rx_clk domain | 0.5 ns | 0.161 ns | runs/rtr_top_final_56 |
-| Scheduled sinks against plan | 0.15 ns | 0.344 ns (slow), flat; partition alone 0.176 ns | runs/rtr_top_final_56, runs/rtr_port_final_56 |
-| Port-register skew (sign-off) | 0.5 ns | partition passes; top 0.257 ns (slow) | runs/rtr_port_final_56, runs/rtr_top_final_56 |
-| Partition utilization | 52% within a point | 50.45%; 428,186 um2 of cells in the locked outline | runs/rtr_port_final_56 (scripts/utilization.py) |
-| Top utilization | | 37.28% of the band; 385,116 um2 of cells | runs/rtr_top_final_57 |
-| Hold-buffer area | under 10% | 1.28% partition, 4.01% top | runs/rtr_port_final_56, runs/rtr_top_final_57 (scripts/hold_buffers.py) |
-| Idle power against full load | 16% | 18.0% partition, 17.9% top with partitions (21.8% and 21.1% before the tree rework) | runs/rtr_port_final_56, runs/rtr_top_final_56 (scripts/idle_power.py) |
-| Static IR drop | 1.5% per level | partition 0.031%; top passes | runs/rtr_port_final_56, runs/rtr_top_final_57 |
-| Mutants caught (sign-off) | 26 of 30 | partition 25 of 30; top 27 of 30 | runs/rtr_port_final_56, runs/rtr_top_final_57 |
-| Scan shift, every chain | all pass | 3 chains partition, 14 top; pass | scripts/scan_shift.py |
-| Four-state reset simulation | no unknown control output | pass at both levels | scripts/reset_xsim.py |
+All figures are from runs/release_1_0 (commit c506813).
+
+| Target | Limit | Measured |
+|---|---|---|
+| Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
+| Setup, partition, sign-off | 0 | +0.208 ns func (slow), +16.99 ns shift |
+| Hold, partition, sign-off | 0 | +0.050 ns func, +0.093 ns shift (fast) |
+| Setup, top, sign-off | 0 | +0.045 ns func (slow), +0.942 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.113 ns func, +0.106 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.045 ns (slow), hold +0.017 ns (fast); shift setup and hold pass |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.806 ns (slow); mean 4.186 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | **0.668 ns** (slow), 0.448 ns (typical), flat; partition alone 0.322 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.161 ns |
+| Scheduled sinks against plan | 0.15 ns | **0.269 ns** (slow), 0.149 ns (typical), flat; partition alone 0.176 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; top 0.291 ns |
+| Partition utilization | 52% within a point | **50.45%**; 428,186 um2 of cells in the locked outline |
+| Top utilization | | 37.56% of the band |
+| Hold-buffer area | under 10% | 1.28% partition, 4.63% top |
+| Idle power against full load | 16% | **18.0%** partition (2.312 of 12.830 mW) |
+| Static IR drop | 1.5% per level | partition 0.031%, top 0.240% |
+| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
+| Scan shift, every chain | all pass | 3 chains partition, 14 top |
+| Four-state reset simulation | no unknown control output | pass at both levels |
 
 ## Layout of the repository
 
