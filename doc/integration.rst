@@ -6,10 +6,10 @@ data-handling chip. It says where the block's pins, supplies and clocks are,
 what the chip must give them, which views come with the block and how they are
 rebuilt, and what is not signed off. Behaviour at the ports is the interface
 specification's; the reasons for the floorplan, clocks and budgets are the
-implementation plan's. Positions and figures are those of the databases of run
-records ``rtr_port_final_53`` and ``rtr_top_final_53``; a later run's hand-off
-carries its own views, and the tables below that name a run are refreshed from
-the next one.
+implementation plan's. Positions and figures are those of release 1.0 (run
+record ``release_1_0``, commit c506813) where a table names that run; a row
+that names an earlier run keeps that run's figure, which release 1.0 did not
+measure again. A later run's hand-off carries its own views.
 
 Outline
 -------
@@ -32,7 +32,7 @@ Outline
        path above partition N, ``axi_regs`` at the west end, the clock root
        and divider at the centre
    * - Utilization
-     - 40.05% of the band (run record ``rtr_top_final_53``)
+     - 37.56% of the band (run record ``release_1_0``)
 
 Keep-outs. The top routes signals on Metal2 to TopMetal1 and carries its
 supply grid on TopMetal2 over the whole die, partitions included, so the
@@ -141,13 +141,12 @@ partition's with the feed where the top's TopMetal2 crosses its straps.
      - Run
    * - ``rtr_port``
      - 1.5%
-     - 0.036% (0.434 mV)
-     - ``rtr_port_final_53`` (sign-off ir)
+     - 0.031% (0.368 mV)
+     - ``release_1_0`` (sign-off ir)
    * - ``rtr_top``
      - 1.5%
-     - passes; 0.27% on ``VDD`` (3.21 mV) and 0.28% on ``VSS`` (3.31 mV)
-       in sign-off's ir log of that run
-     - ``rtr_top_final_53`` (sign-off ir)
+     - 0.240% (2.881 mV)
+     - ``release_1_0`` (sign-off ir)
 
 Clocks
 ------
@@ -200,25 +199,24 @@ scripts/clock_report.py:
      - Latest sink (limit 5.1 ns)
      - Run
    * - slow
-     - 4.280 ns (budget 4.6 ns)
-     - 4.808 ns, ``u_port1/g_xp[0].u_xp.head_q[8]``
-     - ``rtr_top_final_53``
+     - 4.186 ns (budget 4.6 ns)
+     - 4.806 ns
+     - ``release_1_0``
    * - typical
-     - 2.740 ns
-     - 3.094 ns
-     - ``rtr_top_final_53``
+     - 2.657 ns
+     - not reported at this corner
+     - ``release_1_0``
    * - fast
-     - 1.861 ns
-     - 2.122 ns
-     - ``rtr_top_final_53``
+     - 1.790 ns
+     - not reported at this corner
+     - ``release_1_0``
 
-The report states the latest sink at the slow corner only; at typical and fast
-it is taken from the same report's lines, as the later of the latest
-unscheduled sink and the mean plus the largest measured scheduled offset. The
-clock divider's register is clocked at the root, 0.448 ns from the port at the
-slow corner: it is the earliest sink, and the reason that report's unscheduled
-skew reads 4.188 ns (0.825 ns without it). Each scheduled sink against its plan
-is listed in the document Skew schedule measured on the routed rtr_top.
+The report states the latest sink at the slow corner only. The clock
+divider's register is clocked at the root and is reported on its own line as
+the source of the ``clk_cfg`` tree, outside the unscheduled sinks. Their skew
+is 0.668 ns at the slow corner, over the 0.6 ns target (0.448 ns typical,
+0.335 ns fast). Each scheduled sink against its plan is listed in the document
+Skew schedule measured on the routed rtr_top.
 
 ``clk_cfg_out``. The divider is cleared synchronously from a synchronized
 copy of ``rst_core_n``, so ``clk_cfg_out`` rises only on a rising edge of
@@ -415,23 +413,23 @@ final database from ``scan_in`` to ``scan_out``.
    * - 0, 3, 6, 9
      - ``clk_core``
      - 2,811
-     - ``rtr_top_final_53``
+     - ``release_1_0``
    * - 1, 4, 7, 10
      - ``rx_clk0`` to ``rx_clk3``
      - 756
-     - ``rtr_top_final_53``
+     - ``release_1_0``
    * - 2, 5, 8, 11
      - ``clk_cfg``
      - 2
-     - ``rtr_top_final_53``
+     - ``release_1_0``
    * - 12
      - ``clk_core``
-     - 2,334
-     - ``rtr_top_final_53``
+     - 2,341
+     - ``release_1_0``
    * - 13
      - ``clk_cfg``
      - 680
-     - ``rtr_top_final_53``
+     - ``release_1_0``
 
 Shift mode: ``scan_mode`` and ``scan_en`` at 1 for the whole shift, every
 domain's root mux then selects ``scan_clk`` and the functional clocks are not
@@ -440,13 +438,13 @@ resets are held inactive by the tester. ``scan_clk`` runs at 40 ns, with every
 scan port held to 20 ns against it. In functional use ``scan_mode`` and
 ``scan_en`` are 0. Only shift is constrained: no capture mode is timed or
 signed off. scripts/scan_shift.py shifted a pattern through every chain of the
-final netlist of both levels (run record ``rtr_top_final_53``); the top's
-shift-mode timing is open (see below).
+final netlist of both levels (run record ``release_1_0``); the top's
+shift-mode timing passes sign-off there.
 
 Views and how to rebuild them
 -----------------------------
 
-``make handoff RUN="rtr_port_final_53 rtr_top_final_53"`` writes the views
+``make handoff RUN=release_1_0`` writes the views
 into build/handoff (``OUT=...`` puts them elsewhere). It takes the databases,
 partition views and SDC that the sign-off configurations of both levels name,
 and the parasitics that sign-off extracted, so both levels' final runs and
@@ -484,9 +482,10 @@ timing view without the arcs of both modes or of another corner, parasitics
 that sign-off extracted from another database, a top GDS whose partition is
 not the partition's final GDS, a master of a database with no cell in its GDS,
 or a scan chain in the database that differs from the flow's list. On the
-databases of run records ``rtr_port_final_53`` and ``rtr_top_final_53`` it
-fails on the first of these: the partition's timing views there carry no
-shift arcs, which its next views add.
+databases of release 1.0 it passed; its manifest is in run record
+``release_1_0``. The partition's timing views carry each setup and hold check
+as a table over the input's slew, with the partition's own derates (plan,
+section Verification and sign-off, timing views).
 
 Hold buffers
 ------------
@@ -498,7 +497,8 @@ decap left out and delay cells in the clock trees listed apart. It reads no
 corner and no activity: it counts cells. The repairs that placed them ran at
 the flow's slow and fast corners in func mode with a 0.1 ns hold margin, after
 the tree, after global route and in the ECO, and at the partition also once in
-shift mode with a 0.04 ns margin. The budget is under 10% of the standard-cell
+shift mode with a 0.08 ns margin; the top repairs shift-mode hold the same
+way, and functional hold once more at the fast corner alone. The budget is under 10% of the standard-cell
 area at each level.
 
 .. list-table::
@@ -509,13 +509,13 @@ area at each level.
      - Share of standard-cell area
      - Run
    * - ``rtr_port``
-     - 295
-     - 1.10%
-     - ``rtr_port_final_53``
+     - 336
+     - 1.28%
+     - ``release_1_0``
    * - ``rtr_top``
-     - 2,304
-     - 9.08%
-     - ``rtr_top_final_53``
+     - 1,100
+     - 4.63%
+     - ``release_1_0``
 
 Idle power
 ----------
@@ -539,68 +539,43 @@ workload's.
      - Share
      - Run
    * - ``rtr_port``
-     - 4.65
-     - 14.19
-     - 32.8%
-     - databases of ``rtr_port_final_53``
-   * - ``rtr_top``, own cells
-     - 9.15
-     - 17.65
-     - 51.9%
-     - databases of ``rtr_top_final_53``
+     - 2.312
+     - 12.830
+     - 18.0%
+     - ``release_1_0``
    * - ``rtr_top`` with four partitions
-     - 27.76
-     - 74.42
-     - 37.3%
-     - databases of ``rtr_top_final_53``
+     - 17.9% in runs/rtr_top_final_56
+     -
+     -
+     - ``rtr_top_final_56``; release 1.0 did not finish the top's replay
 
-The figures are those quoted in the implementation plan, section Power and
-clock gating, which also plans the root clock gates that are to bring them
-down.
+The partition's idle power is 1.801 mW internal, 0.506 mW switching and
+0.006 mW leakage; what still runs in idle is the free trees, the ingress
+path's tree, which opens for each count set, and the free registers (plan,
+section Power and clock gating).
 
 Not signed off
 --------------
 
-The block is not signed off. These items stand open in the sign-off pending
-list, each with its run:
+The block is not signed off. Release 1.0 (run record ``release_1_0``) says
+SIGNOFF OPEN at both levels, and SIGNOFF FAIL under the release bars, on these
+items, each in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-     - Run
    * - Partition mutants
-     - 22 of 30 caught, 26 needed; the control draw passes
-     - ``rtr_port_final_53``
-   * - Top hold in shift mode
-     - -0.166 ns (slow) to -0.180 ns (typical) at 6 to 23 ``clk_cfg`` to
-       ``clk_core`` endpoints: the ``clk_cfg`` tree is fed from ``scan_clk``
-       ahead of the core tree, with no shift-mode hold repair
-     - ``rtr_top_final_53``
-   * - Top port-register skew in shift mode
-     - 1.279 ns at ``u_regs.axi_bvalid`` and 81 more AXI port registers
-       (at most 1.2 ns), same cause
-     - ``rtr_top_final_53``
-   * - Top fan-out
-     - 16 at ``clkbuf_0_u_regs.count_clk[2]`` (at most 8)
-     - ``rtr_top_final_53``
-   * - Top timing across the partition view in shift mode
-     - open: the partition's view had no shift arcs
-     - ``rtr_top_final_53``
-   * - Top DRC
-     - not finished: five of seven decks reported 0 items, two ran 44
-       minutes without a result
-     - ``rtr_top_final_53``
-   * - Flat timing across the hierarchy
-     - func setup -0.043 ns (slow) at 2 ``clk_cfg`` to ``clk_core``
-       endpoints; shift hold -1.269 ns (slow) and -0.572 ns (fast)
-     - ``rtr_top_final_53`` (scripts/flat_timing.py)
+     - 25 of 30 caught, 26 needed; the control draw passes (15 of 20). None
+       of the five survivors shows at the ports under traffic and clocks
+       that the specification allows.
+   * - Top levels
+     - follows the partition's verdict
    * - Skew schedule, flat
-     - unscheduled ``clk_core`` skew 0.825 ns without the divider register
-       (at most 0.6 ns); worst scheduled sink 0.178 ns from plan at the slow
-       corner (at most 0.15 ns)
-     - ``rtr_top_final_53`` (scripts/clock_report.py)
+     - unscheduled ``clk_core`` skew 0.668 ns (slow), at most 0.6 ns;
+       scheduled sinks up to 0.269 ns from plan (slow), at most 0.15 ns
    * - Idle power
-     - over 16% at both levels, as above
-     - as above
+     - 18.0% of the workload at the partition, at most 16%
+   * - Partition utilization
+     - 50.45%, against 52% within a point

@@ -149,3 +149,36 @@ Hand-off
 
 ``make handoff RUN="release_1_0 release_1_0"`` in the same checkout after
 the run; its manifest is below.
+
+.. code-block:: text
+
+   # Hand-off views of rtr_top and its partition, written by scripts/handoff.py
+   # commit c5068136479e29fd8dab53791905a4353ec1e2a5, with uncommitted changes to runs/signoff.csv
+   # database rtr_port build/rtr_port/results/ihp-sg13g2/rtr_port/eco/6_final.odb sha256 27de4fee39497a835aa7cb0068a77a91c90a1eb06de5d358f48c2fe8b9b92fc6 run release_1_0
+   # database rtr_top build/rtr_top/results/ihp-sg13g2/rtr_top/eco/6_final.odb sha256 cbd1bbe1ba792a3e700df1e909921b7cdde023abef60b055187341cbe69af750 run release_1_0
+   # file bytes sha256 commit run
+   rtr_top/rtr_top.gds 71411470 cb0191b0b0fae196 c506813 release_1_0
+   rtr_port/rtr_port.gds 34805716 a85feca53289edcf c506813 release_1_0
+   rtr_port/rtr_port.lef 37231 fc11bc0d22bc1c31 c506813 release_1_0
+   rtr_port/rtr_port_slow.lib 401939 74d82b68d80fff92 c506813 release_1_0
+   rtr_port/rtr_port_typ.lib 401922 8fea753dcbe9b672 c506813 release_1_0
+   rtr_port/rtr_port_fast.lib 401924 9d7f2736c247822e c506813 release_1_0
+   rtr_port/rtr_port_slow_1p08V_125C.spef 26387100 d47a9b9d815f5717 c506813 release_1_0
+   rtr_port/rtr_port_typ_1p20V_25C.spef 26387097 5b834dc31096a6f7 c506813 release_1_0
+   rtr_port/rtr_port_fast_1p32V_m40C.spef 26387100 c486be67a2faa886 c506813 release_1_0
+   rtr_port/rtr_port.func.sdc 4218 2e65393369f3b17e c506813 release_1_0
+   rtr_port/rtr_port.shift.sdc 1522 8ed71d4dbdfb6d52 c506813 release_1_0
+   rtr_top/rtr_top_slow_1p08V_125C.spef 25137307 1a6c9d150c2f59de c506813 release_1_0
+   rtr_top/rtr_top_typ_1p20V_25C.spef 25137304 ea87eacea26fafc7 c506813 release_1_0
+   rtr_top/rtr_top_fast_1p32V_m40C.spef 25137307 737681add6d63a4c c506813 release_1_0
+   rtr_top/rtr_top.func.sdc 5027 17f8f2c4f51b624f c506813 release_1_0
+   rtr_top/rtr_top.shift.sdc 3388 f892e00f3fe87963 c506813 release_1_0
+   rtr_port/rtr_port.v 3142502 120425f33715a270 c506813 release_1_0
+   rtr_port/rtr_port.pg.v 3863139 e0ff05368d9c9d86 c506813 release_1_0
+   rtr_top/rtr_top.v 3513582 1e2111216bbcc356 c506813 release_1_0
+   rtr_top/rtr_top.pg.v 4137324 346d7a5aa2bf4441 c506813 release_1_0
+   rtr_port/rtr_port_scan_chains.txt 970 383ee28d1c0736de c506813 release_1_0
+   rtr_top/rtr_top_scan_chains.txt 2711 85d455e3c6d33865 c506813 release_1_0
+
+The manifest names runs/signoff.csv as changed in that checkout: the run's
+``--record`` wrote it, and it is committed with this record.
