@@ -544,10 +544,10 @@ workload's.
      - 18.0%
      - ``release_1_0``
    * - ``rtr_top`` with four partitions
-     - 17.9% in runs/rtr_top_final_56
-     -
-     -
-     - ``rtr_top_final_56``; release 1.0 did not finish the top's replay
+     - 11.228
+     - 62.630
+     - 17.9%
+     - ``release_1_0``
 
 The partition's idle power is 1.801 mW internal, 0.506 mW switching and
 0.006 mW leakage; what still runs in idle is the free trees, the ingress
@@ -576,6 +576,7 @@ items, each in the sign-off pending list:
      - unscheduled ``clk_core`` skew 0.668 ns (slow), at most 0.6 ns;
        scheduled sinks up to 0.269 ns from plan (slow), at most 0.15 ns
    * - Idle power
-     - 18.0% of the workload at the partition, at most 16%
+     - 18.0% of the workload at the partition and 17.9% at the top with its
+       partitions, at most 16%
    * - Partition utilization
      - 50.45%, against 52% within a point

@@ -27,7 +27,10 @@ How it ran
   that a third checkout built from 67cfcef (equal ``6_final.v`` and
   ``6_final.def``), and its sign-off figures equal those of
   runs/rtr_port_final_56.
-- 13:5x UTC: ``make signoff`` ended; then the two ``--release`` runs.
+- 13:54:04 UTC: ``make signoff`` ended, with exit status 2, since the own
+  scripts for clock skew and idle power failed (below); 95 minutes after the
+  restart, 3 h 34 min after the first start. The two ``--release`` runs ran
+  beside the own scripts.
 
 Stages (seconds): partition synthesis 13, floorplan 8, global placement 58,
 placement 28, clock tree 197, routing 1,187, final 79, ECO 736, views 609;
@@ -141,7 +144,9 @@ Own scripts
        levels
      - PASS
    * - scripts/idle_power.py
-     - partition 2.312 of 12.830 mW, 18.0% (limit 16%); top: see below
+     - partition 2.312 of 12.830 mW, 18.0%; top with its partitions 11.228
+       of 62.630 mW, 17.9% (limit 16%); typical corner, the bench's idle and
+       workload runs
      - FAIL
 
 Hand-off

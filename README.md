@@ -65,7 +65,7 @@ All figures are from runs/release_1_0 (commit c506813).
 | Partition utilization | 52% within a point | **50.45%**; 428,186 um2 of cells in the locked outline |
 | Top utilization | | 37.56% of the band |
 | Hold-buffer area | under 10% | 1.28% partition, 4.63% top |
-| Idle power against full load | 16% | **18.0%** partition (2.312 of 12.830 mW) |
+| Idle power against full load | 16% | **18.0%** partition (2.312 of 12.830 mW), **17.9%** top with partitions (11.228 of 62.630 mW) |
 | Static IR drop | 1.5% per level | partition 0.031%, top 0.240% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
