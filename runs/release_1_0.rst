@@ -61,6 +61,16 @@ check follows the partition's verdict. Everything else passes at both levels.
    rtr_port mutants: fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    rtr_top  levels:  fail rtr_port: build/signoff/rtr_port/report.json says OPEN
 
+Before the release a bench phase with ``clk_core`` at 12.5 ns was written to
+reach survivor 8 (an inverted port A enable of one crosspoint SRAM, which
+loses only the second of two payload words written in consecutive cycles).
+At that period two receive FIFO entries written 10 ns apart crossed in one
+``clk_core`` cycle and the FIFO's pointer assertion failed on general traffic;
+with chosen frame lengths the phase passed and caught the mutant (26 of 30),
+but only outside the clocks the design supports. The interface specification
+now requires ``clk_core`` faster than every rx clock (commit 67cfcef), and the
+phase was not kept.
+
 Sign-off figures
 ----------------
 
