@@ -224,34 +224,44 @@ copy of ``rst_core_n``, so ``clk_cfg_out`` rises only on a rising edge of
 while ``rst_core_n`` is asserted and restarts within four ``clk_core``
 cycles after it is released (interface specification, section Clocks and
 resets). It leaves the west edge behind ``clk_core`` at the top's pin by the
-root mux, the divider, its output buffer and two repeaters:
+root mux, the divider, its output buffer and two repeaters. Sign-off's
+timing reports give the edge at ``clk_cfg_out``, counted from the clock's
+source edge at the input of the constraints' ``sg13g2_buf_2`` driver on
+``clk_core``, once with the 5% early derate (as a capture edge in the setup
+reports) and once with the 5% late derate (as a capture edge in the hold
+reports):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk_cfg_out`` after ``clk_core``, pin to pin
+     - ``clk_cfg_out`` after ``clk_core``, early (x0.95)
+     - late (x1.05)
      - Run
    * - slow
-     - 2.048 ns
-     - ``rtr_top_final_53`` (sign-off timing, func)
+     - 2.047 ns
+     - 2.272 ns
+     - ``release_1_0`` (sign-off timing, func)
    * - typical
-     - 1.245 ns
-     - ``rtr_top_final_53`` (sign-off timing, func)
+     - 1.260 ns
+     - 1.398 ns
+     - ``release_1_0`` (sign-off timing, func)
    * - fast
-     - 0.782 ns
-     - ``rtr_top_final_53`` (sign-off timing, func)
+     - 0.798 ns
+     - 0.885 ns
+     - ``release_1_0`` (sign-off timing, func)
 
-These count from the edge at the input of the constraints' ``sg13g2_buf_2``
-driver on ``clk_core``, without derate. The AXI budgets below count from
-``clk_cfg_out`` as it leaves the block, so the chip's AXI master is clocked
-from that pin and the delay above does not enter them; it matters only for a
-path between the AXI master and a chip register on ``clk_core``.
+The AXI budgets below count from ``clk_cfg_out`` as it leaves the block, so
+the chip's AXI master is clocked from that pin and the delay above does not
+enter them; it matters only for a path between the AXI master and a chip
+register on ``clk_core``.
 
 ``rx_clkN``. Lane symbols are counted from the ``rx_clkN`` edge at the
 block's pin, so the chip keeps ``rx_clkN`` and ``rx_symN`` matched from the
-PHY to the pins. Inside, the partition's ``rx_clk`` tree is 3.298 ns deep at
-the slow corner (run record ``rtr_port_final_53``).
+PHY to the pins. Inside, the partition's ``rx_clk`` tree reaches its 756 sinks
+3.452 to 3.612 ns after the pin at the slow corner, 2.186 to 2.277 ns at the
+typical and 1.463 to 1.536 ns at the fast corner (scripts/clock_report.py on
+the partition alone, run record ``release_1_0``).
 
 Port budgets
 ------------
