@@ -24,5 +24,6 @@ checks-clock:
 checks-hold:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --out $(CHECKS_OUT)/hold_buffers
 
+# The partition's utilization target is 52% within a point, the band that its outline's die-area goal is read as
 checks-utilization:
-	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/utilization.py --out $(CHECKS_OUT)/utilization
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/utilization.py --band rtr_port:51:53 --out $(CHECKS_OUT)/utilization

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="further LEFs for a DEF, such as a partition's abstract")
     parser.add_argument("--target-pct", type=float, default=52.0, help="utilization of the outline it proposes")
     parser.add_argument("--max-pct", type=float, help="fails above this utilization")
+    parser.add_argument("--band", nargs="*", default=[], metavar="LEVEL:MIN:MAX",
+                        help="a level's target band in percent; the level fails outside it")
     parser.add_argument("--out", default="build/checks/utilization")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--measure", help=argparse.SUPPRESS)
@@ -108,6 +110,16 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     failures = []
+    bands = {}
+    for band in args.band:
+        try:
+            level, low, high = band.split(":")
+            bands[level] = (float(low), float(high))
+        except ValueError:
+            parser.error(f"--band {band}: give LEVEL:MIN:MAX")
+    for level in bands:
+        if level not in args.levels:
+            failures.append(f"{level}: a band is given for a level that is not measured")
     for level in args.levels:
         layout = args.layout.format(level=level, variant=VARIANTS.get(level, "base"))
         try:
@@ -145,6 +157,12 @@ def main():
         figure(f"{level}_die_at_{args.target_pct:g}_pct_um", f"{width:.2f}x{height:.2f}")
         if args.max_pct is not None and utilization > args.max_pct:
             failures.append(f"{level}: utilization {utilization:.2f}% is over {args.max_pct}%")
+        if level in bands:
+            low, high = bands[level]
+            if not low <= round(utilization, 2) <= high:
+                failures.append(f"{level}: utilization {utilization:.2f}% is outside its target of {low:g}% to {high:g}%")
+            else:
+                print(f"{level}: utilization {utilization:.2f}% within its target of {low:g}% to {high:g}%")
     return verdict(failures)
 
 

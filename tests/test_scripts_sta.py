@@ -199,6 +199,27 @@ def test_utilization_fails_over_a_maximum(tmp_path):
     assert "FAIL: utilization: utilization 0.90% is over 0.5%" in output
 
 
+def test_utilization_judges_a_target_band(tmp_path):
+    verdict, output = run("utilization.py", "--levels", "utilization", "--layout", str(CASES / "sta_{level}.def"),
+                          "--band", "utilization:0.5:1.5", "--out", str(tmp_path))
+    assert verdict == "PASS", output
+    assert "utilization: utilization 0.90% within its target of 0.5% to 1.5%" in output
+
+
+def test_utilization_fails_outside_a_target_band(tmp_path):
+    verdict, output = run("utilization.py", "--levels", "utilization", "--layout", str(CASES / "sta_{level}.def"),
+                          "--band", "utilization:51:53", "--out", str(tmp_path))
+    assert verdict == "FAIL"
+    assert "FAIL: utilization: utilization 0.90% is outside its target of 51% to 53%" in output
+
+
+def test_utilization_fails_on_a_band_for_a_level_not_measured(tmp_path):
+    verdict, output = run("utilization.py", "--levels", "utilization", "--layout", str(CASES / "sta_{level}.def"),
+                          "--band", "absent:51:53", "--out", str(tmp_path))
+    assert verdict == "FAIL"
+    assert "absent: a band is given for a level that is not measured" in output
+
+
 def test_utilization_fails_on_an_unknown_cell(tmp_path):
     layout = tmp_path / "sta_unknown.def"
     layout.write_text((CASES / "sta_utilization.def").read_text().replace("sg13g2_buf_1", "sg13g2_buf_0"))
