@@ -111,21 +111,31 @@ PORT_ECO_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/rtr_port/eco
 # 30 fF, half of an SRAM output's limit.
 PORT_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
 PORT_ECO_ORFS = $(PORT_ORFS) FLOW_VARIANT=eco $(PORT_ECO_MARGIN)
+# The scheduled sinks are set again on the routed tree to within the clock stage's tolerance (flow/rtr_port/eco_schedule.tcl)
+PORT_ECO_SCHEDULE = ECO_SCHEDULE_TOLERANCE=0.04
+# The shift-mode hold repair puts no cell on the net of an endpoint within ECO_GUARD_SLACK of a functional setup miss
+# (flow/rtr_port/eco_guard.tcl): a sg13g2_dlygate4sd3_1 takes 0.73 ns at the slow corner, and sign-off's slow corner
+# reads up to 0.3 ns more than this extraction on a long net
+PORT_ECO_GUARD = ECO_GUARD_SLACK=1.0
 PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 .PHONY: rtr_port-eco rtr_port-eco-timing
 rtr_port-eco: rtr_port-final
 	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/rtr_port/eco_extract.tcl \
-	  flow/rtr_port/eco_hold.tcl \
-	  constraints/rtr_port.shift.sdc --set $(PORT_ECO_MARGIN) \
+	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
+	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
 	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(PORT_ECO_RESULTS); mkdir -p $(PORT_ECO_RESULTS); \
 	  for f in $(PORT_ECO_COPIES); do cp $(PORT_RESULTS)/$$f $(PORT_ECO_RESULTS)/; done; \
 	  for ext in odb sdc spef; do cp $(PORT_RESULTS)/6_final.$$ext $(PORT_ECO_RESULTS)/eco_in.$$ext; done; \
-	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) $(PORT_ECO_SCHEDULE); \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_guard.tcl RUN_LOG_NAME_STEM=eco_guard CORNERS=slow \
+	    $(PORT_ECO_GUARD) ECO_GUARD_FILE=$(PORT_ECO_RESULTS)/eco_guard.txt; \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
-	    ECO_HOLD_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=0.08; \
+	    ECO_HOLD_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=0.08 \
+	    ECO_HOLD_GUARD=$(PORT_ECO_RESULTS)/eco_guard.txt; \
 	  cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc; \
 	  $(PORT_ECO_ORFS) do-6_report do-gds; rm -f $(PORT_ECO_RESULTS)/eco_in.*'
 

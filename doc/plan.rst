@@ -285,6 +285,24 @@ from 2.02 to 2.12 ns (2.09 to 2.61), with 83 delay cells in place of 102
 corner (0.957 ns in runs/rtr_port_final_54) and ``rx_clk`` skew 0.161 ns
 (0.614 ns).
 
+Routed arrivals. The clock stage sets the scheduled sinks on its parasitic
+estimate, and routing moved them: in release 1.0 the grant loop's registers,
+planned +0.35 ns, stood up to 0.176 ns later than planned on the partition
+alone, and 0.491 ns after the mean among the port registers, against
+sign-off's 0.5 ns (runs/release_1_0). The ECO therefore sets each scheduled
+sink again on the routed database and the final stage's extraction: each
+delay or tap cell that drives that sink alone takes the master that brings it
+nearest its plan (flow/rtr_port/eco_schedule.tcl). A swap keeps every net and
+its extracted parasitics, so each trial is timed as routed. In
+runs/rtr_port_final_59 this brought the worst scheduled sink from 0.19 to
+0.105 ns from plan (the flow's extraction, slow corner) and the port-register
+skew to 0.423 ns in sign-off. The top's own registers are brought to the
+partitions' mean sink arrival the same way in the top's ECO
+(flow/rtr_top/eco_tree.tcl): a root gate whose registers are early gets a
+delay cell in front of its clock pin, and that cell and each delay cell of
+the tree balance take the master that brings the registers below it nearest
+that mean, from the largest subtree down.
+
 With these trees the mean ``clk_core`` arrival at the slow corner is 4.3 ns
 (the clock tree stage's balance, in the top's run record), not the 3.5 ns
 budgeted above: the farthest partition pin is 1.3 ns from the port and the
@@ -527,7 +545,13 @@ An outline seven rows lower, the die-area goal's least in whole rows, gave
 52.09%, but its layout missed sign-off on a functional output budget and on
 port-register skew, for causes in the ECO's shift-mode hold stage and the
 skew schedule's delay cells that the new placement brought out
-(runs/rtr_port_preview_58). The outline stays at 930.24 um by 1,489.32 um.
+(runs/rtr_port_preview_58). Both causes were then fixed in the ECO stage: the
+shift-mode hold repair keeps its cells off the nets of endpoints within 1.0 ns
+of a functional setup miss (flow/rtr_port/eco_guard.tcl), and the scheduled
+sinks are set again on the routed tree (Skew schedule above). On that outline,
+930.24 um by 1,462.86 um, the partition passes slack and clocks in sign-off at
+52.07% utilization (runs/rtr_port_final_59), and the outline is now this one.
+The top keeps its die; its band is 26.46 um taller.
 
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.

@@ -32,8 +32,11 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
-export DIE_AREA = 0 0 930.24 1489.32
-export CORE_AREA = 4.80 3.78 925.44 1485.54
+# Seven rows lower than at RTL freeze, the die-area goal's least outline in whole rows: 428,186 um2 of routed cells
+# filled 50.45% of the 1,489.32 um outline (runs/rtr_port_final_56), and the routed cells fill 52.07% of this one
+# (runs/rtr_port_final_59)
+export DIE_AREA = 0 0 930.24 1462.86
+export CORE_AREA = 4.80 3.78 925.44 1459.08
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -47,6 +47,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# CLOCK ARRIVALS ON THE ROUTED TREE
+# The partition's scheduled sinks are set again on the routed tree (eco_schedule.tcl), where ECO_SKEW_SCHEDULE names
+# the schedule; the top has no rows of its own
+if { [info exists ::env(ECO_SKEW_SCHEDULE)] } {
+  source [file join [file dirname [info script]] eco_schedule.tcl]
+}
+# The top's own clk_core registers are brought to the partitions' mean sink arrival on the routed tree
+# (flow/rtr_top/eco_tree.tcl), where ECO_TREE_TOLERANCE is set
+if { [info exists ::env(ECO_TREE_TOLERANCE)] } {
+  source [file join [file dirname [info script]] .. rtr_top eco_tree.tcl]
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental

@@ -42,10 +42,36 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# FUNCTIONAL GUARD
+# Where ECO_HOLD_GUARD names a file of eco_guard.tcl, the nets of endpoints near a functional setup miss get no hold
+# cell here: they are dont_touch for the repair and free again after it
+set guarded {}
+if { [info exists ::env(ECO_HOLD_GUARD)] } {
+  set file [open $::env(ECO_HOLD_GUARD)]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 981 "eco hold: guard net $name is not in the database"
+    }
+    if { ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  close $file
+  eco_log "functional guard: [llength $guarded] nets kept free of hold cells"
+}
+
 # HOLD REPAIR
 # Sign-off's extraction read the partition's shift hold up to 0.05 ns worse than this one (rtr_port_final_55), hence
 # the margin. Setup at the corners not loaded is not timed in this session.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 
 eco_route $before $::env(ECO_HOLD_LABEL)
 hold_summary after
