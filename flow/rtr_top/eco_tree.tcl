@@ -1,0 +1,197 @@
+# TOP CLOCK TREE ON THE ROUTED DATABASE
+# The clock stage balances the top's own clk_core tree on its parasitic estimate (flow/rtr_top/clock.tcl), and routing
+# then moved its subtrees apart. On release 1.0's routed top at the slow corner, the 555 registers under each of the
+# root gates g_dest[0].u_dest_gate and g_dest[3].u_dest_gate were clocked at a mean of 3.71 to 3.76 ns and those under
+# u_event_gate at 3.85 ns, against 4.10 to 4.20 ns under g_dest[1] and g_dest[2] and a mean of 4.12 ns at the
+# partitions' sinks; flat, the spread over all unscheduled sinks was 0.668 ns against its target of 0.6 ns
+# (scripts/clock_report.py, runs/release_1_0). Here, on the routed database and the final stage's extraction, the
+# top's registers are brought to the partitions' mean sink arrival (each partition's clk_core pin arrival plus its
+# own insertion, written beside its views) in two steps:
+# - a root gate whose registers are early by more than the tolerance gets a delay cell in front of its clock pin, and
+#   the extraction is read again for the nets that the cell split;
+# - each such cell, and each delay cell that the tree balance put in front of a clock buffer (balance_*), takes the
+#   master that brings the mean arrival of the registers below it nearest the target, from the largest subtree down,
+#   so that a subtree's own cells correct what the cell above it left. A swap keeps every net and its parasitics.
+# The ECO's routing then legalises the new and swapped cells and routes their nets again. Sourced by eco.tcl ahead of
+# any other edit.
+source $::env(COMMON_FLOW)/floorplan.tcl
+source $::env(COMMON_FLOW)/clock_schedule.tcl
+
+proc tree_ladder { } {
+  return {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
+
+# Clock cells from a sink up to the root multiplexer, nearest the sink first: buffers and delay cells by their input,
+# clock gates by their clock pin
+proc clock_path_cells { iterm } {
+  set cells {}
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend cells $inst
+    if { [regexp {^sg13g2_(buf|dlygate)} $master] } {
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {^sg13g2_s?lgcp} $master] } {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+proc pins_mean { pins clock corner } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [clock_arrival $pin $clock $corner] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Registers of the top under each clock cell on their paths, as a dict of cell name and clock pins
+proc top_registers_below { clock corner } {
+  set below [dict create]
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [string match u_cfg_div.divider* [$inst getName]] } {
+      continue
+    }
+    if { [clock_arrival $pin $clock $corner] eq "" } {
+      continue
+    }
+    lappend pins $pin
+    foreach cell [clock_path_cells $iterm] {
+      dict lappend below [$cell getName] $pin
+    }
+  }
+  return [list $pins $below]
+}
+
+# Root gates: clock gates with no other gate between them and the root
+proc root_gates { below } {
+  set gates {}
+  dict for {name pins} $below {
+    set inst [[ord::get_db_block] findInst $name]
+    if { ![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set above [clock_path_cells [$inst findITerm CLK]]
+    if { [llength [lsearch -all -inline -regexp [lmap cell $above { [$cell getMaster] getName }] {lgcp}]] == 0 } {
+      lappend gates $inst
+    }
+  }
+  return [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $gates]
+}
+
+proc retune_top_tree { clock corner tolerance views reread } {
+  set block [ord::get_db_block]
+
+  # The partitions' mean sink arrival
+  set file [open $views/rtr_port_insertion_$corner.txt]
+  set insertion ""
+  foreach line [split [string trim [read $file]] "\n"] {
+    if { [lindex $line 0] eq $clock } {
+      set insertion [lindex $line 2]
+    }
+  }
+  close $file
+  if { $insertion eq "" } {
+    utl::error FLW 990 "top tree: no $clock line in $views/rtr_port_insertion_$corner.txt"
+  }
+  set partition_means {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [$inst getName]/$clock] $clock $corner rise]
+    if { $arrival eq "" } {
+      utl::error FLW 991 "top tree: $clock does not reach [$inst getName]/$clock"
+    }
+    lappend partition_means [expr { $arrival + $insertion }]
+  }
+  set target [expr { [tcl::mathop::+ {*}$partition_means] / [llength $partition_means] }]
+
+  lassign [top_registers_below $clock $corner] pins below
+  set mean_before [pins_mean $pins $clock $corner]
+  eco_log [format "top tree: %d registers of the top at a mean of %.3f ns, partitions' sinks at %.3f ns (%s)" \
+    [llength $pins] $mean_before $target [join [lmap value $partition_means { format %.3f $value }] {, }]]
+
+  # ROOT GATES
+  set inserted 0
+  foreach gate [root_gates $below] {
+    set subtree [dict get $below [$gate getName]]
+    set mean [pins_mean $subtree $clock $corner]
+    eco_log [format "top tree: root gate %s, %d registers at a mean of %.3f ns" [$gate getName] [llength $subtree] $mean]
+    if { $mean < $target - $tolerance } {
+      set cell [insert_before_sink [$gate getName]/CLK sg13g2_dlygate4sd1_1 balance_gate]
+      eco_log "top tree: [$cell getName] in front of [$gate getName]/CLK"
+      incr inserted
+    }
+  }
+  if { $inserted > 0 } {
+    {*}$reread
+    lassign [top_registers_below $clock $corner] pins below
+  }
+
+  # CELLS BELOW, LARGEST SUBTREE FIRST
+  foreach name [dict keys $below] {
+    if { ![string match balance_* $name] } {
+      dict unset below $name
+    }
+  }
+
+  # Largest subtree first; a chain's cells share their subtree and are taken in name order
+  set order [lsort -command { apply {{a b} {
+    set size [expr { [llength [lindex $b 1]] - [llength [lindex $a 1]] }]
+    expr { $size != 0 ? $size : [string compare [lindex $a 0] [lindex $b 0]] }
+  }} } [lmap name [dict keys $below] { list $name [dict get $below $name] }]]
+  set swaps 0
+  foreach entry $order {
+    lassign $entry name subtree
+    set inst [$block findInst $name]
+    set mean [pins_mean $subtree $clock $corner]
+    if { abs($mean - $target) <= $tolerance } {
+      continue
+    }
+    set kept [[$inst getMaster] getName]
+    set best [list $kept [expr { abs($mean - $target) }]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach master [tree_ladder] {
+      if { $master eq $kept } {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set trial [expr { abs([pins_mean $subtree $clock $corner] - $target) }]
+      if { $trial < [lindex $best 1] - 0.005 } {
+        set best [list $master $trial]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    $inst setDoNotTouch $touch
+    if { [lindex $best 0] ne $kept } {
+      incr swaps
+      eco_log [format "top tree: %s %s -> %s, %d registers from a mean of %.3f to %.3f ns" $name $kept \
+        [lindex $best 0] [llength $subtree] $mean [pins_mean $subtree $clock $corner]]
+    }
+  }
+
+  set arrivals [lmap pin $pins { clock_arrival $pin $clock $corner }]
+  eco_log [format "top tree: %d swaps; the top's registers at a mean of %.3f ns (was %.3f), from %.3f to %.3f ns,\
+    partitions' sinks at %.3f ns, %s corner" $swaps [pins_mean $pins $clock $corner] $mean_before \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target $corner]
+}
+
+proc reread_extraction { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
+  }
+}
+retune_top_tree clk_core slow $::env(ECO_TREE_TOLERANCE) $::env(RTR_TOP_PORT_VIEWS) reread_extraction
