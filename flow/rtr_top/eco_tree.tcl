@@ -6,7 +6,9 @@
 # partitions' sinks; flat, the spread over all unscheduled sinks was 0.668 ns against its target of 0.6 ns
 # (scripts/clock_report.py, runs/release_1_0). Here, on the routed database and the final stage's extraction, the
 # top's registers are brought to the partitions' mean sink arrival (each partition's clk_core pin arrival plus its
-# own insertion, written beside its views) in two steps:
+# own insertion, written beside its views) in three steps:
+# - each partition's pads (clock_pad_cell*, in front of its pin's tap buffer) take the masters that bring its sinks
+#   nearest the latest partition's;
 # - a root gate whose registers are early by more than the tolerance gets a delay cell in front of its clock pin, and
 #   the extraction is read again for the nets that the cell split;
 # - each such cell, and each delay cell that the tree balance put in front of a clock buffer (balance_*), takes the
@@ -90,6 +92,31 @@ proc root_gates { below } {
   return [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $gates]
 }
 
+# Pad cells in front of a partition pin's tap buffer, each driving the next alone, nearest the pin first
+proc partition_pads { inst clock } {
+  set pads {}
+  set tap [[[[$inst findITerm $clock] getNet] getFirstOutput] getInst]
+  set net [[$tap findITerm A] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clock_pad_cell* [[$driver getInst] getName]] } {
+      break
+    }
+    lappend pads [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $pads
+}
+
+# A partition's mean sink arrival: its pin's arrival plus its own insertion
+proc partition_sinks { inst clock corner insertion } {
+  set arrival [clock_arrival [get_pins [$inst getName]/$clock] $clock $corner rise]
+  if { $arrival eq "" } {
+    utl::error FLW 991 "top tree: $clock does not reach [$inst getName]/$clock"
+  }
+  return [expr { $arrival + $insertion }]
+}
+
 proc retune_top_tree { clock corner tolerance views reread } {
   set block [ord::get_db_block]
 
@@ -105,17 +132,50 @@ proc retune_top_tree { clock corner tolerance views reread } {
   if { $insertion eq "" } {
     utl::error FLW 990 "top tree: no $clock line in $views/rtr_port_insertion_$corner.txt"
   }
-  set partition_means {}
+  set partitions {}
   foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
+    if { [[$inst getMaster] isBlock] } {
+      lappend partitions $inst
     }
-    set arrival [clock_arrival [get_pins [$inst getName]/$clock] $clock $corner rise]
-    if { $arrival eq "" } {
-      utl::error FLW 991 "top tree: $clock does not reach [$inst getName]/$clock"
-    }
-    lappend partition_means [expr { $arrival + $insertion }]
   }
+  set partition_means [lmap inst $partitions { partition_sinks $inst $clock $corner $insertion }]
+  set target [expr { [tcl::mathop::+ {*}$partition_means] / [llength $partition_means] }]
+  eco_log [format "top tree: partitions' sinks at %s ns, mean %.3f ns" \
+    [join [lmap value $partition_means { format %.3f $value }] {, }] $target]
+
+  # PARTITION PINS
+  # Each partition's pads take the masters that bring its sinks nearest the latest partition's, nearest the pin first:
+  # a pad can slow its pin by more than it can speed it up
+  set target [tcl::mathfunc::max {*}$partition_means]
+  foreach inst $partitions {
+    foreach pad [partition_pads $inst $clock] {
+      set error [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
+      if { abs($error) <= $tolerance } {
+        break
+      }
+      set kept [[$pad getMaster] getName]
+      set best [list $kept [expr { abs($error) }]]
+      set touch [$pad isDoNotTouch]
+      $pad setDoNotTouch 0
+      foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1} {
+        if { $master eq $kept } {
+          continue
+        }
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        set trial [expr { abs([partition_sinks $inst $clock $corner $insertion] - $target) }]
+        if { $trial < [lindex $best 1] - 0.005 } {
+          set best [list $master $trial]
+        }
+      }
+      $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      $pad setDoNotTouch $touch
+      if { [lindex $best 0] ne $kept } {
+        eco_log [format "top tree: %s %s -> %s, %s's sinks %+.3f ns from the latest" [$pad getName] $kept \
+          [lindex $best 0] [$inst getName] [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]]
+      }
+    }
+  }
+  set partition_means [lmap inst $partitions { partition_sinks $inst $clock $corner $insertion }]
   set target [expr { [tcl::mathop::+ {*}$partition_means] / [llength $partition_means] }]
 
   lassign [top_registers_below $clock $corner] pins below
