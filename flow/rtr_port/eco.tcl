@@ -47,9 +47,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# CLOCK ARRIVALS ON THE ROUTED TREE
-# The partition's scheduled sinks are set again on the routed tree (eco_schedule.tcl), where ECO_SKEW_SCHEDULE names
-# the schedule; the top has no rows of its own
+# CLOCK TREES ON THE ROUTED DATABASE
+# The free register groups' trees take a smaller buffer (eco_free_tree.tcl), where ECO_FREE_TREE_MASTER names it. The
+# partition's scheduled sinks are then set again on the routed tree (eco_schedule.tcl), where ECO_SKEW_SCHEDULE names
+# the schedule; the top has no rows of its own.
+if { [info exists ::env(ECO_FREE_TREE_MASTER)] } {
+  source [file join [file dirname [info script]] eco_free_tree.tcl]
+}
 if { [info exists ::env(ECO_SKEW_SCHEDULE)] } {
   source [file join [file dirname [info script]] eco_schedule.tcl]
 }

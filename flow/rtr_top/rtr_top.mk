@@ -88,8 +88,9 @@ RTR_TOP_ECO_REPORTS = $(RTR_TOP_BUILD)/reports/ihp-sg13g2/rtr_top/eco
 RTR_TOP_ECO_MARGIN = ECO_SETUP_MARGIN=0.7 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
 RTR_TOP_ECO_ORFS = $(RTR_TOP_ORFS) FLOW_VARIANT=eco $(RTR_TOP_ECO_MARGIN)
 # The top's own clk_core registers are brought to the partitions' mean sink arrival on the routed tree, within this
-# tolerance at the slow corner (flow/rtr_top/eco_tree.tcl)
-RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03
+# tolerance at the slow corner (flow/rtr_top/eco_tree.tcl), after its free register groups' trees take sg13g2_buf_4
+# (flow/rtr_port/eco_free_tree.tcl)
+RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03 ECO_FREE_TREE_MASTER=sg13g2_buf_4
 RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 rtr_top-eco: rtr_top-final
@@ -97,7 +98,7 @@ rtr_top-eco: rtr_top-final
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl $(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_tree.tcl $(RTR_TOP_ROOT)/flow/common/clock_schedule.tcl \
-	  $(RTR_TOP_ROOT)/flow/common/floorplan.tcl \
+	  $(RTR_TOP_ROOT)/flow/common/floorplan.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_free_tree.tcl \
 	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc \
 	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
