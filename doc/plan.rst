@@ -431,6 +431,20 @@ buffers, the ingress path's count-set openings and the free registers
 themselves; taking count sets without the whole ingress path needs an RTL
 change, so the figure stays open.
 
+Power per instance on release 1.0's partition, with the same idle activity,
+put 0.98 of the 2.31 mW in clock buffers, first among them the trees of the
+two free register groups (the core side's synchronizers and the lane's
+decoder): the tree builder builds every tree of ``buf_16``, and 60 sinks of the
+decoder's group hung on 34 of them. The ECO now gives every buffer of a free
+group's tree ``buf_4`` where the slew limit allows, and the tree balance's
+delay cells above the group then take the masters that bring the group's mean
+arrival back, so that its paths keep their timing
+(flow/rtr_port/eco_free_tree.tcl, at both levels). With the smaller buffers
+alone the partition's idle power came to 2.009 of 12.580 mW, 16.0%
+(runs/rtr_port_final_60); that run missed a shift-mode input hold at the
+decoder by 0.034 ns, which the arrival restore and a larger shift-mode hold
+margin answer (runs/rtr_port_final_61).
+
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
 and the top's core root mux drive a ``buf_16`` beside them, which takes the
