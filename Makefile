@@ -114,7 +114,7 @@ PORT_ECO_ORFS = $(PORT_ORFS) FLOW_VARIANT=eco $(PORT_ECO_MARGIN)
 # The scheduled sinks are set again on the routed tree to within the clock stage's tolerance (flow/rtr_port/eco_schedule.tcl),
 # after the free register groups' trees take sg13g2_buf_4 (flow/rtr_port/eco_free_tree.tcl)
 PORT_ECO_SCHEDULE = ECO_SCHEDULE_TOLERANCE=0.04 ECO_FREE_TREE_MASTER=sg13g2_buf_4
-# The shift-mode hold repair puts no cell on the net of an endpoint within ECO_GUARD_SLACK of a functional setup miss
+# The shift-mode hold repair puts no cell on the worst path to an endpoint within ECO_GUARD_SLACK of a functional setup miss
 # (flow/rtr_port/eco_guard.tcl): a sg13g2_dlygate4sd3_1 takes 0.73 ns at the slow corner, and sign-off's slow corner
 # reads up to 0.3 ns more than this extraction on a long net
 PORT_ECO_GUARD = ECO_GUARD_SLACK=1.0

@@ -3,8 +3,10 @@
 # an outline seven rows lower it put a 0.73 ns sg13g2_dlygate4sd3_1 between g_xp[1].u_xp.xp_last and its port for a
 # shift hold of +0.025 ns that its margin raised, and the functional output budget then missed by 0.157 ns in
 # sign-off (runs/rtr_port_preview_58). This session times the ECO's routed database in the functional mode on its own
-# extraction and writes the net of every endpoint within ECO_GUARD_SLACK of a setup miss, one name a line, to
-# ECO_GUARD_FILE; the shift-mode session keeps its hold cells off those nets.
+# extraction and writes every net on the worst path to each endpoint within ECO_GUARD_SLACK of a setup miss, one name
+# a line, to ECO_GUARD_FILE; the shift-mode session keeps its hold cells off those nets. With the endpoint's own net
+# alone, the repair put the same cell one net further up, between g_xp[3].u_xp.xp_last and the port's buffer, and
+# sign-off missed the output budget by 0.183 ns (a clean run of commit a0c9788, with a shift-mode hold margin of 0.15).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -23,22 +25,30 @@ set nets [dict create]
 set endpoints 0
 foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_GUARD_SLACK) -group_path_count 100000 \
   -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
   incr endpoints
-  # A port's pin has no net of its own: its terminal's net is the one inside the block
-  set net [$pin net]
-  if { $net eq "NULL" && [$pin term] ne "NULL" } {
-    set net [[$pin term] net]
+  set on_path 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    # A port's pin has no net of its own: its terminal's net is the one inside the block
+    set net [$pin net]
+    if { $net eq "NULL" && [$pin term] ne "NULL" } {
+      set net [[$pin term] net]
+    }
+    if { $net eq "NULL" } {
+      continue
+    }
+    # The database's name, with the escapes that the hold session's findNet needs
+    dict set nets [[sta::sta_to_db_net $net] getName] 1
+    incr on_path
   }
-  if { $net eq "NULL" } {
-    utl::error FLW 980 "eco guard: endpoint [get_full_name $pin] has no net"
+  if { $on_path == 0 } {
+    utl::error FLW 980 "eco guard: the path to [get_full_name [get_property $path endpoint]] has no net"
   }
-  dict set nets [get_full_name $net] 1
 }
 set out [open $::env(ECO_GUARD_FILE) w]
 foreach name [lsort [dict keys $nets]] {
   puts $out $name
 }
 close $out
-puts [format "eco_guard: %d endpoints within %.2f ns of a functional setup miss, %d nets written to %s" $endpoints \
+puts [format "eco_guard: %d endpoints within %.2f ns of a functional setup miss, %d nets on their paths written to %s" $endpoints \
   $::env(ECO_GUARD_SLACK) [dict size $nets] $::env(ECO_GUARD_FILE)]
