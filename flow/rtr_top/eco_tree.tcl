@@ -254,4 +254,57 @@ proc reread_extraction { } {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_in.spef
   }
 }
+# FREE TREES AGAINST THE CLOCK SLEW LIMIT
+# eco_free_tree.tcl undoes a group's swaps only where they add misses of the kit's own slew limits, which are far above
+# the clock pins' limit of 150 ps. At the top its sg13g2_buf_4 left four pins of the reset synchronizer
+# u_live_reset at 180 ps in sign-off at the typical corner (a clean run of commit a0c9788). Here each of those buffers,
+# from the root of its group down, takes the smallest of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 that brings every
+# pin it drives to ECO_TREE_SLEW or less at the slow corner, as the specification asks the tree to be built. The
+# retune below then sets the arrivals again.
+proc free_tree_slew { master limit } {
+  set block [ord::get_db_block]
+  set resized 0
+  set worst_left 0.0
+  foreach inst [$block getInsts] {
+    if { ![string match clock_group_* [$inst getName]] || [behind_gate $inst] } {
+      continue
+    }
+    foreach buffer [tree_buffers [[$inst findITerm X] getNet]] {
+      if { [[$buffer getMaster] getName] ne $master } {
+        continue
+      }
+      set kept $master
+      foreach size [list $master sg13g2_buf_8 sg13g2_buf_16] {
+        if { $size ne [[$buffer getMaster] getName] } {
+          set touch [$buffer isDoNotTouch]
+          $buffer setDoNotTouch 0
+          $buffer swapMaster [[ord::get_db] findMaster $size]
+          $buffer setDoNotTouch $touch
+        }
+        set worst 0.0
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+          if { ![$iterm isInputSignal] } {
+            continue
+          }
+          set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr { max($worst, [get_property $pin slew_max]) }]
+        }
+        set kept $size
+        if { $worst <= $limit } {
+          break
+        }
+      }
+      if { $kept ne $master } {
+        eco_log [format "free tree slew: %s %s -> %s for %s, its loads at %.3f ns (slow corner)" [$buffer getName] \
+          $master $kept [$inst getName] $worst]
+        incr resized
+      }
+      set worst_left [expr { max($worst_left, $worst) }]
+    }
+  }
+  eco_log [format "free tree slew: %d buffers made larger; worst load slew under the free trees' %s %.3f ns\
+    (limit %.3f ns, slow corner)" $resized $master $worst_left $limit]
+}
+free_tree_slew $::env(ECO_FREE_TREE_MASTER) $::env(ECO_TREE_SLEW)
+
 retune_top_tree clk_core slow $::env(ECO_TREE_TOLERANCE) $::env(RTR_TOP_PORT_VIEWS) reread_extraction

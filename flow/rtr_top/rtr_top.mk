@@ -90,7 +90,8 @@ RTR_TOP_ECO_ORFS = $(RTR_TOP_ORFS) FLOW_VARIANT=eco $(RTR_TOP_ECO_MARGIN)
 # The top's own clk_core registers are brought to the partitions' mean sink arrival on the routed tree, within this
 # tolerance at the slow corner (flow/rtr_top/eco_tree.tcl), after its free register groups' trees take sg13g2_buf_4
 # (flow/rtr_port/eco_free_tree.tcl)
-RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03 ECO_FREE_TREE_MASTER=sg13g2_buf_4
+# The free trees' buffers are made larger again where their loads' clock slew exceeds ECO_TREE_SLEW at the slow corner
+RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03 ECO_FREE_TREE_MASTER=sg13g2_buf_4 ECO_TREE_SLEW=0.15
 RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 rtr_top-eco: rtr_top-final
