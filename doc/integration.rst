@@ -6,10 +6,12 @@ data-handling chip. It says where the block's pins, supplies and clocks are,
 what the chip must give them, which views come with the block and how they are
 rebuilt, and what is not signed off. Behaviour at the ports is the interface
 specification's; the reasons for the floorplan, clocks and budgets are the
-implementation plan's. Positions and figures are those of release 1.0 (run
-record ``release_1_0``, commit c506813) where a table names that run; a row
-that names an earlier run keeps that run's figure, which release 1.0 did not
-measure again. A later run's hand-off carries its own views.
+implementation plan's. Each figure names its run: release 1.1 (run record
+``release_1_1``, commit e3a5b1e) for the clock insertion, hold buffers, idle
+power and what is not signed off; release 1.0 (run record ``release_1_0``,
+commit c506813) where a table or paragraph names that run, since this document
+was not measured again in full on release 1.1. A later run's hand-off carries
+its own views.
 
 Outline
 -------
@@ -199,23 +201,25 @@ scripts/clock_report.py:
      - Latest sink (limit 5.1 ns)
      - Run
    * - slow
-     - 4.186 ns (budget 4.6 ns)
-     - 4.806 ns
-     - ``release_1_0``
+     - 4.199 ns (budget 4.6 ns)
+     - 4.672 ns
+     - ``release_1_1``
    * - typical
-     - 2.657 ns
+     - 2.666 ns
      - not reported at this corner
-     - ``release_1_0``
+     - ``release_1_1``
    * - fast
-     - 1.790 ns
+     - 1.788 ns
      - not reported at this corner
-     - ``release_1_0``
+     - ``release_1_1``
 
 The report states the latest sink at the slow corner only. The clock
 divider's register is clocked at the root and is reported on its own line as
-the source of the ``clk_cfg`` tree, outside the unscheduled sinks. Their skew
-is 0.668 ns at the slow corner, over the 0.6 ns target (0.448 ns typical,
-0.335 ns fast). Each scheduled sink against its plan is listed in the document
+the source of the ``clk_cfg`` tree, outside the unscheduled sinks (0.473 ns
+slow, 0.297 ns typical, 0.193 ns fast after the pin). Their skew is 0.589 ns
+at the slow corner, within the 0.6 ns target (0.383 ns typical, 0.264 ns
+fast; 0.668 ns slow in release 1.0). Each scheduled sink against its plan is
+listed in the document
 Skew schedule measured on the routed rtr_top.
 
 ``clk_cfg_out``. The divider is cleared synchronously from a synchronized
@@ -519,13 +523,13 @@ area at each level.
      - Share of standard-cell area
      - Run
    * - ``rtr_port``
-     - 336
-     - 1.28%
-     - ``release_1_0``
+     - 930
+     - 3.47%
+     - ``release_1_1``
    * - ``rtr_top``
-     - 1,100
-     - 4.63%
-     - ``release_1_0``
+     - 774
+     - 3.30%
+     - ``release_1_1``
 
 Idle power
 ----------
@@ -549,27 +553,29 @@ workload's.
      - Share
      - Run
    * - ``rtr_port``
-     - 2.312
-     - 12.830
-     - 18.0%
-     - ``release_1_0``
+     - 2.010
+     - 12.610
+     - 15.9%
+     - ``release_1_1``
    * - ``rtr_top`` with four partitions
-     - 11.228
-     - 62.630
-     - 17.9%
-     - ``release_1_0``
+     - 9.732
+     - 61.420
+     - 15.8%
+     - ``release_1_1``
 
-The partition's idle power is 1.801 mW internal, 0.506 mW switching and
-0.006 mW leakage; what still runs in idle is the free trees, the ingress
-path's tree, which opens for each count set, and the free registers (plan,
-section Power and clock gating).
+The partition's idle power is 1.553 mW internal, 0.453 mW switching and
+0.006 mW leakage; the top's own cells draw 1.692 mW in idle. What still runs
+in idle is the free trees, now of ``sg13g2_buf_4``, the ingress path's tree,
+which opens for each count set, and the free registers (plan, section Power
+and clock gating). Release 1.0 drew 18.0% at the partition and 17.9% at the
+top.
 
 Not signed off
 --------------
 
-The block is not signed off. Release 1.0 (run record ``release_1_0``) says
-SIGNOFF OPEN at both levels, and SIGNOFF FAIL under the release bars, on these
-items, each in the sign-off pending list:
+The block is not signed off. Release 1.1 (run record ``release_1_1``) says
+SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top, on these items,
+each in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +588,14 @@ items, each in the sign-off pending list:
        that the specification allows.
    * - Top levels
      - follows the partition's verdict
-   * - Skew schedule, flat
-     - unscheduled ``clk_core`` skew 0.668 ns (slow), at most 0.6 ns;
-       scheduled sinks up to 0.269 ns from plan (slow), at most 0.15 ns
-   * - Idle power
-     - 18.0% of the workload at the partition and 17.9% at the top with its
-       partitions, at most 16%
+   * - Top setup
+     - -0.032 ns (func, slow) at the enable of the root gate
+       ``g_dest[0].u_dest_gate``, from ``u_port3/xp_valid[0]``; -0.218 ns in
+       the flat analysis
+   * - Top clock slew
+     - 156.2 ps at four clock pins against 150 ps (typical); fixed by the top's
+       ECO after the release (run record ``rtr_top_final_63``)
+   * - Flat shift hold
+     - -0.0014 ns (fast) at one partition output into the top
    * - Partition utilization
-     - 50.45%, against 52% within a point
+     - 53.13%, against 52% within a point

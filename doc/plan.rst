@@ -443,7 +443,14 @@ arrival back, so that its paths keep their timing
 alone the partition's idle power came to 2.009 of 12.580 mW, 16.0%
 (runs/rtr_port_final_60); that run missed a shift-mode input hold at the
 decoder by 0.034 ns, which the arrival restore and a larger shift-mode hold
-margin answer (runs/rtr_port_final_61).
+margin answer (runs/rtr_port_final_61). In release 1.1 the idle power is
+2.010 of 12.610 mW at the partition, 15.9%, and 9.732 of 61.420 mW at the top
+with its four partitions, 15.8%, both within the 16% target (same script,
+corner and activity; run record release_1_1). At the top the same step left
+one free-tree buffer's loads at 0.238 ns of clock slew at the slow corner,
+which sign-off read as 156 ps against 150 ps at the typical corner; the top's
+ECO now makes such a buffer larger again until its loads are at 0.15 ns or
+less at the slow corner (flow/rtr_top/eco_tree.tcl, runs/rtr_top_final_63).
 
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
@@ -565,7 +572,11 @@ of a functional setup miss (flow/rtr_port/eco_guard.tcl), and the scheduled
 sinks are set again on the routed tree (Skew schedule above). On that outline,
 930.24 um by 1,462.86 um, the partition passes slack and clocks in sign-off at
 52.07% utilization (runs/rtr_port_final_59), and the outline is now this one.
-The top keeps its die; its band is 26.46 um taller.
+The top keeps its die; its band is 26.46 um taller. In release 1.1 the routed
+cells came to 438,009 um2, 53.13%, over the band by 0.13 point: the
+shift-mode hold margin of 0.15 ns, raised for the rx_sym inputs, put 930 hold
+cells (3.47% of the cell area) in the partition. The outline stays; the
+margin is the cause to take back first (signoff/pending, utilization).
 
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.

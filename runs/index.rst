@@ -187,6 +187,42 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 428,186 um2 (50.45%); top 387,984 um2 (37.56% of the band)
+   * - rtr_port_final_59
+     - rtr_port, outline 930.24 x 1,462.86 um, routed schedule, shift-hold guard
+     - ECO, views, sign-off
+     - +0.109 (sign-off, output xp_last[2])
+     - 0
+     - +0.004 shift (slow); port skew 0.423 ns
+     - 0
+     - 0
+     - 429,302 um2 (52.07%)
+   * - rtr_port_final_60
+     - rtr_port of run 59, free trees of sg13g2_buf_4
+     - ECO, ``--only slack,clocks,electrical``, idle power
+     - passed
+     - -
+     - -0.034 shift (slow) at rx_sym[10]; idle power 16.0%
+     - -
+     - -
+     - -
+   * - rtr_port_final_61
+     - rtr_port from its sources, commits a0c9788 (run 61) and e3a5b1e (run 62)
+     - every stage, partition sign-off, idle power
+     - run 61 -0.183 (output xp_last[3]); run 62 +0.103
+     - -0.484 / 0
+     - +0.002 shift (slow); idle power 15.9%
+     - 0
+     - 0
+     - 438,009 um2 (53.13%)
+   * - release_1_1
+     - rtr_port and rtr_top from their sources, commit e3a5b1e
+     - every stage, sign-off of both levels, own scripts, hand-off, --release
+     - +0.103 partition, -0.032 top (sign-off); flat -0.218
+     - -0.032 top
+     - +0.079 partition, +0.029 top (fast); 3.47% and 3.30% hold buffers
+     - 0
+     - 0 at both levels
+     - 438,009 um2 (53.13%); top 382,441 um2 (33.74% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -203,5 +239,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_0); signoff's record check compares later runs'
+(last by run record release_1_1); signoff's record check compares later runs'
 main figures with it.

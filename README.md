@@ -11,29 +11,36 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions, release 1.0](runs/release_1_0_top.png)
+![Routed top with its four partitions, release 1.1](runs/release_1_1_top.png)
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit c506813. Its figures below come from one `make signoff`
-in a checkout of its own with an empty build folder, and from `signoff run
---release` on each level afterwards (runs/release_1_0; the record says how the
-run was restarted once at the top's ECO stage). The design is **not signed
-off**:
+Release 1.1 is commit e3a5b1e. Its figures below come from one `make signoff`
+in a checkout of its own with an empty build folder, run once from start to
+end in 2 h 55 min, from `make handoff` in that checkout and from `signoff run
+--release` on each level afterwards (runs/release_1_1). The design is **not
+signed off**:
 
 ```
 SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
---release: SIGNOFF FAIL rtr_port (mutants), SIGNOFF FAIL rtr_top (levels)
+SIGNOFF FAIL rtr_top (not signed off): 26 passed; failed: slack, clocks; open: levels; not applicable: lock, frozen, rebuilt, faults, record
 ```
 
-Every check passes at both levels except the partition's mutants (25 of 30
-caught, 26 needed) and the top's levels check, which follows the partition's
-verdict. None of the five surviving mutants shows at the ports under traffic
-and clocks that the specification allows (signoff/pending). Of the own
-targets, flat timing across the hierarchy now passes; clock skew and the skew
-schedule at the slow corner, idle power and the partition's utilization are
-missed, each with its figure and cause in signoff/pending.
+What is open, each with its figure and cause in signoff/pending:
+
+- the partition's mutants, 25 of 30 caught against 26; none of the five
+  survivors shows at the ports under traffic and clocks that the
+  specification allows; the top's levels check follows the partition's
+  verdict;
+- the top's setup at one root clock gate's enable, -0.032 ns in sign-off and
+  -0.218 ns in the flat analysis (an unbuffered 403 fF net);
+- the flat shift-mode hold of one partition output, -0.0014 ns;
+- the partition's utilization, 53.13% against 51% to 53%.
+
+The top's clock slew (156 ps against 150 ps in release 1.1) is fixed by the
+top's ECO in commit 51aede9, after the release (runs/rtr_top_final_63).
+Idle power, clock skew and the skew schedule, open in release 1.0, are met.
+Release 1.0 (commit c506813) is recorded in runs/release_1_0.
 
 | Item | State |
 |---|---|
@@ -42,31 +49,33 @@ missed, each with its figure and cause in signoff/pending.
 | RTL | root clock gates added after the freeze, for the idle-power report (plan) |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS; sign-off OPEN on its levels check alone |
+| Top | routed, ECO, GDS; sign-off FAIL on one setup path and the clock slew |
 | Hand-off | `make handoff` builds the views (doc/integration.rst) |
 
 ## Targets and results
 
-All figures are from runs/release_1_0 (commit c506813).
+All figures are from runs/release_1_1 (commit e3a5b1e) unless the row says
+otherwise.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
-| Setup, partition, sign-off | 0 | +0.208 ns func (slow), +16.99 ns shift |
-| Hold, partition, sign-off | 0 | +0.050 ns func, +0.093 ns shift (fast) |
-| Setup, top, sign-off | 0 | +0.045 ns func (slow), +0.942 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.113 ns func, +0.106 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.045 ns (slow), hold +0.017 ns (fast); shift setup and hold pass |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.806 ns (slow); mean 4.186 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | **0.668 ns** (slow), 0.448 ns (typical), flat; partition alone 0.322 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.161 ns |
-| Scheduled sinks against plan | 0.15 ns | **0.269 ns** (slow), 0.149 ns (typical), flat; partition alone 0.176 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; top 0.291 ns |
-| Partition utilization | 52% within a point | **50.45%**; 428,186 um2 of cells in the locked outline |
-| Top utilization | | 37.56% of the band |
-| Hold-buffer area | under 10% | 1.28% partition, 4.63% top |
-| Idle power against full load | 16% | **18.0%** partition (2.312 of 12.830 mW), **17.9%** top with partitions (11.228 of 62.630 mW) |
-| Static IR drop | 1.5% per level | partition 0.031%, top 0.240% |
+| Setup, partition, sign-off | 0 | +0.103 ns func (slow), +17.23 ns shift |
+| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.002 ns shift (slow) |
+| Setup, top, sign-off | 0 | **-0.032 ns** func (slow), +1.130 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.103 ns func (fast), +0.029 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | **func setup -0.218 ns** (slow), **shift hold -0.0014 ns** (fast); func hold and shift setup pass |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.672 ns (slow); mean 4.199 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.589 ns (slow), 0.383 ns (typical), 0.264 ns (fast), flat; partition alone 0.557 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.187 ns |
+| Scheduled sinks against plan | 0.15 ns | 0.123 ns (slow), 0.059 ns (typical), 0.055 ns (fast), flat; partition alone 0.103 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.422 ns, top 0.239 ns |
+| Clock slew (sign-off, typical) | 150 ps | partition 64.7 ps; **top 156.2 ps** (fixed after the release, runs/rtr_top_final_63) |
+| Partition utilization | 52% within a point | **53.13%**; 438,009 um2 of cells in the locked outline |
+| Top utilization | | 33.74% of the band |
+| Hold-buffer area | under 10% | 3.47% partition, 3.30% top |
+| Idle power against full load | 16% | 15.9% partition (2.010 of 12.610 mW), 15.8% top with partitions (9.732 of 61.420 mW) |
+| Static IR drop | 1.5% per level | partition 0.030%, top 0.224% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
