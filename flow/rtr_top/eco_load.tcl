@@ -113,6 +113,45 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 }
 eco_log "drivers resized: $resized, buffers added: $buffered"
 
+# ROOT GATE ENABLES
+# A root clock gate's enable is timed against the gate's own clock pin, at the root of its tree, and the gate's
+# setup time grows with the enable's slew. In release 1.1 the last gate of the path from u_port3/xp_valid[0], a
+# sg13g2_nand2_2, drove 403 fF of wire to g_dest[0].u_dest_gate's GATE pin at a slew of 1.99 ns (1.43 ns of delay and
+# 0.62 ns of setup time at the slow corner), and sign-off missed it by 0.032 ns; the ECO's setup repair had left that
+# net as it was. Here every clock gate's enable net that this extraction loads past ECO_GATE_ENABLE_FF gets a
+# sg13g2_buf_8 beside its driver, which then drives the wire.
+set gate_buffered 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [sta::find_pin "[$inst getName]/GATE"]
+  if { $pin eq "NULL" || $pin eq "" } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  set cap_ff [expr { [$net capacitance $scene max] * 1e15 }]
+  if { $cap_ff <= $::env(ECO_GATE_ENABLE_FF) } {
+    continue
+  }
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if { $driver eq "NULL" } {
+    eco_log [format "enable of %s: %.1f fF, driven from a port, left as it is" [$inst getName] $cap_ff]
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location $location -buffer_name eco_gate_buffer_$gate_buffered \
+    -net_name eco_gate_net_$gate_buffered
+  eco_log [format "enable of %s: %.1f fF from %s, eco_gate_buffer_%d beside it" [$inst getName] $cap_ff \
+    [[$driver getInst] getName] $gate_buffered]
+  incr gate_buffered
+}
+eco_log "root gate enables buffered: $gate_buffered"
+
 eco_route $before eco_load
 load_summary after
 
