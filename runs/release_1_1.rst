@@ -44,6 +44,21 @@ Release 1.1 is **not signed off**. ``lock`` is not applicable in a checkout
 outside the project's home; the limits files are the project's committed
 copies. The ``--release`` verdicts are below.
 
+``signoff run ... --release`` on each level, in the same checkout after the
+run (4 threads each; the top's levels check read the partition's release
+report):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtr_port (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL rtr_top (not signed off): 27 passed; failed: slack, clocks, levels; not applicable: lock, frozen, rebuilt, faults
+
+The partition's ``record`` failed since that checkout's runs/signoff.csv had
+been put back to the committed copy, release 1.0's row, before the release
+run (cell area 438,009 against 428,186 um2, power 10.56 against 10.80 mW, wire
+length 1,323,396 against 1,350,400 um); the run's own row, written by
+``--record``, is the one committed with this record.
+
 Causes of the three misses:
 
 - Partition mutants: the five survivors of release 1.0 (signoff/pending).
