@@ -591,7 +591,8 @@ each in the sign-off pending list:
    * - Top setup
      - -0.032 ns (func, slow) at the enable of the root gate
        ``g_dest[0].u_dest_gate``, from ``u_port3/xp_valid[0]``; -0.218 ns in
-       the flat analysis
+       the flat analysis; +0.377 ns after a buffer at each root gate's enable
+       in the top's ECO, after the release (run record ``rtr_top_final_63``)
    * - Top clock slew
      - 156.2 ps at four clock pins against 150 ps (typical); fixed by the top's
        ECO after the release (run record ``rtr_top_final_63``)

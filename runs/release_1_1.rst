@@ -67,7 +67,8 @@ Causes of the three misses:
   GATE pin with a slew of 1.99 ns, and the gate's setup time at that slew is
   0.62 ns. The ECO's setup repair brought the path to +0.43 ns on the flow's
   extraction (its margin is 0.7 ns) without buffering that net; sign-off reads
-  it 0.46 ns later. Open.
+  it 0.46 ns later. Fixed after the release in commit 287e91d, a buffer at
+  each root gate's enable (runs/rtr_top_final_63: +0.377 ns).
 - Top clock slew: the free-tree ECO step had made
   ``clkbuf_2_2__f_clock_group_0_net`` a ``sg13g2_buf_4``; its loads reach
   0.238 ns at the slow corner on the flow's extraction. Fixed in commit

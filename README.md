@@ -32,13 +32,18 @@ What is open, each with its figure and cause in signoff/pending:
   survivors shows at the ports under traffic and clocks that the
   specification allows; the top's levels check follows the partition's
   verdict;
-- the top's setup at one root clock gate's enable, -0.032 ns in sign-off and
-  -0.218 ns in the flat analysis (an unbuffered 403 fF net);
 - the flat shift-mode hold of one partition output, -0.0014 ns;
 - the partition's utilization, 53.13% against 51% to 53%.
 
-The top's clock slew (156 ps against 150 ps in release 1.1) is fixed by the
-top's ECO in commit 51aede9, after the release (runs/rtr_top_final_63).
+Both of the top's sign-off misses in release 1.1 are fixed by its ECO after the
+release, on release 1.1's layout with only the top's ECO stage run again
+(runs/rtr_top_final_63): the clock slew (156.2 ps against 150 ps) by larger
+free-tree buffers where a load's slew exceeds 0.15 ns at the slow corner
+(commit 51aede9; 141.0 ps), and the setup at one root clock gate's enable
+(-0.032 ns in sign-off, -0.218 ns flat, an unbuffered 403 fF net) by a buffer
+at each root gate's enable (commit 287e91d; +0.377 ns). That top's sign-off
+then fails only its record check, on the setup figure the fix moved, and
+leaves levels open. No full clean `make signoff` has run on those commits yet.
 Idle power, clock skew and the skew schedule, open in release 1.0, are met.
 Release 1.0 (commit c506813) is recorded in runs/release_1_0.
 
@@ -49,7 +54,7 @@ Release 1.0 (commit c506813) is recorded in runs/release_1_0.
 | RTL | root clock gates added after the freeze, for the idle-power report (plan) |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS; sign-off FAIL on one setup path and the clock slew |
+| Top | routed, ECO, GDS; release 1.1 sign-off FAIL on one setup path and the clock slew, both fixed after it (runs/rtr_top_final_63) |
 | Hand-off | `make handoff` builds the views (doc/integration.rst) |
 
 ## Targets and results
@@ -62,15 +67,15 @@ otherwise.
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
 | Setup, partition, sign-off | 0 | +0.103 ns func (slow), +17.23 ns shift |
 | Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.002 ns shift (slow) |
-| Setup, top, sign-off | 0 | **-0.032 ns** func (slow), +1.130 ns shift (slow) |
+| Setup, top, sign-off | 0 | **-0.032 ns** func (slow), +1.130 ns shift (slow); +0.377 ns func after the release's fix (runs/rtr_top_final_63) |
 | Hold, top, sign-off | 0 | +0.103 ns func (fast), +0.029 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | **func setup -0.218 ns** (slow), **shift hold -0.0014 ns** (fast); func hold and shift setup pass |
+| Flat timing across the hierarchy | 0 | **func setup -0.218 ns** (slow; +0.377 ns after the release's fix, runs/rtr_top_final_63), **shift hold -0.0014 ns** (fast); func hold and shift setup pass |
 | clk_core insertion, top port to any sink | 5.1 ns | 4.672 ns (slow); mean 4.199 ns against a 4.6 ns budget |
 | Skew, unscheduled clk_core sinks | 0.6 ns | 0.589 ns (slow), 0.383 ns (typical), 0.264 ns (fast), flat; partition alone 0.557 ns |
 | Skew within each rx_clk domain | 0.5 ns | 0.187 ns |
 | Scheduled sinks against plan | 0.15 ns | 0.123 ns (slow), 0.059 ns (typical), 0.055 ns (fast), flat; partition alone 0.103 ns |
 | Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.422 ns, top 0.239 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 64.7 ps; **top 156.2 ps** (fixed after the release, runs/rtr_top_final_63) |
+| Clock slew (sign-off, typical) | 150 ps | partition 64.7 ps; **top 156.2 ps**; 141.0 ps after the release's fix (runs/rtr_top_final_63) |
 | Partition utilization | 52% within a point | **53.13%**; 438,009 um2 of cells in the locked outline |
 | Top utilization | | 33.74% of the band |
 | Hold-buffer area | under 10% | 3.47% partition, 3.30% top |
