@@ -223,6 +223,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 438,009 um2 (53.13%); top 382,441 um2 (33.74% of the band)
+   * - rtr_top_final_63
+     - rtr_top of release 1.1, top ECO again (commits 51aede9 and 287e91d)
+     - top ECO, top sign-off, flat timing
+     - +0.377 top (sign-off); flat +0.377
+     - 0
+     - +0.102 func, +0.029 shift (fast); flat shift hold -0.0022
+     - 0
+     - 0
+     - 382,588 um2
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
