@@ -118,9 +118,15 @@ PORT_ECO_SCHEDULE = ECO_SCHEDULE_TOLERANCE=0.04 ECO_FREE_TREE_MASTER=sg13g2_buf_
 # (flow/rtr_port/eco_guard.tcl): a sg13g2_dlygate4sd3_1 takes 0.73 ns at the slow corner, and sign-off's slow corner
 # reads up to 0.3 ns more than this extraction on a long net
 PORT_ECO_GUARD = ECO_GUARD_SLACK=1.0
-# Sign-off read the shift-mode hold of the rx_sym inputs 0.08 ns worse than the ECO's shift-mode session, which had
-# repaired them to its margin of 0.08 ns (+0.004 ns in runs/rtr_port_final_59, -0.034 ns in runs/rtr_port_final_60)
-PORT_SHIFT_HOLD_MARGIN = 0.15
+# Shift-mode hold margin of the ECO's repair. Sign-off reads the rx_sym inputs' shift-mode hold 0.11 to 0.17 ns worse
+# than the ECO's session (+0.004 ns in runs/rtr_port_final_59 and -0.034 ns in runs/rtr_port_final_60 at a margin
+# of 0.08 ns, +0.002 ns in release 1.1 at 0.15 ns): their budget counts from a core-tree register that each analysis
+# picks by its own arrivals, and they are captured behind the lane tree's delay cells, whose delay follows the
+# extraction. A margin of 0.15 ns for every endpoint put 930 hold cells in the partition and its utilization at
+# 53.13% (release 1.1), so the other endpoints keep 0.08 ns and only those 20 inputs are repaired against a minimum
+# input delay of 0.18 ns in place of the constraints' 0.3 ns, a margin of 0.2 ns (flow/rtr_port/eco_hold.tcl)
+PORT_SHIFT_HOLD_MARGIN = 0.08
+PORT_SHIFT_INPUT_HOLD = rx_sym* scan_clk 0.18
 PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 .PHONY: rtr_port-eco rtr_port-eco-timing
@@ -129,7 +135,7 @@ rtr_port-eco: rtr_port-final
 	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
 	  flow/rtr_port/eco_free_tree.tcl \
 	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
-	  PORT_SHIFT_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) \
+	  PORT_SHIFT_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) 'PORT_SHIFT_INPUT_HOLD=$(PORT_SHIFT_INPUT_HOLD)' \
 	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(PORT_ECO_RESULTS); mkdir -p $(PORT_ECO_RESULTS); \
 	  for f in $(PORT_ECO_COPIES); do cp $(PORT_RESULTS)/$$f $(PORT_ECO_RESULTS)/; done; \
@@ -141,7 +147,7 @@ rtr_port-eco: rtr_port-final
 	    $(PORT_ECO_GUARD) ECO_GUARD_FILE=$(PORT_ECO_RESULTS)/eco_guard.txt; \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
 	    ECO_HOLD_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) \
-	    ECO_HOLD_GUARD=$(PORT_ECO_RESULTS)/eco_guard.txt; \
+	    "ECO_HOLD_INPUT_DELAY=$(PORT_SHIFT_INPUT_HOLD)" ECO_HOLD_GUARD=$(PORT_ECO_RESULTS)/eco_guard.txt; \
 	  cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc; \
 	  $(PORT_ECO_ORFS) do-6_report do-gds; rm -f $(PORT_ECO_RESULTS)/eco_in.*'
 

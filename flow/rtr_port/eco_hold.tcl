@@ -26,6 +26,30 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_extract.spef
 }
 
+# INPUTS WITH A LOWER HOLD BUDGET
+# ECO_HOLD_INPUT_DELAY = "PORTS CLOCK DELAY": in this session alone the named inputs' minimum input delay is DELAY
+# (ns), counted from the reference pin that the SDC's at_mean_arrival chose for CLOCK, so that these inputs are
+# repaired to a larger margin than the rest. The partition's shift mode sets it for the rx_sym inputs, which sign-off
+# reads 0.11 to 0.17 ns worse than this session does (see the Makefile).
+if { [info exists ::env(ECO_HOLD_INPUT_DELAY)] && [string trim $::env(ECO_HOLD_INPUT_DELAY)] ne "" } {
+  if { [llength $::env(ECO_HOLD_INPUT_DELAY)] != 3 } {
+    utl::error FLW 983 "eco hold: ECO_HOLD_INPUT_DELAY is 'PORTS CLOCK DELAY', not '$::env(ECO_HOLD_INPUT_DELAY)'"
+  }
+  lassign $::env(ECO_HOLD_INPUT_DELAY) pattern clock delay
+  set ports [get_ports -quiet $pattern]
+  if { [llength $ports] == 0 } {
+    utl::error FLW 984 "eco hold: ECO_HOLD_INPUT_DELAY names no input port by '$pattern'"
+  }
+  set references [array names ::clock_arrival::chosen "$clock,*"]
+  if { [llength $references] != 1 } {
+    utl::error FLW 985 "eco hold: the SDC chose [llength $references] reference pins for $clock, not one"
+  }
+  set reference $::clock_arrival::chosen([lindex $references 0])
+  set_input_delay -clock $clock -reference_pin $reference -min $delay $ports
+  eco_log [format "input hold budget: %d ports by %s at a minimum input delay of %s ns from %s" [llength $ports] \
+    $pattern $delay [get_full_name $reference]]
+}
+
 proc hold_summary { label } {
   eco_log [format "%-7s hold_worst_ns %.3f hold_violations %d setup_worst_ns %.3f" $label \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::endpoint_violation_count min] \

@@ -95,6 +95,12 @@ RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03 ECO_FREE_TREE_MASTER=sg13g2_buf_4 ECO
 # A clock gate's enable net loaded past this (fF, the ECO's extraction, slow corner) gets a buffer beside its driver
 # (flow/rtr_top/eco_load.tcl)
 RTR_TOP_ECO_GATE = ECO_GATE_ENABLE_FF=100
+# Shift-mode hold margin of the top's repair. In release 1.1 the top's sign-off on the partitions' views read the
+# shift-mode hold from u_port2's g_xp[1].u_xp.header_word_q[28] to g_dest[1].u_merge.out_data[28] at +0.029 ns
+# (fast) after a repair to 0.08 ns, and scripts/flat_timing.py read it at -0.0014 ns: the flat netlist puts the
+# partition's read-gate tree against the top's data-gate tree, 0.51 ns later, and reads 0.08 ns less than the
+# repair's session
+RTR_TOP_SHIFT_HOLD_MARGIN = 0.13
 RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 rtr_top-eco: rtr_top-final
@@ -104,7 +110,7 @@ rtr_top-eco: rtr_top-final
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_tree.tcl $(RTR_TOP_ROOT)/flow/common/clock_schedule.tcl \
 	  $(RTR_TOP_ROOT)/flow/common/floorplan.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_free_tree.tcl \
 	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc \
-	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) $(RTR_TOP_ECO_GATE) \
+	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) $(RTR_TOP_ECO_GATE) RTR_TOP_SHIFT_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(RTR_TOP_ECO_RESULTS); mkdir -p $(RTR_TOP_ECO_RESULTS); \
 	  for f in $(RTR_TOP_ECO_COPIES); do cp $(RTR_TOP_RESULTS)/$$f $(RTR_TOP_ECO_RESULTS)/; done; \
@@ -117,7 +123,7 @@ rtr_top-eco: rtr_top-final
 	    ECO_LOAD_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
-	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=0.08; \
+	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN); \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_fast; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fast \
 	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc ECO_HOLD_LABEL=eco_hold_fast ECO_HOLD_MARGIN=0.1 \
