@@ -47,6 +47,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The incremental global route starts ahead of every edit: it routes only nets that a change after its start
+# touched, and a net that the tree steps below had made before it, on a cell that legalisation then left in place,
+# got no guide and was left open by the detailed router (balance_gate_net8251 at the top, in a run of fa42c59)
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # CLOCK TREES ON THE ROUTED DATABASE
 # The free register groups' trees take a smaller buffer (eco_free_tree.tcl), where ECO_FREE_TREE_MASTER names it. The
 # partition's scheduled sinks are then set again on the routed tree (eco_schedule.tcl), where ECO_SKEW_SCHEDULE names
@@ -62,10 +69,6 @@ if { [info exists ::env(ECO_SKEW_SCHEDULE)] } {
 if { [info exists ::env(ECO_TREE_TOLERANCE)] } {
   source [file join [file dirname [info script]] .. rtr_top eco_tree.tcl]
 }
-
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 
 # LOAD, SLEW, SETUP, HOLD

@@ -61,6 +61,14 @@ proc eco_route { before label } {
   eco_log "nets rerouted: [dict size $nets] (wires destroyed: $destroyed)"
   global_route -end_incremental -allow_congestion
   global_connect
+  # The incremental global route takes only nets that a change after its start touched: a net made ahead of the
+  # start on a cell that legalisation left in place gets no guide, and the detailed router leaves it open
+  # (balance_gate_net8251 in front of g_dest[3]'s root gate at the top, in a run of fa42c59)
+  dict for {name net} $nets {
+    if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      utl::error FLW 986 "eco route: $name has no global route after the incremental route"
+    }
+  }
 
   # DETAILED ROUTE AND ANTENNAS
   set drt_args [list -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -verbose 1 -droute_end_iter 64]
@@ -74,6 +82,16 @@ proc eco_route { before label } {
   }
   set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log]
   eco_log "antenna rounds: $round, nets still over: $antenna_nets"
+  set unrouted 0
+  dict for {name net} $nets {
+    if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      eco_log "no wire after the detailed route: $name"
+      incr unrouted
+    }
+  }
+  if { $unrouted > 0 } {
+    utl::error FLW 987 "eco route: $unrouted of the [dict size $nets] nets routed again have no wire"
+  }
 
   filler_placement $::env(FILL_CELLS)
   global_connect

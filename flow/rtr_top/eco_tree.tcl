@@ -144,36 +144,65 @@ proc retune_top_tree { clock corner tolerance views reread } {
     [join [lmap value $partition_means { format %.3f $value }] {, }] $target]
 
   # PARTITION PINS
-  # Each partition's pads take the masters that bring its sinks nearest the latest partition's, nearest the pin first:
-  # a pad can slow its pin by more than it can speed it up
+  # Each partition's pads take the masters that together bring its sinks nearest the latest partition's. Every
+  # combination of the masters below over its pads is timed, since one pad's step overshoots: nearest the pin first,
+  # one pad at a time, put u_port0 0.074 ns after the latest partition (from 0.101 ns before it) in a run of fa42c59,
+  # and its flat clk_core skew at 0.642 ns against 0.6 (the partition's own spread is 0.557 ns). A combination must
+  # come nearer by 5 ps for each pad that it changes.
   set target [tcl::mathfunc::max {*}$partition_means]
+  set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
   foreach inst $partitions {
-    foreach pad [partition_pads $inst $clock] {
-      set error [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
-      if { abs($error) <= $tolerance } {
-        break
-      }
-      set kept [[$pad getMaster] getName]
-      set best [list $kept [expr { abs($error) }]]
-      set touch [$pad isDoNotTouch]
+    set pads [partition_pads $inst $clock]
+    if { [llength $pads] == 0 } {
+      continue
+    }
+    set kept [lmap pad $pads { [$pad getMaster] getName }]
+    set error [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
+    if { abs($error) <= $tolerance } {
+      continue
+    }
+    set touch [lmap pad $pads { $pad isDoNotTouch }]
+    foreach pad $pads {
       $pad setDoNotTouch 0
-      foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1} {
-        if { $master eq $kept } {
-          continue
-        }
-        $pad swapMaster [[ord::get_db] findMaster $master]
-        set trial [expr { abs([partition_sinks $inst $clock $corner $insertion] - $target) }]
-        if { $trial < [lindex $best 1] - 0.005 } {
-          set best [list $master $trial]
+    }
+    set best [list $kept [expr { abs($error) }] $error]
+    set combos {{}}
+    foreach pad $pads {
+      set longer {}
+      foreach combo $combos {
+        foreach master $masters {
+          lappend longer [concat $combo [list $master]]
         }
       }
-      $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-      $pad setDoNotTouch $touch
-      if { [lindex $best 0] ne $kept } {
-        eco_log [format "top tree: %s %s -> %s, %s's sinks %+.3f ns from the latest" [$pad getName] $kept \
-          [lindex $best 0] [$inst getName] [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]]
+      set combos $longer
+    }
+    foreach combo $combos {
+      set changed 0
+      foreach pad $pads master $combo old $kept {
+        if { [[$pad getMaster] getName] ne $master } {
+          $pad swapMaster [[ord::get_db] findMaster $master]
+        }
+        if { $master ne $old } {
+          incr changed
+        }
+      }
+      set trial [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
+      if { abs($trial) + 0.005 * $changed < [lindex $best 1] } {
+        set best [list $combo [expr { abs($trial) + 0.005 * $changed }] $trial]
       }
     }
+    foreach pad $pads master [lindex $best 0] old $kept doNotTouch $touch {
+      if { [[$pad getMaster] getName] ne $master } {
+        $pad swapMaster [[ord::get_db] findMaster $master]
+      }
+      $pad setDoNotTouch $doNotTouch
+      if { $master ne $old } {
+        eco_log [format "top tree: %s %s -> %s" [$pad getName] $old $master]
+      }
+    }
+    eco_log [format "top tree: %s's sinks %+.3f ns from the latest, from %+.3f ns (%d combinations of %d pads)" \
+      [$inst getName] [expr { [partition_sinks $inst $clock $corner $insertion] - $target }] $error \
+      [llength $combos] [llength $pads]]
   }
   set partition_means [lmap inst $partitions { partition_sinks $inst $clock $corner $insertion }]
   set target [expr { [tcl::mathop::+ {*}$partition_means] / [llength $partition_means] }]
