@@ -108,6 +108,25 @@ proc partition_pads { inst clock } {
   return $pads
 }
 
+# A further pad, a sg13g2_buf_4 beside a partition's tap buffer, in front of its input. The tap, its input net and the
+# pad keep the tap's and the net's dont_touch.
+proc pad_in_front { tap name } {
+  set net [[$tap findITerm A] getNet]
+  set tap_touch [$tap isDoNotTouch]
+  set net_touch [$net isDoNotTouch]
+  $tap setDoNotTouch 0
+  $net setDoNotTouch 0
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$tap getName]/A] \
+    -location [list [to_microns [lindex [$tap getLocation] 0]] [to_microns [lindex [$tap getLocation] 1]]] \
+    -buffer_name $name -net_name ${name}_net
+  set pad [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+  [[$pad findITerm X] getNet] setSigType CLOCK
+  foreach object [list $tap $net $pad [[$pad findITerm X] getNet]] touch [list $tap_touch $net_touch $tap_touch $net_touch] {
+    $object setDoNotTouch $touch
+  }
+  return $pad
+}
+
 # A partition's mean sink arrival: its pin's arrival plus its own insertion
 proc partition_sinks { inst clock corner insertion } {
   set arrival [clock_arrival [get_pins [$inst getName]/$clock] $clock $corner rise]
@@ -144,28 +163,23 @@ proc retune_top_tree { clock corner tolerance views reread } {
     [join [lmap value $partition_means { format %.3f $value }] {, }] $target]
 
   # PARTITION PINS
-  # Each partition's pads take the masters that together bring its sinks nearest the latest partition's. Every
-  # combination of the masters below over its pads is timed, since one pad's step overshoots: nearest the pin first,
-  # one pad at a time, put u_port0 0.074 ns after the latest partition (from 0.101 ns before it) in a run of fa42c59,
-  # and its flat clk_core skew at 0.642 ns against 0.6 (the partition's own spread is 0.557 ns). A combination must
-  # come nearer by 5 ps for each pad that it changes.
-  set target [tcl::mathfunc::max {*}$partition_means]
+  # The partitions' sinks are brought together by their pads. A pad's master moves its partition in coarse steps
+  # (sg13g2_dlygate4sd1_1 adds about 0.17 ns to a sg13g2_buf_4 at the slow corner), so that a partition's best
+  # master could overshoot: one pad at a time, nearest the latest partition, put u_port0 0.074 ns after it (from
+  # 0.101 ns before) in a run of fa42c59, and the flat clk_core skew at 0.642 ns against 0.6, of which the
+  # partition's own spread is 0.557 ns. So each partition's pads are timed in every combination of the masters below,
+  # with none, one or two further sg13g2_buf_4 pads in front of its tap, and one candidate is then taken for each
+  # partition so that together they span the least time, counting 5 ps for each pad changed or added.
   set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+  set candidates [dict create]
+  set added_pads 0
   foreach inst $partitions {
     set pads [partition_pads $inst $clock]
-    if { [llength $pads] == 0 } {
-      continue
-    }
     set kept [lmap pad $pads { [$pad getMaster] getName }]
-    set error [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
-    if { abs($error) <= $tolerance } {
-      continue
-    }
     set touch [lmap pad $pads { $pad isDoNotTouch }]
     foreach pad $pads {
       $pad setDoNotTouch 0
     }
-    set best [list $kept [expr { abs($error) }] $error]
     set combos {{}}
     foreach pad $pads {
       set longer {}
@@ -176,33 +190,101 @@ proc retune_top_tree { clock corner tolerance views reread } {
       }
       set combos $longer
     }
-    foreach combo $combos {
-      set changed 0
-      foreach pad $pads master $combo old $kept {
-        if { [[$pad getMaster] getName] ne $master } {
-          $pad swapMaster [[ord::get_db] findMaster $master]
-        }
-        if { $master ne $old } {
-          incr changed
-        }
+    set tap [[[[$inst findITerm $clock] getNet] getFirstOutput] getInst]
+    set list {}
+    for { set extra 0 } { $extra <= 2 } { incr extra } {
+      set trials {}
+      for { set i 0 } { $i < $extra } { incr i } {
+        lappend trials [pad_in_front $tap clock_pad_cell_eco_trial_$i]
       }
-      set trial [expr { [partition_sinks $inst $clock $corner $insertion] - $target }]
-      if { abs($trial) + 0.005 * $changed < [lindex $best 1] } {
-        set best [list $combo [expr { abs($trial) + 0.005 * $changed }] $trial]
+      foreach combo $combos {
+        set changed $extra
+        foreach pad $pads master $combo old $kept {
+          if { [[$pad getMaster] getName] ne $master } {
+            $pad swapMaster [[ord::get_db] findMaster $master]
+          }
+          if { $master ne $old } {
+            incr changed
+          }
+        }
+        lappend list [list [partition_sinks $inst $clock $corner $insertion] $changed $combo $extra]
       }
+      set tap_touch [$tap isDoNotTouch]
+      $tap setDoNotTouch 0
+      foreach trial [lreverse $trials] {
+        $trial setDoNotTouch 0
+        remove_inserted $trial
+      }
+      $tap setDoNotTouch $tap_touch
     }
-    foreach pad $pads master [lindex $best 0] old $kept doNotTouch $touch {
-      if { [[$pad getMaster] getName] ne $master } {
-        $pad swapMaster [[ord::get_db] findMaster $master]
-      }
+    foreach pad $pads master $kept doNotTouch $touch {
+      $pad swapMaster [[ord::get_db] findMaster $master]
       $pad setDoNotTouch $doNotTouch
-      if { $master ne $old } {
-        eco_log [format "top tree: %s %s -> %s" [$pad getName] $old $master]
+    }
+    dict set candidates [$inst getName] $list
+  }
+
+  # The least span: each candidate in turn is the earliest, and every other partition takes its earliest candidate
+  # at or after it, the one with fewer changes on a tie within 1 ps
+  set best ""
+  dict for {name list} $candidates {
+    foreach low $list {
+      set low_time [lindex $low 0]
+      set chosen [dict create]
+      set latest $low_time
+      set cost 0
+      set complete 1
+      dict for {other others} $candidates {
+        set pick ""
+        foreach option $others {
+          if { [lindex $option 0] < $low_time - 1e-6 } {
+            continue
+          }
+          if { $pick eq "" || [lindex $option 0] < [lindex $pick 0] - 0.001 ||
+               (abs([lindex $option 0] - [lindex $pick 0]) <= 0.001 && [lindex $option 1] < [lindex $pick 1]) } {
+            set pick $option
+          }
+        }
+        if { $pick eq "" } {
+          set complete 0
+          break
+        }
+        dict set chosen $other $pick
+        set latest [expr { max($latest, [lindex $pick 0]) }]
+        set cost [expr { $cost + 0.005 * [lindex $pick 1] }]
+      }
+      if { !$complete } {
+        continue
+      }
+      set cost [expr { $cost + $latest - $low_time }]
+      if { $best eq "" || $cost < [lindex $best 0] } {
+        set best [list $cost [expr { $latest - $low_time }] $chosen]
       }
     }
-    eco_log [format "top tree: %s's sinks %+.3f ns from the latest, from %+.3f ns (%d combinations of %d pads)" \
-      [$inst getName] [expr { [partition_sinks $inst $clock $corner $insertion] - $target }] $error \
-      [llength $combos] [llength $pads]]
+  }
+  eco_log [format "top tree: partitions' sinks to span %.3f ns, from %.3f ns" [lindex $best 1] \
+    [expr { [tcl::mathfunc::max {*}$partition_means] - [tcl::mathfunc::min {*}$partition_means] }]]
+  dict for {name pick} [lindex $best 2] {
+    set inst [$block findInst $name]
+    lassign $pick time changed combo extra
+    set pads [partition_pads $inst $clock]
+    foreach pad $pads master $combo {
+      if { [[$pad getMaster] getName] ne $master } {
+        set touch [$pad isDoNotTouch]
+        $pad setDoNotTouch 0
+        eco_log [format "top tree: %s %s -> %s" [$pad getName] [[$pad getMaster] getName] $master]
+        $pad swapMaster [[ord::get_db] findMaster $master]
+        $pad setDoNotTouch $touch
+      }
+    }
+    set tap [[[[$inst findITerm $clock] getNet] getFirstOutput] getInst]
+    for { set i 0 } { $i < $extra } { incr i } {
+      set pad [pad_in_front $tap clock_pad_cell_eco_$added_pads]
+      eco_log "top tree: [$pad getName] in front of [$tap getName]"
+      incr added_pads
+    }
+    eco_log [format "top tree: %s's sinks at %.3f ns (planned %.3f ns)" $name \
+      [partition_sinks $inst $clock $corner $insertion] $time]
   }
   set partition_means [lmap inst $partitions { partition_sinks $inst $clock $corner $insertion }]
   set target [expr { [tcl::mathop::+ {*}$partition_means] / [llength $partition_means] }]
