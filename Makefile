@@ -166,15 +166,16 @@ rtr_port-eco-timing: rtr_port-eco
 # of the views, and measures each setup and hold check again with the derates and over a row of input slews, which
 # scripts/view_checks.py writes into the view as tables. A corner's shift session follows its functional one, whose
 # insertion file it adds its scan_clk lines to, and scripts/merge_liberty.py then adds the shift model's scan_clk arcs
-# to each corner's functional model.
+# to each corner's functional model. scripts/hold_view.py then writes each corner's hold view, the same model with
+# every output's clock arcs moved to the earliest path, which the top's hold repair reads.
 PORT_ABSTRACT = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/abstract.tcl \
   ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef
 rtr_port-abstract: rtr_port-eco
 	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl flow/rtr_port/view_checks.tcl \
 	  flow/common/clock_schedule.tcl constraints/rtr_port.shift.sdc scripts/merge_liberty.py scripts/view_checks.py \
-	  --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
+	  scripts/hold_view.py --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
 	  $(foreach corner,slow typ fast,$(addprefix $(PORT_ECO_RESULTS)/rtr_port_,$(corner).lib func_$(corner).lib \
-	    shift_$(corner).lib insertion_$(corner).txt)) -- bash -c 'set -e; \
+	    shift_$(corner).lib insertion_$(corner).txt $(corner)_hold.lib)) -- bash -c 'set -e; \
 	  for corner in fast typ slow; do \
 	    $(PORT_ABSTRACT) ABSTRACT_MODE=func ABSTRACT_SDC=$(PORT_ECO_RESULTS)/6_final.sdc CORNERS=$$corner \
 	      RUN_LOG_NAME_STEM=abstract_func_$$corner; \
@@ -188,6 +189,9 @@ rtr_port-abstract: rtr_port-eco
 	  for corner in fast typ slow; do \
 	    $(PYTHON) scripts/merge_liberty.py --func $(PORT_ECO_RESULTS)/rtr_port_func_$$corner.lib \
 	      --shift $(PORT_ECO_RESULTS)/rtr_port_shift_$$corner.lib --output $(PORT_ECO_RESULTS)/rtr_port_$$corner.lib; \
+	    $(PYTHON) scripts/hold_view.py --lib $(PORT_ECO_RESULTS)/rtr_port_$$corner.lib \
+	      --tables $(PORT_ECO_RESULTS)/rtr_port_func_$${corner}_outputs.tsv $(PORT_ECO_RESULTS)/rtr_port_shift_$${corner}_outputs.tsv \
+	      --output $(PORT_ECO_RESULTS)/rtr_port_$${corner}_hold.lib; \
 	  done'
 
 # CONTINUOUS INTEGRATION

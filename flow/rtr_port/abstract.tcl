@@ -140,6 +140,63 @@ set insertion [open $insertion_file w]
 puts $insertion [join $lines \n]
 close $insertion
 
+# EARLIEST AND LATEST CLOCK TO OUTPUT
+# write_timing_model gives each output one arc from each clock edge, timed on the latest path and without derates.
+# In the shift mode at the fast corner the earliest path to xp_data2[23] arrived at 1.659 ns and the latest at
+# 2.080 ns (derated, runs/full_64), so a top that reads the view sees that output change 0.4 ns late and passes a hold
+# check that flat timing misses. Each output's earliest and latest arrival from each clock edge, without derates and
+# from a source latency of 0 as in the view, go into a table beside it, from which scripts/hold_view.py writes the
+# hold view that the top's hold repair reads.
+unset_timing_derate
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set output_table [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${mode}_${corner}_outputs.tsv w]
+puts $output_table "port\tclock\tclock_edge\toutput_edge\tmin_ns\tmax_ns"
+set output_rows 0
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  foreach output_edge {rise fall} {
+    set found [dict create]
+    foreach min_max {min max} {
+      set paths [$vertex path_iterator $output_edge $min_max]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        if { ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark] } {
+          continue
+        }
+        set clock_edge [expr { $mark eq "^" ? "rise" : "fall" }]
+        set time [expr { ([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e9 }]
+        set key [list $clock $clock_edge $min_max]
+        if { ![dict exists $found $key] || ($min_max eq "min" && $time < [dict get $found $key]) ||
+             ($min_max eq "max" && $time > [dict get $found $key]) } {
+          dict set found $key $time
+        }
+      }
+      $paths finish
+    }
+    dict for {key time} $found {
+      lassign $key clock clock_edge min_max
+      if { $min_max ne "min" } {
+        continue
+      }
+      set latest [list $clock $clock_edge max]
+      if { ![dict exists $found $latest] } {
+        puts "Error: [get_full_name $port] has an earliest path from $clock but no latest"
+        exit 1
+      }
+      puts $output_table [format "%s\t%s\t%s\t%s\t%.5f\t%.5f" [get_full_name $port] $clock $clock_edge \
+        $output_edge $time [dict get $found $latest]]
+      incr output_rows
+    }
+  }
+}
+close $output_table
+puts "abstract: earliest and latest clock to output of $output_rows output edges"
+if { $output_rows == 0 } {
+  puts "Error: no clocked path reaches an output"
+  exit 1
+}
+
 # CHECK ARCS WITH OCV AND INPUT SLEW
 # Measured last, after the insertion, since the measurement changes the derates and input slews of the session
 source [file join [file dirname [info script]] view_checks.tcl]

@@ -101,6 +101,11 @@ RTR_TOP_ECO_GATE = ECO_GATE_ENABLE_FF=100
 # partition's read-gate tree against the top's data-gate tree, 0.51 ns later, and reads 0.08 ns less than the
 # repair's session
 RTR_TOP_SHIFT_HOLD_MARGIN = 0.13
+# The hold repair reads the partition's hold views, whose output arcs follow the earliest path (scripts/hold_view.py):
+# on the views themselves the top passed shift-mode hold at +0.116 ns where flat timing missed it by 0.064 ns at 23
+# partition outputs (runs/full_64)
+RTR_TOP_HOLD_VIEWS = ADDITIONAL_SLOW_LIBS=$(RTR_TOP_PORT_VIEWS)/rtr_port_slow_hold.lib \
+  ADDITIONAL_FAST_LIBS=$(RTR_TOP_PORT_VIEWS)/rtr_port_fast_hold.lib
 RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 rtr_top-eco: rtr_top-final
@@ -110,6 +115,7 @@ rtr_top-eco: rtr_top-final
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_tree.tcl $(RTR_TOP_ROOT)/flow/common/clock_schedule.tcl \
 	  $(RTR_TOP_ROOT)/flow/common/floorplan.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_free_tree.tcl \
 	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc \
+	  $(RTR_TOP_PORT_VIEWS)/rtr_port_slow_hold.lib $(RTR_TOP_PORT_VIEWS)/rtr_port_fast_hold.lib \
 	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) $(RTR_TOP_ECO_GATE) RTR_TOP_SHIFT_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(RTR_TOP_ECO_RESULTS); mkdir -p $(RTR_TOP_ECO_RESULTS); \
@@ -123,11 +129,12 @@ rtr_top-eco: rtr_top-final
 	    ECO_LOAD_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
-	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN); \
+	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
+	    $(RTR_TOP_HOLD_VIEWS); \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_fast; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fast \
 	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc ECO_HOLD_LABEL=eco_hold_fast ECO_HOLD_MARGIN=0.1 \
-	    CORNERS=fast; \
+	    CORNERS=fast $(RTR_TOP_HOLD_VIEWS); \
 	  cp $(RTR_TOP_ECO_RESULTS)/6_1_fill.sdc $(RTR_TOP_ECO_RESULTS)/6_final.sdc; \
 	  $(RTR_TOP_ECO_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_ECO_RESULTS)/eco_in.*'
 
