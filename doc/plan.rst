@@ -262,6 +262,17 @@ buffers), so the partition's table port tree runs 1.05 ns ahead of its core
 tree instead of being padded to it; 1.05 ns keeps the table port's reset
 synchronizer within sign-off's port-register skew in shift mode.
 
+On the routed top the partitions' pins drift apart again (0.076 to 0.101 ns at
+the slow corner after routing, runs/full_64 and release 1.2), and the
+partition's own spread of 0.557 ns leaves only 0.043 ns of the 0.6 ns skew
+target for them. The top's ECO therefore times every combination of masters
+(``sg13g2_buf_2``, ``_4``, ``_8``, ``sg13g2_dlygate4sd1_1``) over each
+partition's pads, with none, one or two further ``sg13g2_buf_4`` pads, and
+takes the set of one candidate per partition that spans the least time
+(flow/rtr_top/eco_tree.tcl). Pad by pad, nearest the latest partition, a
+one-pad partition overshot by 0.074 ns and the flat skew came to 0.642 ns in
+runs/full_64; together the four partitions come within 0.005 ns.
+
 Clock trees. The tree builder runs without its latency balancer
 (``-no_insertion_delay``) and without dummy loads. Up to
 runs/rtr_port_final_54 that balancer padded the free registers and those
@@ -575,8 +586,12 @@ sinks are set again on the routed tree (Skew schedule above). On that outline,
 The top keeps its die; its band is 26.46 um taller. In release 1.1 the routed
 cells came to 438,009 um2, 53.13%, over the band by 0.13 point: the
 shift-mode hold margin of 0.15 ns, raised for the rx_sym inputs, put 930 hold
-cells (3.47% of the cell area) in the partition. The outline stays; the
-margin is the cause to take back first (signoff/pending, utilization).
+cells (3.47% of the cell area) in the partition. The outline stayed, and the
+margin went back to 0.08 ns for every endpoint but the 20 rx_sym inputs,
+which the ECO's shift-mode session repairs against a minimum input delay of
+0.18 ns in place of the constraints' 0.3 ns (commit fa42c59): 356 hold cells
+(1.35%), 428,636 um2 and 51.99% in runs/full_64 and release 1.2, with
+sign-off's shift-mode hold at the rx_sym inputs at +0.062 ns.
 
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.
@@ -640,5 +655,16 @@ to its clock, once as ``write_timing_model`` saw it and then with the derates
 at input slews of 0, 0.25, 0.5, 1 and 2 ns (flow/rtr_port/view_checks.tcl),
 and scripts/view_checks.py adds the differences to the model's values as
 tables over the input's transition. The top's slack on that pin then read
-+0.049 ns, within 55 ps of flat timing. Clock-to-output arcs need no change:
-the top's derates apply to them as to any cell delay.
++0.049 ns, within 55 ps of flat timing. The top's derates apply to the
+clock-to-output arcs as to any cell delay, but each output has one arc from
+each clock edge, timed on its latest path: at the fast corner in shift mode the
+view gave ``xp_data2[23]`` 1.92 to 2.04 ns after ``scan_clk`` where its
+earliest path arrives at 1.66 ns, and the top passed a hold check at
++0.116 ns on the views that flat timing missed by 0.064 ns (runs/full_64).
+Each abstract session therefore also writes every output's earliest and latest
+arrival from each clock edge, without derates, and scripts/hold_view.py moves
+each output arc's delay tables by the difference into a hold view of the
+corner (``rtr_port_CORNER_hold.lib``). The top's hold repair, in shift mode at
+the slow and fast corners and in func mode at the fast corner, reads the hold
+views; its other stages and sign-off read the views themselves (commit
+f22fa4e, after release 1.2).
