@@ -501,6 +501,15 @@ databases of release 1.0 it passed; its manifest is in run record
 as a table over the input's slew, with the partition's own derates (plan,
 section Verification and sign-off, timing views).
 
+A view's clock-to-output arcs are timed on each output's latest path, so a
+hold check from a partition output into chip logic reads up to 0.37 ns
+(fast corner) too late an output change on the view (runs/full_64). The flow
+writes a hold view of each corner beside the views, the same model with each
+output arc moved to its earliest path (``rtr_port_CORNER_hold.lib`` in the
+partition's results, scripts/hold_view.py), and the top's hold repair reads
+it since commit f22fa4e; the hand-off does not carry it yet. Chip-level hold
+into or out of ``rtr_top`` should be checked flat or on those hold views.
+
 Hold buffers
 ------------
 
