@@ -6,11 +6,11 @@ data-handling chip. It says where the block's pins, supplies and clocks are,
 what the chip must give them, which views come with the block and how they are
 rebuilt, and what is not signed off. Behaviour at the ports is the interface
 specification's; the reasons for the floorplan, clocks and budgets are the
-implementation plan's. Each figure names its run: release 1.1 (run record
-``release_1_1``, commit e3a5b1e) for the clock insertion, hold buffers, idle
+implementation plan's. Each figure names its run: release 1.2 (run record
+``release_1_2``, commit 70c9c43) for the clock insertion, hold buffers, idle
 power and what is not signed off; release 1.0 (run record ``release_1_0``,
 commit c506813) where a table or paragraph names that run, since this document
-was not measured again in full on release 1.1. A later run's hand-off carries
+was not measured again in full on the later releases. A later run's hand-off carries
 its own views.
 
 Outline
@@ -201,24 +201,24 @@ scripts/clock_report.py:
      - Latest sink (limit 5.1 ns)
      - Run
    * - slow
-     - 4.199 ns (budget 4.6 ns)
-     - 4.672 ns
-     - ``release_1_1``
+     - 4.051 ns (budget 4.6 ns)
+     - 4.536 ns
+     - ``release_1_2``
    * - typical
-     - 2.666 ns
+     - 2.576 ns
      - not reported at this corner
-     - ``release_1_1``
+     - ``release_1_2``
    * - fast
-     - 1.788 ns
+     - 1.734 ns
      - not reported at this corner
-     - ``release_1_1``
+     - ``release_1_2``
 
 The report states the latest sink at the slow corner only. The clock
 divider's register is clocked at the root and is reported on its own line as
-the source of the ``clk_cfg`` tree, outside the unscheduled sinks (0.473 ns
-slow, 0.297 ns typical, 0.193 ns fast after the pin). Their skew is 0.589 ns
-at the slow corner, within the 0.6 ns target (0.383 ns typical, 0.264 ns
-fast; 0.668 ns slow in release 1.0). Each scheduled sink against its plan is
+the source of the ``clk_cfg`` tree, outside the unscheduled sinks (0.472 ns
+slow, 0.296 ns typical, 0.192 ns fast after the pin). Their skew is 0.605 ns
+at the slow corner, over the 0.6 ns target (0.426 ns typical, 0.311 ns fast;
+0.589 ns slow in release 1.1, 0.668 ns in release 1.0; see Not signed off). Each scheduled sink against its plan is
 listed in the document
 Skew schedule measured on the routed rtr_top.
 
@@ -520,8 +520,9 @@ decap left out and delay cells in the clock trees listed apart. It reads no
 corner and no activity: it counts cells. The repairs that placed them ran at
 the flow's slow and fast corners in func mode with a 0.1 ns hold margin, after
 the tree, after global route and in the ECO, and at the partition also once in
-shift mode with a 0.08 ns margin; the top repairs shift-mode hold the same
-way, and functional hold once more at the fast corner alone. The budget is under 10% of the standard-cell
+shift mode with a 0.08 ns margin (0.2 ns at the ``rx_sym`` inputs); the top
+repairs shift-mode hold the same way with a 0.13 ns margin, and functional
+hold once more at the fast corner alone. The budget is under 10% of the standard-cell
 area at each level.
 
 .. list-table::
@@ -532,13 +533,13 @@ area at each level.
      - Share of standard-cell area
      - Run
    * - ``rtr_port``
-     - 930
-     - 3.47%
-     - ``release_1_1``
+     - 356
+     - 1.35%
+     - ``release_1_2``
    * - ``rtr_top``
-     - 774
-     - 3.30%
-     - ``release_1_1``
+     - 946
+     - 4.01%
+     - ``release_1_2``
 
 Idle power
 ----------
@@ -562,18 +563,18 @@ workload's.
      - Share
      - Run
    * - ``rtr_port``
-     - 2.010
-     - 12.610
-     - 15.9%
-     - ``release_1_1``
+     - 2.009
+     - 12.580
+     - 15.97%
+     - ``release_1_2``
    * - ``rtr_top`` with four partitions
-     - 9.732
-     - 61.420
-     - 15.8%
-     - ``release_1_1``
+     - 9.808
+     - 61.480
+     - 15.95%
+     - ``release_1_2``
 
 The partition's idle power is 1.553 mW internal, 0.453 mW switching and
-0.006 mW leakage; the top's own cells draw 1.692 mW in idle. What still runs
+0.006 mW leakage; the top's own cells draw 1.769 mW in idle. What still runs
 in idle is the free trees, now of ``sg13g2_buf_4``, the ingress path's tree,
 which opens for each count set, and the free registers (plan, section Power
 and clock gating). Release 1.0 drew 18.0% at the partition and 17.9% at the
@@ -582,9 +583,9 @@ top.
 Not signed off
 --------------
 
-The block is not signed off. Release 1.1 (run record ``release_1_1``) says
-SIGNOFF OPEN for the partition and SIGNOFF FAIL for the top, on these items,
-each in the sign-off pending list:
+The block is not signed off. Release 1.2 (run record ``release_1_2``) says
+SIGNOFF OPEN for both levels, on the first two items below; the others are
+the project's own scripts. Each is in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
@@ -597,15 +598,10 @@ each in the sign-off pending list:
        that the specification allows.
    * - Top levels
      - follows the partition's verdict
-   * - Top setup
-     - -0.032 ns (func, slow) at the enable of the root gate
-       ``g_dest[0].u_dest_gate``, from ``u_port3/xp_valid[0]``; -0.218 ns in
-       the flat analysis; +0.377 ns after a buffer at each root gate's enable
-       in the top's ECO, after the release (run record ``rtr_top_final_63``)
-   * - Top clock slew
-     - 156.2 ps at four clock pins against 150 ps (typical); fixed by the top's
-       ECO after the release (run record ``rtr_top_final_63``)
    * - Flat shift hold
-     - -0.0014 ns (fast) at one partition output into the top
-   * - Partition utilization
-     - 53.13%, against 52% within a point
+     - -0.004 ns (fast) at one partition output into the top; +0.044 ns with
+       the hold views in the top's ECO after the release, on run 64's layout
+       (run record ``rtr_top_final_65``)
+   * - Flat clk_core skew
+     - 0.605 ns (slow) against 0.6 ns; 0.576 ns with the same ECO on run
+       64's layout (run record ``rtr_top_final_65``)

@@ -232,6 +232,33 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0
      - 382,588 um2
+   * - full_64
+     - rtr_port and rtr_top from their sources, commit fa42c59 (shift-mode hold margins)
+     - every stage, sign-off of both levels, own scripts
+     - +0.109 partition, +0.549 top (sign-off); flat +0.441
+     - 0
+     - +0.063 partition shift (slow); flat shift hold -0.064 (fast, 23 endpoints); 1.35% and 3.47% hold buffers
+     - 0
+     - one open net at the top (routing, lvs)
+     - 428,636 um2 (51.99%); top 382,679 um2
+   * - rtr_top_final_65
+     - rtr_top of run 64, top ECO again (commits 52634e6, 70c9c43, f22fa4e)
+     - top ECO, top sign-off (routing, parasitics, slack, clocks), flat timing, clock report
+     - +0.303 top (sign-off); flat +0.303
+     - 0
+     - +0.095 func, +0.120 shift (fast); flat shift hold +0.044; 3.38% hold buffers
+     - 0
+     - not run (routing check passes)
+     - 382,260 um2
+   * - release_1_2
+     - rtr_port and rtr_top from their sources, commit 70c9c43
+     - every stage, sign-off of both levels, own scripts, hand-off
+     - +0.108 partition, +0.344 top (sign-off); flat +0.344
+     - 0
+     - +0.062 partition shift (slow), +0.088 top shift (fast); flat shift hold -0.004; 1.35% and 4.01% hold buffers
+     - 0
+     - 0 at both levels
+     - 428,636 um2 (51.99%); top 384,816 um2 (33.95% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -248,5 +275,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_1); signoff's record check compares later runs'
+(last by run record release_1_2); signoff's record check compares later runs'
 main figures with it.

@@ -11,41 +11,39 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions, release 1.1](runs/release_1_1_top.png)
+![Routed top with its four partitions, release 1.2](runs/release_1_2_top.png)
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit e3a5b1e. Its figures below come from one `make signoff`
+Release 1.2 is commit 70c9c43. Its figures below come from one `make signoff`
 in a checkout of its own with an empty build folder, run once from start to
-end in 2 h 55 min, from `make handoff` in that checkout and from `signoff run
---release` on each level afterwards (runs/release_1_1). The design is **not
-signed off**:
+end in 3 h 11 min, and from `make handoff` in that checkout (runs/release_1_2).
+The design is **not signed off**:
 
 ```
 SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF FAIL rtr_top (not signed off): 26 passed; failed: slack, clocks; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
 ```
 
-What is open, each with its figure and cause in signoff/pending:
+Every sign-off check of both levels passes but the partition's mutants, and
+the top's levels check, which follows the partition's verdict. What is open,
+each with its figure and cause in signoff/pending:
 
 - the partition's mutants, 25 of 30 caught against 26; none of the five
   survivors shows at the ports under traffic and clocks that the
-  specification allows; the top's levels check follows the partition's
-  verdict;
-- the flat shift-mode hold of one partition output, -0.0014 ns;
-- the partition's utilization, 53.13% against 51% to 53%.
+  specification allows;
+- flat timing across the hierarchy: shift-mode hold -0.004 ns (fast) at one
+  partition output into the top;
+- the flat unscheduled `clk_core` skew, 0.605 ns against 0.6 ns at the slow
+  corner.
 
-Both of the top's sign-off misses in release 1.1 are fixed by its ECO after the
-release, on release 1.1's layout with only the top's ECO stage run again
-(runs/rtr_top_final_63): the clock slew (156.2 ps against 150 ps) by larger
-free-tree buffers where a load's slew exceeds 0.15 ns at the slow corner
-(commit 51aede9; 141.0 ps), and the setup at one root clock gate's enable
-(-0.032 ns in sign-off, -0.218 ns flat, an unbuffered 403 fF net) by a buffer
-at each root gate's enable (commit 287e91d; +0.377 ns). That top's sign-off
-then fails only its record check, on the setup figure the fix moved, and
-leaves levels open. No full clean `make signoff` has run on those commits yet.
-Idle power, clock skew and the skew schedule, open in release 1.0, are met.
-Release 1.0 (commit c506813) is recorded in runs/release_1_0.
+After the release, commit f22fa4e gives the top's hold repair the partition's
+hold views, whose output arcs follow the earliest path (scripts/hold_view.py).
+On run 64's layout the top's ECO with it passed flat timing (shift hold
++0.044 ns) and the flat clock report (skew 0.576 ns) (runs/rtr_top_final_65).
+No full clean `make signoff` has run on that commit yet. Release 1.1 (commit
+e3a5b1e) and release 1.0 (commit c506813) are recorded in runs/release_1_1 and
+runs/release_1_0.
 
 | Item | State |
 |---|---|
@@ -54,34 +52,34 @@ Release 1.0 (commit c506813) is recorded in runs/release_1_0.
 | RTL | root clock gates added after the freeze, for the idle-power report (plan) |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS; release 1.1 sign-off FAIL on one setup path and the clock slew, both fixed after it (runs/rtr_top_final_63) |
+| Top | routed, ECO, GDS; sign-off OPEN on levels alone |
 | Hand-off | `make handoff` builds the views (doc/integration.rst) |
 
 ## Targets and results
 
-All figures are from runs/release_1_1 (commit e3a5b1e) unless the row says
+All figures are from runs/release_1_2 (commit 70c9c43) unless the row says
 otherwise.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
-| Setup, partition, sign-off | 0 | +0.103 ns func (slow), +17.23 ns shift |
-| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.002 ns shift (slow) |
-| Setup, top, sign-off | 0 | **-0.032 ns** func (slow), +1.130 ns shift (slow); +0.377 ns func after the release's fix (runs/rtr_top_final_63) |
-| Hold, top, sign-off | 0 | +0.103 ns func (fast), +0.029 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | **func setup -0.218 ns** (slow; +0.377 ns after the release's fix, runs/rtr_top_final_63), **shift hold -0.0014 ns** (fast); func hold and shift setup pass |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.672 ns (slow); mean 4.199 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.589 ns (slow), 0.383 ns (typical), 0.264 ns (fast), flat; partition alone 0.557 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.187 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.123 ns (slow), 0.059 ns (typical), 0.055 ns (fast), flat; partition alone 0.103 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.422 ns, top 0.239 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 64.7 ps; **top 156.2 ps**; 141.0 ps after the release's fix (runs/rtr_top_final_63) |
-| Partition utilization | 52% within a point | **53.13%**; 438,009 um2 of cells in the locked outline |
-| Top utilization | | 33.74% of the band |
-| Hold-buffer area | under 10% | 3.47% partition, 3.30% top |
-| Idle power against full load | 16% | 15.9% partition (2.010 of 12.610 mW), 15.8% top with partitions (9.732 of 61.420 mW) |
-| Static IR drop | 1.5% per level | partition 0.030%, top 0.224% |
-| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
+| Setup, partition, sign-off | 0 | +0.108 ns func (slow), +17.215 ns shift |
+| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.062 ns shift (slow) |
+| Setup, top, sign-off | 0 | +0.344 ns func (slow), +0.439 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.094 ns func (fast), +0.088 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.344 ns (slow), func hold +0.079 ns (fast), shift setup +15.10 ns; **shift hold -0.004 ns** (fast; +0.044 ns after the release's fix, runs/rtr_top_final_65) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.536 ns (slow); mean 4.051 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | **0.605 ns** (slow), 0.426 ns (typical), 0.311 ns (fast), flat; partition alone 0.556 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.191 ns |
+| Scheduled sinks against plan | 0.15 ns | 0.135 ns (slow), 0.086 ns (typical), 0.088 ns (fast), flat; partition alone 0.101 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.420 ns, top 0.194 ns |
+| Clock slew (sign-off, typical) | 150 ps | partition 65.5 ps, top 98.1 ps |
+| Partition utilization | 52% within a point | 51.99%; 428,636 um2 of cells in the locked outline |
+| Top utilization | | 33.95% of the band |
+| Hold-buffer area | under 10% | 1.35% partition, 4.01% top |
+| Idle power against full load | 16% | 15.97% partition (2.009 of 12.580 mW), 15.95% top with partitions (9.808 of 61.480 mW) |
+| Static IR drop | 1.5% per level | partition 0.030%, top 0.223% |
+| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
 
