@@ -112,8 +112,9 @@ PORT_ECO_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/rtr_port/eco
 PORT_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
 PORT_ECO_ORFS = $(PORT_ORFS) FLOW_VARIANT=eco $(PORT_ECO_MARGIN)
 # The scheduled sinks are set again on the routed tree to within the clock stage's tolerance (flow/rtr_port/eco_schedule.tcl),
-# after the free register groups' trees take sg13g2_buf_4 (flow/rtr_port/eco_free_tree.tcl)
-PORT_ECO_SCHEDULE = ECO_SCHEDULE_TOLERANCE=0.04 ECO_FREE_TREE_MASTER=sg13g2_buf_4
+# after the free register groups' trees take sg13g2_buf_4 (flow/rtr_port/eco_free_tree.tcl). Unscheduled sinks more
+# than ECO_EARLY_SPREAD before the latest then get a delay cell each (flow/rtr_port/eco_early.tcl)
+PORT_ECO_SCHEDULE = ECO_SCHEDULE_TOLERANCE=0.04 ECO_FREE_TREE_MASTER=sg13g2_buf_4 ECO_EARLY_SPREAD=0.46
 # The shift-mode hold repair puts no cell on the worst path to an endpoint within ECO_GUARD_SLACK of a functional setup miss
 # (flow/rtr_port/eco_guard.tcl): a sg13g2_dlygate4sd3_1 takes 0.73 ns at the slow corner, and sign-off's slow corner
 # reads up to 0.3 ns more than this extraction on a long net
@@ -133,7 +134,7 @@ PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.
 rtr_port-eco: rtr_port-final
 	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/rtr_port/eco_extract.tcl \
 	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
-	  flow/rtr_port/eco_free_tree.tcl \
+	  flow/rtr_port/eco_free_tree.tcl flow/rtr_port/eco_early.tcl \
 	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
 	  PORT_SHIFT_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) 'PORT_SHIFT_INPUT_HOLD=$(PORT_SHIFT_INPUT_HOLD)' \
 	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \

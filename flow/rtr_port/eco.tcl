@@ -64,6 +64,11 @@ if { [info exists ::env(ECO_FREE_TREE_MASTER)] } {
 if { [info exists ::env(ECO_SKEW_SCHEDULE)] } {
   source [file join [file dirname [info script]] eco_schedule.tcl]
 }
+# Unscheduled sinks that the tree builder hung above the leaves are then brought up to the rest (eco_early.tcl), where
+# ECO_EARLY_SPREAD is set
+if { [info exists ::env(ECO_EARLY_SPREAD)] } {
+  source [file join [file dirname [info script]] eco_early.tcl]
+}
 # The top's own clk_core registers are brought to the partitions' mean sink arrival on the routed tree
 # (flow/rtr_top/eco_tree.tcl), where ECO_TREE_TOLERANCE is set
 if { [info exists ::env(ECO_TREE_TOLERANCE)] } {
