@@ -314,6 +314,24 @@ delay cell in front of its clock pin, and that cell and each delay cell of
 the tree balance take the master that brings the registers below it nearest
 that mean, from the largest subtree down.
 
+Early sinks. The tree builder hangs a few registers on a branch buffer one
+level above the leaves. In release 1.2 two descriptor registers of
+``g_xp[3]`` (``desc_addr[1][18]`` and ``desc_tag[1][63]``, on
+``clkbuf_4_9__f_g_xp[3].u_xp.read_clk``) came at 3.151 and 3.177 ns at the
+slow corner in sign-off, against 3.259 ns and later for every other
+unscheduled sink and 3.708 ns for the latest: they alone made the partition's
+unscheduled spread 0.556 ns, and the flat top's 0.605 ns against the 0.6 ns
+target (runs/release_1_2). The ECO therefore puts a cell beside each
+unscheduled sink more than 0.46 ns before the latest, after the schedule is
+set, and gives it the master of ``sg13g2_buf_2``, ``_4`` and
+``sg13g2_dlygate4sd1/2/3_1`` that brings the sink nearest the median without
+passing the latest (flow/rtr_port/eco_early.tcl). The cell's own net is a few
+microns long and the sink's old net still ends at the same place, so the
+extraction, read again, times it as it will be routed. On release 1.2's
+partition database (a scratch session of the ECO's clock steps, the flow's
+extraction, slow corner) the two registers took ``sg13g2_dlygate4sd2_1`` and
+the spread fell from 0.524 to 0.429 ns.
+
 With these trees the mean ``clk_core`` arrival at the slow corner is 4.3 ns
 (the clock tree stage's balance, in the top's run record), not the 3.5 ns
 budgeted above: the farthest partition pin is 1.3 ns from the port and the
