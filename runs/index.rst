@@ -259,6 +259,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 428,636 um2 (51.99%); top 384,816 um2 (33.95% of the band)
+   * - release_1_3
+     - rtr_port and rtr_top from their sources, commit 5fdd5a2
+     - every stage, sign-off of both levels, own scripts, hand-off
+     - +0.109 partition, +0.363 top (sign-off); flat +0.363
+     - 0
+     - +0.062 partition shift (slow), +0.129 top shift (fast); flat shift hold +0.060; 1.36% and 3.87% hold buffers
+     - 0
+     - 0 at both levels
+     - 428,681 um2 (52.00%); top 383,655 um2 (33.85% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -275,5 +284,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_2); signoff's record check compares later runs'
+(last by run record release_1_3); signoff's record check compares later runs'
 main figures with it.
