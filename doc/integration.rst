@@ -6,8 +6,8 @@ data-handling chip. It says where the block's pins, supplies and clocks are,
 what the chip must give them, which views come with the block and how they are
 rebuilt, and what is not signed off. Behaviour at the ports is the interface
 specification's; the reasons for the floorplan, clocks and budgets are the
-implementation plan's. Each figure names its run: release 1.2 (run record
-``release_1_2``, commit 70c9c43) for the clock insertion, hold buffers, idle
+implementation plan's. Each figure names its run: release 1.3 (run record
+``release_1_3``, commit 5fdd5a2) for the clock insertion, hold buffers, idle
 power and what is not signed off; release 1.0 (run record ``release_1_0``,
 commit c506813) where a table or paragraph names that run, since this document
 was not measured again in full on the later releases. A later run's hand-off carries
@@ -201,24 +201,25 @@ scripts/clock_report.py:
      - Latest sink (limit 5.1 ns)
      - Run
    * - slow
-     - 4.051 ns (budget 4.6 ns)
-     - 4.536 ns
-     - ``release_1_2``
+     - 4.006 ns (budget 4.6 ns)
+     - 4.471 ns
+     - ``release_1_3``
    * - typical
-     - 2.576 ns
+     - 2.543 ns
      - not reported at this corner
-     - ``release_1_2``
+     - ``release_1_3``
    * - fast
-     - 1.734 ns
+     - 1.708 ns
      - not reported at this corner
-     - ``release_1_2``
+     - ``release_1_3``
 
 The report states the latest sink at the slow corner only. The clock
 divider's register is clocked at the root and is reported on its own line as
-the source of the ``clk_cfg`` tree, outside the unscheduled sinks (0.472 ns
-slow, 0.296 ns typical, 0.192 ns fast after the pin). Their skew is 0.605 ns
-at the slow corner, over the 0.6 ns target (0.426 ns typical, 0.311 ns fast;
-0.589 ns slow in release 1.1, 0.668 ns in release 1.0; see Not signed off). Each scheduled sink against its plan is
+the source of the ``clk_cfg`` tree, outside the unscheduled sinks (0.450 ns
+slow, 0.283 ns typical, 0.184 ns fast after the pin). Their skew is 0.468 ns
+at the slow corner, within the 0.6 ns target (0.316 ns typical, 0.224 ns
+fast; 0.605 ns slow in release 1.2, 0.589 ns in release 1.1, 0.668 ns in
+release 1.0). Each scheduled sink against its plan is
 listed in the document
 Skew schedule measured on the routed rtr_top.
 
@@ -533,13 +534,13 @@ area at each level.
      - Share of standard-cell area
      - Run
    * - ``rtr_port``
-     - 356
-     - 1.35%
-     - ``release_1_2``
+     - 357
+     - 1.36%
+     - ``release_1_3``
    * - ``rtr_top``
-     - 946
-     - 4.01%
-     - ``release_1_2``
+     - 911
+     - 3.87%
+     - ``release_1_3``
 
 Idle power
 ----------
@@ -566,15 +567,15 @@ workload's.
      - 2.009
      - 12.580
      - 15.97%
-     - ``release_1_2``
+     - ``release_1_3``
    * - ``rtr_top`` with four partitions
-     - 9.808
-     - 61.480
-     - 15.95%
-     - ``release_1_2``
+     - 9.737
+     - 61.320
+     - 15.88%
+     - ``release_1_3``
 
 The partition's idle power is 1.553 mW internal, 0.453 mW switching and
-0.006 mW leakage; the top's own cells draw 1.769 mW in idle. What still runs
+0.006 mW leakage; the top's own cells draw 1.698 mW in idle. What still runs
 in idle is the free trees, now of ``sg13g2_buf_4``, the ingress path's tree,
 which opens for each count set, and the free registers (plan, section Power
 and clock gating). Release 1.0 drew 18.0% at the partition and 17.9% at the
@@ -583,9 +584,9 @@ top.
 Not signed off
 --------------
 
-The block is not signed off. Release 1.2 (run record ``release_1_2``) says
-SIGNOFF OPEN for both levels, on the first two items below; the others are
-the project's own scripts. Each is in the sign-off pending list:
+The block is not signed off. Release 1.3 (run record ``release_1_3``) says
+SIGNOFF OPEN for both levels, on the two items below, each in the sign-off
+pending list. Every other sign-off check and every own script passes there.
 
 .. list-table::
    :header-rows: 1
@@ -598,10 +599,3 @@ the project's own scripts. Each is in the sign-off pending list:
        that the specification allows.
    * - Top levels
      - follows the partition's verdict
-   * - Flat shift hold
-     - -0.004 ns (fast) at one partition output into the top; +0.044 ns with
-       the hold views in the top's ECO after the release, on run 64's layout
-       (run record ``rtr_top_final_65``)
-   * - Flat clk_core skew
-     - 0.605 ns (slow) against 0.6 ns; 0.576 ns with the same ECO on run
-       64's layout (run record ``rtr_top_final_65``)

@@ -330,7 +330,9 @@ microns long and the sink's old net still ends at the same place, so the
 extraction, read again, times it as it will be routed. On release 1.2's
 partition database (a scratch session of the ECO's clock steps, the flow's
 extraction, slow corner) the two registers took ``sg13g2_dlygate4sd2_1`` and
-the spread fell from 0.524 to 0.429 ns.
+the spread fell from 0.524 to 0.429 ns. Release 1.3 made the same choice; in
+sign-off's extraction the partition's spread came to 0.448 ns and the flat
+top's to 0.468 ns (runs/release_1_3).
 
 With these trees the mean ``clk_core`` arrival at the slow corner is 4.3 ns
 (the clock tree stage's balance, in the top's run record), not the 3.5 ns
@@ -685,4 +687,6 @@ each output arc's delay tables by the difference into a hold view of the
 corner (``rtr_port_CORNER_hold.lib``). The top's hold repair, in shift mode at
 the slow and fast corners and in func mode at the fast corner, reads the hold
 views; its other stages and sign-off read the views themselves (commit
-f22fa4e, after release 1.2).
+f22fa4e, after release 1.2). In release 1.3, the first full run with them,
+flat shift hold came to +0.060 ns (slow) and +0.066 ns (fast), from -0.004 ns
+in release 1.2 (runs/release_1_3).

@@ -11,13 +11,13 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions, release 1.2](runs/release_1_2_top.png)
+![Routed top with its four partitions, release 1.3](runs/release_1_3_top.png)
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit 70c9c43. Its figures below come from one `make signoff`
+Release 1.3 is commit 5fdd5a2. Its figures below come from one `make signoff`
 in a checkout of its own with an empty build folder, run once from start to
-end in 3 h 11 min, and from `make handoff` in that checkout (runs/release_1_2).
+end in 2 h 43 min, and from `make handoff` in that checkout (runs/release_1_3).
 The design is **not signed off**:
 
 ```
@@ -26,24 +26,15 @@ SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: 
 ```
 
 Every sign-off check of both levels passes but the partition's mutants, and
-the top's levels check, which follows the partition's verdict. What is open,
-each with its figure and cause in signoff/pending:
+the top's levels check, which follows the partition's verdict. Every own
+script passes. What is open, with its figure and cause in signoff/pending:
 
 - the partition's mutants, 25 of 30 caught against 26; none of the five
   survivors shows at the ports under traffic and clocks that the
-  specification allows;
-- flat timing across the hierarchy: shift-mode hold -0.004 ns (fast) at one
-  partition output into the top;
-- the flat unscheduled `clk_core` skew, 0.605 ns against 0.6 ns at the slow
-  corner.
+  specification allows (the same five since release 1.0).
 
-After the release, commit f22fa4e gives the top's hold repair the partition's
-hold views, whose output arcs follow the earliest path (scripts/hold_view.py).
-On run 64's layout the top's ECO with it passed flat timing (shift hold
-+0.044 ns) and the flat clock report (skew 0.576 ns) (runs/rtr_top_final_65).
-No full clean `make signoff` has run on that commit yet. Release 1.1 (commit
-e3a5b1e) and release 1.0 (commit c506813) are recorded in runs/release_1_1 and
-runs/release_1_0.
+Release 1.2 (commit 70c9c43), 1.1 (commit e3a5b1e) and 1.0 (commit c506813)
+are recorded in runs/release_1_2, runs/release_1_1 and runs/release_1_0.
 
 | Item | State |
 |---|---|
@@ -57,27 +48,27 @@ runs/release_1_0.
 
 ## Targets and results
 
-All figures are from runs/release_1_2 (commit 70c9c43) unless the row says
+All figures are from runs/release_1_3 (commit 5fdd5a2) unless the row says
 otherwise.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
-| Setup, partition, sign-off | 0 | +0.108 ns func (slow), +17.215 ns shift |
+| Setup, partition, sign-off | 0 | +0.109 ns func (slow), +17.232 ns shift |
 | Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.062 ns shift (slow) |
-| Setup, top, sign-off | 0 | +0.344 ns func (slow), +0.439 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.094 ns func (fast), +0.088 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.344 ns (slow), func hold +0.079 ns (fast), shift setup +15.10 ns; **shift hold -0.004 ns** (fast; +0.044 ns after the release's fix, runs/rtr_top_final_65) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.536 ns (slow); mean 4.051 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | **0.605 ns** (slow), 0.426 ns (typical), 0.311 ns (fast), flat; partition alone 0.556 ns |
+| Setup, top, sign-off | 0 | +0.363 ns func (slow), +0.403 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.081 ns func (fast), +0.129 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.363 ns (slow), func hold +0.079 ns (fast), shift setup +15.11 ns, shift hold +0.060 ns (slow) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.471 ns (slow); mean 4.006 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.468 ns (slow), 0.316 ns (typical), 0.224 ns (fast), flat; partition alone 0.448 ns |
 | Skew within each rx_clk domain | 0.5 ns | 0.191 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.135 ns (slow), 0.086 ns (typical), 0.088 ns (fast), flat; partition alone 0.101 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.420 ns, top 0.194 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 65.5 ps, top 98.1 ps |
-| Partition utilization | 52% within a point | 51.99%; 428,636 um2 of cells in the locked outline |
-| Top utilization | | 33.95% of the band |
-| Hold-buffer area | under 10% | 1.35% partition, 4.01% top |
-| Idle power against full load | 16% | 15.97% partition (2.009 of 12.580 mW), 15.95% top with partitions (9.808 of 61.480 mW) |
+| Scheduled sinks against plan | 0.15 ns | 0.115 ns (slow), 0.060 ns (typical), 0.060 ns (fast), flat; partition alone 0.100 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.419 ns, top 0.157 ns |
+| Clock slew (sign-off, typical) | 150 ps | partition 65.5 ps, top 107.8 ps |
+| Partition utilization | 52% within a point | 52.00%; 428,681 um2 of cells in the locked outline |
+| Top utilization | | 33.85% of the band |
+| Hold-buffer area | under 10% | 1.36% partition, 3.87% top |
+| Idle power against full load | 16% | 15.97% partition (2.009 of 12.580 mW), 15.88% top with partitions (9.737 of 61.320 mW) |
 | Static IR drop | 1.5% per level | partition 0.030%, top 0.223% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
