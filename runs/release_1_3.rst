@@ -9,8 +9,8 @@ Release 1.3
 **5fdd5a2**, in a folder of its own, with an empty HOME and an empty build
 folder. Both levels were laid out from their sources in this run, and it ran
 once from start to end, without a restart. Afterwards ``make handoff
-RUN=release_1_3`` in the same checkout. ``signoff run ... --release`` was not
-run on this release.
+RUN=release_1_3`` in the same checkout, and then ``signoff run ... -j 4
+--release`` of each level in that checkout, each with its own output folder.
 
 Against release 1.2 (commit 70c9c43) it carries the partition's hold views
 for the top's hold repair (commit f22fa4e, checked on run 64's layout in
@@ -57,6 +57,17 @@ Sign-off verdicts
 
    rtr_port OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
    rtr_top  OPEN  levels       fail rtr_port: build/signoff/rtr_port/report.json says OPEN
+
+The release bars (``--release``, 09:23 to 09:43 UTC, both levels side by
+side), where nothing may be open:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtr_port (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL rtr_top (not signed off): 29 passed; failed: levels; not applicable: lock, frozen, rebuilt, faults
+
+The record check passes at both levels there, against the row that this
+run's ``--record`` wrote.
 
 Release 1.3 is **not signed off**: the partition's mutants (25 of 30 against
 26, the same five survivors as in releases 1.0 to 1.2, signoff/pending) hold
