@@ -404,11 +404,13 @@ that everything below a closed gate, wires and buffers included, stops:
      - Open while
    * - ``rtr_port``
      - ``u_core_gate`` (``clk_core``)
-     - the FIFO read pointer, the ingress path with its own gate, the four
+     - the FIFO read pointer, the ingress path with its own gate (frames
+       only), the count stages, trusted count and event counters, the four
        crosspoints with their read gates, the credit return
      - a FIFO entry waits, the ingress path or a crosspoint holds or moves a
-       word, credits are pending or stepping, the link or count guard is
-       changing, a flush, or the reset
+       word, a count set is in its stages, an event is pending, credits are
+       pending or stepping, the link or count guard is changing, a flush, or
+       the reset
    * - ``rtr_port``
      - ``u_lane_gate`` (``rx_clk``)
      - the framer's frame and count-set assembly, the FIFO write pointer and
@@ -482,6 +484,73 @@ one free-tree buffer's loads at 0.238 ns of clock slew at the slow corner,
 which sign-off read as 156 ps against 150 ps at the typical corner; the top's
 ECO now makes such a buffer larger again until its loads are at 0.15 ns or
 less at the slow corner (flow/rtr_top/eco_tree.tcl, runs/rtr_top_final_63).
+
+Idle breakdown of release 1.3. scripts/idle_breakdown.py runs the power
+sessions of scripts/idle_power.py again with a report per instance, on the
+same databases, parasitics and activity, and puts each cell in the group of
+the nearest clock gate above it, found by walking each clock from its port
+(typical corner; run record release_1_3; mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (partition)
+     - Idle
+     - Workload
+   * - ingress gate: tree / registers
+     - 0.390 / 0.303
+     - 2.284 / 1.789
+   * - ``rx_clk`` free: tree / registers (decoder)
+     - 0.301 / 0.272
+     - 0.305 / 0.385
+   * - ``clk_core`` free: tree / registers (synchronizers)
+     - 0.157 / 0.088
+     - 0.161 / 0.094
+   * - core gate without the ingress gate: tree / registers
+     - 0.115 / 0.049
+     - 0.689 / 0.291
+   * - lane gate: tree / registers
+     - 0.087 / 0.071
+     - 0.566 / 0.596
+   * - ``clk_cfg``: tree / registers
+     - 0.050 / 0.005
+     - 0.050 / 0.005
+   * - data logic
+     - 0.087
+     - 1.593
+   * - total (standard cells)
+     - 2.012
+     - 12.589
+
+In the idle run the core gate passes 400 of 2,403 root edges (16.6%), the
+ingress gate every one of those 400, the lane gate 300 of 2,002 (15.0%), each
+FIFO entry's gate 2.0 to 2.3% of the lane gate's edges and the crosspoints'
+read gates none. The ingress gate's tree and its 272 registers (the stages,
+the CRC, the frame registers, the events and the trusted counts) and the
+crosspoints' write sides below it thus take 0.69 mW, a third of the idle
+power, for count sets alone. At the top with its partitions (9.742 of
+61.334 mW) the four ingress groups take 2.77 mW; the top's own ``clk_core``
+free tree (the trunks to the partitions and the root of each output's gate)
+0.750 mW, its ``clk_cfg`` tree 0.373 mW, its free registers 0.186 mW and the
+event gate's group 0.006 mW. The free trees built by the ECO's swaps are part
+of the free groups above and take 0.46 mW at the partition, most of it the
+decoder's tree, which must run on every symbol.
+
+Count sets beside the ingress path. A count set's FIFO entry no longer
+enters the ingress stages. It moves through three count stages of its own
+(a valid bit and the 5-bit count each), clocked from the core gate's clock,
+so that it reaches the trusted count in the same cycle as before and in the
+same order with the frames around it. The trusted count, the returned
+blocks and the event counters move to the core gate's clock with it, since
+a count set changes the first two and a lost count is an event. Every term
+that these take from the ingress stages is zero while the ingress gate is
+closed, because that gate stays open for one edge after a frame's entry
+leaves stage 3. The ingress gate now opens for a frame's entry being read
+or in a stage, and for the flush of an open frame; the core gate's enable
+gains the count stages, the events, the returned blocks and the trusted
+count's clear, which the ingress gate's enable held before. In shift mode
+both gates are held open by ``scan_en`` as before, and the moved registers
+join the core tree's chain. Cause: the breakdown above (release 1.3).
 
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
@@ -627,6 +696,9 @@ The RTL is frozen since the partition's final run (run record
 rtr_port_final_53). Its last changes were the clock gates that open during
 reset (design review M10) and the framer's fixed byte-lane index (M11). A
 later RTL change needs a reason from a report, a review or a failing test.
+After release 1.3 the count sets were moved beside the ingress path, for the
+idle breakdown (see "Power and clock gating"), with a design-review round of
+its own.
 
 Verification and sign-off
 -------------------------

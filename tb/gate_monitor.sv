@@ -94,6 +94,11 @@ endmodule
     .gated_clk(tb.dut.u_port``N.gated_core_clk), \
     .demand(|core_demand``N), \
     .demand_bits(core_demand``N)); \
+  root_gate_probe #(.NAME($sformatf("u_port%0d.u_ingress_gate", N))) u_ingress_gate``N ( \
+    .root_clk(tb.dut.u_port``N.gated_core_clk), \
+    .gated_clk(tb.dut.u_port``N.ingress_clk), \
+    .demand(|ingress_demand``N), \
+    .demand_bits(ingress_demand``N)); \
   root_gate_probe #(.NAME($sformatf("u_port%0d.u_lane_gate", N))) u_lane_gate``N ( \
     .root_clk(tb.dut.u_port``N.lane_clk), \
     .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
@@ -112,13 +117,24 @@ endmodule
       .scan_mode(tb.scan_mode)); \
   end
 
-// Partition core gate: a FIFO entry waits, the ingress path is busy, a crosspoint is written, granted or
-// drives a word, or a reset or flush is on. Lane gate: the decoder holds anything but two idle characters, the
-// framer writes the FIFO, or the rx side is in reset.
+// Partition core gate: a FIFO entry waits, the ingress path is busy or takes a count set, credits or an event,
+// a crosspoint is written, granted or drives a word, or a reset or flush is on. Ingress gate (below the core
+// gate): a frame's FIFO entry is read or is in one of the three stages, an open frame is flushed, or the core
+// reset is on; a count set alone does not open it. Lane gate: the decoder holds anything but two idle
+// characters, the framer writes the FIFO, or the rx side is in reset.
 `define PORT_DEMANDS(N) \
   logic [7:0] core_demand``N; \
+  logic [7:0] ingress_demand``N; \
   logic [7:0] lane_demand``N; \
-  assign core_demand``N = {2'b00, tb.dut.u_port``N.fifo_valid, tb.dut.u_port``N.ingress_busy, \
+  assign ingress_demand``N = {2'b00, \
+                              tb.dut.u_port``N.fifo_valid && !tb.dut.u_port``N.flush && \
+                                tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] != rtr_pkg::ENTRY_COUNT, \
+                              tb.dut.u_port``N.u_ingress.s1_valid_q, tb.dut.u_port``N.u_ingress.s2_valid_q, \
+                              tb.dut.u_port``N.u_ingress.s3_valid_q, \
+                              tb.dut.u_port``N.flush && tb.dut.u_port``N.u_ingress.frame_active_q, \
+                              !tb.dut.u_port``N.core_rst_n}; \
+  assign core_demand``N = {1'b0, tb.dut.u_port``N.ingress_active, tb.dut.u_port``N.fifo_valid, \
+                           tb.dut.u_port``N.ingress_busy, \
                            |tb.dut.u_port``N.xp_write, |tb.dut.u_port``N.xp_gnt, |tb.dut.u_port``N.xp_valid, \
                            !tb.dut.u_port``N.core_rst_n || !tb.dut.u_port``N.lane_core_rst_n || tb.dut.u_port``N.flush}; \
   assign lane_demand``N = {5'b00000, \
@@ -208,6 +224,10 @@ module gate_monitor;
     u_core_gate1.window_start();
     u_core_gate2.window_start();
     u_core_gate3.window_start();
+    u_ingress_gate0.window_start();
+    u_ingress_gate1.window_start();
+    u_ingress_gate2.window_start();
+    u_ingress_gate3.window_start();
     u_lane_gate0.window_start();
     u_lane_gate1.window_start();
     u_lane_gate2.window_start();
@@ -241,6 +261,11 @@ module gate_monitor;
     idle_judge("u_port1.u_lane_gate", 1, u_lane_gate1.open_cycles, u_lane_gate1.cycles, u_lane_gate1.bursts, LANE_OPEN_PER_SET);
     idle_judge("u_port2.u_lane_gate", 2, u_lane_gate2.open_cycles, u_lane_gate2.cycles, u_lane_gate2.bursts, LANE_OPEN_PER_SET);
     idle_judge("u_port3.u_lane_gate", 3, u_lane_gate3.open_cycles, u_lane_gate3.cycles, u_lane_gate3.bursts, LANE_OPEN_PER_SET);
+    // Count sets no longer reach the ingress path's stages
+    if (u_ingress_gate0.open_cycles + u_ingress_gate1.open_cycles + u_ingress_gate2.open_cycles +
+        u_ingress_gate3.open_cycles != 0)
+      fail($sformatf("idle: ingress gates passed %0d, %0d, %0d and %0d edges", u_ingress_gate0.open_cycles,
+                     u_ingress_gate1.open_cycles, u_ingress_gate2.open_cycles, u_ingress_gate3.open_cycles));
     if (g_dest[0].u_probe.open_cycles + g_dest[1].u_probe.open_cycles + g_dest[2].u_probe.open_cycles +
         g_dest[3].u_probe.open_cycles != 0)
       fail($sformatf("idle: output gates passed %0d, %0d, %0d and %0d edges", g_dest[0].u_probe.open_cycles,
