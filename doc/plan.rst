@@ -682,6 +682,57 @@ which the ECO's shift-mode session repairs against a minimum input delay of
 (1.35%), 428,636 um2 and 51.99% in runs/full_64 and release 1.2, with
 sign-off's shift-mode hold at the rx_sym inputs at +0.062 ns.
 
+Outline at 1.6:1 (after release 1.3). The seven-row cut above gave up the
+aspect: 930.24 um by 1,462.86 um is 1.573:1. The outline is now derived again
+at both targets from release 1.3's routed partition (scripts/floorplan_numbers.py
+on its final database): 428,681 um2 of standard cells fill 52.0% of the
+824,402 um2 outside the macros (473,548 um2) and their halos and blockages
+(41,857 um2). With the core 9.60 um narrower and 7.56 um lower than the die,
+52% with H = 1.6 W gives W = 922.24 um and H = 1,475.6 um. On the grid
+(0.48 um sites, 3.78 um rows) the nearest outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (um)
+     - Aspect
+     - Die area (um2)
+     - Utilization at release 1.3's cells
+   * - 922.56 x 1,474.20 (1,922 sites, 390 rows)
+     - 1.5979:1 (-0.13%)
+     - 1,360,038
+     - 52.05%
+   * - 922.08 x 1,477.98
+     - 1.6029:1 (+0.18%)
+     - 1,362,816
+     - 51.88%
+   * - 922.56 x 1,477.98
+     - 1.6021:1 (+0.13%)
+     - 1,363,524
+     - 51.83%
+
+The first is nearest both targets and within the die-area goal (1,359,900 to
+1,392,200 um2), and is the outline now. The floorplan script places the
+macros, channels, pins and halos from the core box as before, so the row of
+crosspoints keeps its order and pin sides; each channel is 3.84 um narrower
+(172.15 um) and the region south of the row three rows taller. The
+partition's TopMetal1 straps keep their 50.4 um pitch with an offset of
+9.84 um, so that no strap edge comes within 1.38 um of a row end or a halo
+edge at the channels. The CI floorplan check holds the aspect to 1.6:1
+within 0.3% (scripts/check_placed.py, outline); on release 1.3's placed
+partition it fails (1.5726:1, -1.71%).
+
+The top's die follows: four partitions 24.96 um apart (52 sites, within the
+25 um channel) with 29.76 um margins give 3,824.64 um. Its height is the
+partition, the two free rows under it, the 30.24 um and 27.30 um margins and
+a band sized for the top's own cells. Release 1.3's top holds 383,655 um2 of
+them in a band 298.62 um tall, 33.85%, and its global route used 48.6% of
+Metal3, the band's main east-west layer. The band is sized so that the same
+cells fill 38% of it: 71 rows, 268.38 um, above the 260 um floor that the
+crossbar's wires set, at which the same east-west demand would fill about
+54% of Metal3. The top's die is then 3,824.64 um by 1,807.68 um,
+6,913,766 um2, within the 7,042,200 um2 goal.
+
 The skew schedule's grant-loop registers that take ``xp_gnt`` directly
 (``head_q`` and ``take_last_q``) were first planned 0.45 to 0.55 ns late.
 These are port registers, and sign-off holds port registers to 0.5 ns of skew,

@@ -54,6 +54,19 @@ setup_log = tcl("utl::teeStringEnd")
 setup_lines = [line for line in setup_log.splitlines() if line.strip()]
 verdict("constrained", setup_lines, f"{len(setup_lines)} lines from check_setup")
 
+# OUTLINE
+# The requirements ask for a 1.6:1 partition; whole sites and rows keep it within 0.3%
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.003
+die = block.getDieArea()
+aspect = max(die.dx(), die.dy()) / min(die.dx(), die.dy())
+outline_faults = []
+if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
+    outline_faults.append(f"the die is {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {aspect:.4f}:1, "
+                          f"{100 * (aspect / ASPECT - 1.0):+.2f}% from {ASPECT}:1")
+verdict("outline", outline_faults, f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, {aspect:.4f}:1 "
+        f"(1.6:1 within {100 * ASPECT_TOLERANCE:.1f}%)")
+
 # MACROS
 core = block.getCoreArea()
 rows = block.getRows()

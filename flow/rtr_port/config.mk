@@ -32,11 +32,10 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
-# Seven rows lower than at RTL freeze, the die-area goal's least outline in whole rows: 428,186 um2 of routed cells
-# filled 50.45% of the 1,489.32 um outline (runs/rtr_port_final_56), and the routed cells fill 52.07% of this one
-# (runs/rtr_port_final_59)
-export DIE_AREA = 0 0 930.24 1462.86
-export CORE_AREA = 4.80 3.78 925.44 1459.08
+# 1.6:1 at 52%, from release 1.3's routed cells (428,681 um2, 52.0% of the 1,460 um outline) on the site and row
+# grid: 1,922 sites by 390 rows, 1.598:1 (see the implementation plan, Floorplan)
+export DIE_AREA = 0 0 922.56 1474.20
+export CORE_AREA = 4.80 3.78 917.76 1470.42
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -14,8 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps are the partition's supply pins, which the top joins from TopMetal2
 define_pdn_grid -name cell_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid cell_grid -layer Metal1 -width 0.44 -followpins
-# The offset keeps every strap clear of the row ends at the channel edges, where a partial overlap leaves no room for a via stack
-add_pdn_stripe -grid cell_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 8.16
+# The offset keeps every strap clear of the row ends at the channel edges and of the halos' edges, where a partial
+# overlap leaves no room for a via stack: on the 922.56 um outline every strap edge is at least 1.38 um from them
+add_pdn_stripe -grid cell_grid -layer TopMetal1 -width 3.0 -pitch 50.4 -offset 9.84
 add_pdn_connect -grid cell_grid -layers {Metal1 TopMetal1}
 
 # CROSSPOINT SRAMS

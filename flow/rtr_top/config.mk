@@ -51,8 +51,10 @@ export SYNTH_REPEATABLE_BUILD = 1
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/setup.tcl
 # Scan twins go in before the power grid, since scan replacement crashes once the grid stands
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_flops.tcl
-export DIE_AREA = 0 0 3855.36 1826.58
-export CORE_AREA = 29.76 30.24 3825.60 1799.28
+# Four partitions 24.96 um apart with 29.76 um margins, and a band of 71 rows over them, sized for the top's own
+# cells at 38% (see the implementation plan, Floorplan)
+export DIE_AREA = 0 0 3824.64 1807.68
+export CORE_AREA = 29.76 30.24 3794.88 1780.38
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
