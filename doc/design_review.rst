@@ -403,3 +403,141 @@ the skew schedule, scan, resets and the shift-mode clock entry.
        left.
      - ``signoff`` slack in shift at the fast corner on the top, run record
        rtr_top_final_54
+
+Count sets beside the ingress path
+----------------------------------
+
+The count-set change (plan, "Power and clock gating", after release 1.3)
+changes which clock a group of the partition's registers takes, so the
+changed plan went to one fresh reviewer with no part in it, who had only the
+plan and the interface specification and worked the cases named in the
+change's brief: a count set's path to the trusted count against the guard,
+the ingress gate opening before a SOF that follows a count set, scan with the
+moved registers, and each reset alone. The reviewer read no RTL; each finding
+was then checked against the RTL. "Seen to fail" names a scratch run of
+scripts/gate_check.py on a copy of the RTL with the stated fault, which is not
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A frame's LAST entry and the count set sent after its EOF can be read
+       in consecutive ``clk_core`` cycles. If the count path were shorter
+       than the frame's, or the frame's term taken an edge later, the two
+       would meet at one edge or swap, and a credit would be returned twice
+       and ``lost`` counted.
+     - medium
+     - None needed in the RTL: the count stages are three, as the ingress
+       stages, and the trusted count takes both terms from stage 3. The plan
+       now states the alignment.
+     - Gate monitor (``make checks-gates``), every bench run: stage 3 never
+       holds a count set and a frame entry together, and a count set is in
+       stage 3 exactly three edges after its read; the monitor reports how
+       often a count set reached stage 3 one edge after a LAST (138 times
+       over the twelve runs, 32 in ``errors``). Seen to fail with the stages
+       cut to two (``count stages 110 after reads 010``).
+   * - C2
+     - A count set in the count stages when the link falls or the lane is
+       reset: the trusted count could be updated after its clear, or the
+       core gate close before the clear, and the link rise with extra
+       credits.
+     - medium
+     - None needed: a count is trusted only with the link up, so the clear
+       wins, and the core gate stays open while the link is down (the credit
+       return's term) and while the trusted count is not zero. The plan
+       states it.
+     - Gate monitor, every run: after an edge with the link down the trusted
+       count is zero and no block is returned; bench ``reset_lane`` and
+       ``reset_mix``. Seen to fail with the clear removed (run
+       ``reset_lane``, ``trusted count 7 and 0 returned blocks after an edge
+       with the link down``). Removing only the ingress path's own clear term from
+       the core gate's enable is not seen, since the credit return's term
+       already holds the gate open while the link is down.
+   * - C3
+     - The plan gave no reset for the moved registers; with the lane reset
+       they would drop a queued ``abort`` or ``lost``.
+     - medium
+     - None needed: they keep the core reset they had. A lane reset is a
+       flush for them, as before. The plan states it.
+     - Bench ``reset_core``, ``reset_lane``, ``reset_mix`` on the RTL and on
+       both netlists (sign-off bench); four-state reset simulation on the
+       routed levels.
+   * - C4
+     - An event output register left high when the core gate closes would
+       be counted by the top on every cycle.
+     - medium
+     - None needed: after each pulse the event's gap counter is loaded with
+       three and is a term of the core gate's enable, so the edge that clears
+       the pulse is passed.
+     - Gate monitor, every run: no event output is high on two root edges in
+       a row. Seen to fail with the gap term removed from the enable (run
+       ``errors``, ``event output 00000100 high on two root edges in a
+       row``; the bench failed too).
+   * - C5
+     - The synchronized line-error change must open the core gate, or two
+       errors close together cancel and neither is counted.
+     - medium
+     - None needed: ``line_error`` is a term of the ingress path's core-gate
+       enable.
+     - Gate monitor: ``line_error`` is now one of the core gate's demand
+       bits, so a closed gate on such an edge is an error; bench ``errors``.
+   * - C6
+     - A register below the ingress gate that counts freed blocks as pulses
+       would miss frees that drain while the lane idles, and later frames
+       would end as ``oversize``.
+     - medium
+     - None needed: the crosspoint's write side changes only with a write, a
+       commit or a discard; freed blocks reach it as the read side's held
+       count, a level.
+     - Bench ``workload``, ``traffic`` and ``delayed`` (frames after
+       crosspoints drain while lanes idle; the bench checks every frame and
+       the counters).
+   * - C7
+     - The ingress gate's enable now decodes the FIFO head's kind through
+       the read multiplexer, longer than an OR of registers; the plan gave it
+       no budget.
+     - low
+     - The plan states the path; the kind is qualified by ``fifo_valid``
+       from the synchronized pointer in the same AND.
+     - ``signoff`` gating checks (slack) on the routed partition and top,
+       release 1.4.
+   * - C8
+     - The core gate's row and the enable list did not name the stage-3 edge
+       or the flush of an open frame.
+     - low
+     - Plan: the ingress gate's enable holds both, and the core gate's
+       enable holds the ingress gate's.
+     - Gate monitor: the ingress gate's probe demands an edge for stage 3
+       and for a flush of an open frame.
+   * - C9
+     - Scan: the core tree's chain grows by the count stages, and shift hold
+       between the two gated groups needs checking.
+     - low
+     - None needed: ``scan_en`` holds both gates open; the plan states the
+       chain's growth.
+     - scripts/scan_shift.py through every chain, and ``signoff`` slack in
+       shift mode, release 1.4.
+   * - C10
+     - A COUNT inside a frame: the core could apply a count set while the
+       frame is still open.
+     - low
+     - None needed: the framer's order of entries is unchanged, and for the
+       ingress stages a count entry was a bubble before as now.
+     - Bench ``errors`` (a COUNT inside a frame on every lane); gate monitor
+       (never both in stage 3).
+   * - C11
+     - The change came with no test or power figure of its own.
+     - low
+     - Gate monitor probes for the ingress gate and the count stages, an
+       idle judgement that no ingress gate opens, and the idle power of the
+       release.
+     - ``make checks-gates`` (the idle judgement is seen to fail on
+       tests/cases/gate_ingress_open.sv, which leaves the ingress gates
+       open); scripts/idle_power.py in release 1.4.

@@ -552,6 +552,24 @@ count's clear, which the ingress gate's enable held before. In shift mode
 both gates are held open by ``scan_en`` as before, and the moved registers
 join the core tree's chain. Cause: the breakdown above (release 1.3).
 
+The count stages line up with the ingress stages: an entry read at the
+edge ending cycle t is in stage (or count stage) k during cycle t + k, and
+the trusted count takes a frame's term and a count set's term from stage 3
+alone, at the edge ending cycle t + 3. A count set read one cycle after a
+frame's LAST entry is therefore taken one edge after the frame, never at the
+same edge and never before it (design review C1; the gate monitor counts
+this order in every bench run). While the link is down the trusted count
+is cleared ahead of any update, since a count is trusted only with the link
+up, and the core gate stays open until it is zero (C2). The count stages
+are not cleared by a lane reset, as the ingress stages were not: a lane
+reset stops the FIFO reads (flush), and the stages drain. The moved
+registers keep the core reset that they had (C3). The ingress gate's enable
+now decodes the FIFO head's kind through the read multiplexer, qualified by
+``fifo_valid`` from the synchronized pointer, so it is longer than an OR of
+registers; sign-off's gating check times it (C7). The scan chain of the core
+tree gains the count stages, 18 registers less the one stage-3 count bit
+(C9).
+
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
 and the top's core root mux drive a ``buf_16`` beside them, which takes the

@@ -16,6 +16,7 @@ LARGE_SOURCE = 4_000_000
 ERRORS_SHOWN = 3
 
 GATE_LINE = re.compile(r"^GATE (\S+) open (\d+) of (\d+) root cycles \((\S+)%\)$")
+COUNTS_LINE = re.compile(r"^COUNTS (\S+) (\d+) count sets in stage 3, (\d+) of them one edge after a frame's LAST$")
 IDLE_LINE = re.compile(r"^IDLE (\S+) open (\d+) of (\d+) cycles \((\S+)%\) in (\d+) bursts, (\d+) count sets$")
 ERROR_LINE = re.compile(r"\bERROR\b|^%Error")
 
@@ -110,7 +111,7 @@ def simulate(test, plusargs, work, timeout):
     folder = work / test
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "sim.log"
-    result = {"test": test, "seconds": None, "gates": {}, "idle": [], "problems": []}
+    result = {"test": test, "seconds": None, "gates": {}, "idle": [], "counts": {}, "problems": []}
     try:
         result["seconds"] = run([str(work / "obj" / TOP)] + plusargs, log, timeout, cwd=folder)
     except CheckError as error:
@@ -137,6 +138,12 @@ def judge(result, text, log):
                 problems.append(f"{test}: line not understood in {log}: {line}")
                 continue
             result["gates"][found.group(1)] = (int(found.group(2)), int(found.group(3)))
+        elif line.startswith("COUNTS "):
+            found = COUNTS_LINE.match(line)
+            if not found:
+                problems.append(f"{test}: line not understood in {log}: {line}")
+                continue
+            result["counts"][found.group(1)] = (int(found.group(2)), int(found.group(3)))
         elif line.startswith("IDLE "):
             found = IDLE_LINE.match(line)
             if not found:
@@ -156,6 +163,8 @@ def judge(result, text, log):
         return
     if not result["gates"]:
         problems.append(f"{test}: the monitor reported no gate, see {log}")
+    if not result["counts"]:
+        problems.append(f"{test}: the monitor reported no count stages, see {log}")
     if test == "idle" and not result["idle"]:
         problems.append(f"idle: the monitor judged no idle window, see {log}")
 
@@ -218,6 +227,14 @@ def check(args, work):
     for result in results:
         for line in result["idle"]:
             print(f"{result['test']}: {line}")
+
+    # COUNT SETS
+    # How often each run put a count set in stage 3 one edge after a frame's LAST entry, the closest the two come
+    for result in results:
+        if result["counts"]:
+            sets = sum(value[0] for value in result["counts"].values())
+            after = sum(value[1] for value in result["counts"].values())
+            print(f"{result['test']}: COUNTS {sets} count sets in stage 3, {after} one edge after a frame's LAST")
     return problems
 
 

@@ -87,6 +87,79 @@ module root_gate_probe #(
                100.0 * total_open / total_cycles);
 endmodule
 
+// COUNT STAGES
+// A count set leaves the FIFO into three count stages on the core gate's clock while frame entries take the
+// ingress stages. Checked at every edge of the core gate's clock: stage 3 never holds a count set and a frame
+// entry together; a count set is in stage 3 exactly three edges after its read; after an edge with the link down
+// the trusted count is zero and no block is returned. Checked at every root edge: each event output is high for
+// one root cycle at a time, since a pulse that the core gate leaves standing is counted again by the top.
+// Reported: how often a count set reached stage 3 one edge after a frame's LAST entry, the closest order that
+// the two can take (design review C1).
+module count_stage_probe #(
+  parameter string NAME = ""
+) (
+  input logic       root_clk,
+  input logic       clk,
+  input logic       rst_n,
+  input logic       pop_count,
+  input logic [3:1] count_valid,
+  input logic       s3_valid,
+  input logic       s3_last,
+  input logic       link_up,
+  input logic [4:0] expected,
+  input logic [4:0] return_blocks,
+  input logic [7:0] stat_event
+);
+  import rtr_tb_pkg::*;
+
+  logic [3:1] reads = '0;
+  bit         link_was_down = 0;
+  bit         last_was_in_stage3 = 0;
+  int         sets = 0;
+  int         after_last = 0;
+  int         reported = 0;
+  logic [7:0] events_before = '0;
+
+  always @(posedge clk) begin
+    // The reset clears the stages asynchronously, so the reads before it are forgotten
+    if (!rst_n)
+      reads = '0;
+    if (count_valid[3] && s3_valid && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: a count set and a frame entry in stage 3 together", NAME));
+    end
+    if (count_valid != reads && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: count stages %b after reads %b", NAME, count_valid, reads));
+    end
+    if (link_was_down && (expected != 5'd0 || return_blocks != 5'd0) && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: trusted count %0d and %0d returned blocks after an edge with the link down", NAME,
+                     expected, return_blocks));
+    end
+    if (count_valid[3]) begin
+      sets++;
+      if (last_was_in_stage3)
+        after_last++;
+    end
+    reads = {reads[2:1], pop_count};
+    link_was_down = !link_up;
+    last_was_in_stage3 = s3_valid && s3_last;
+  end
+
+  always @(posedge root_clk) begin
+    if ((stat_event & events_before) != 8'd0 && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: event output %b high on two root edges in a row", NAME, stat_event & events_before));
+    end
+    events_before = stat_event;
+  end
+
+  final
+    $display("COUNTS %s %0d count sets in stage 3, %0d of them one edge after a frame's LAST", NAME, sets,
+             after_last);
+endmodule
+
 // PARTITION PROBES
 `define PORT_GATES(N) \
   root_gate_probe #(.NAME($sformatf("u_port%0d.u_core_gate", N))) u_core_gate``N ( \
@@ -104,6 +177,18 @@ endmodule
     .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
     .demand(|lane_demand``N), \
     .demand_bits(lane_demand``N)); \
+  count_stage_probe #(.NAME($sformatf("u_port%0d.u_ingress", N))) u_count_stages``N ( \
+    .root_clk(tb.dut.u_port``N.core_clk), \
+    .clk(tb.dut.u_port``N.gated_core_clk), \
+    .rst_n(tb.dut.u_port``N.core_rst_n), \
+    .pop_count(tb.dut.u_port``N.u_ingress.pop_count), \
+    .count_valid(tb.dut.u_port``N.u_ingress.count_valid_q), \
+    .s3_valid(tb.dut.u_port``N.u_ingress.s3_valid_q), \
+    .s3_last(tb.dut.u_port``N.u_ingress.s3_last_q), \
+    .link_up(tb.dut.u_port``N.rx_link), \
+    .expected(tb.dut.u_port``N.u_ingress.expected_q), \
+    .return_blocks(tb.dut.u_port``N.u_ingress.return_blocks), \
+    .stat_event(tb.dut.u_port``N.stat_event)); \
   sram_enable_probe #(.NAME($sformatf("u_port%0d.u_table", N))) u_table_sram``N ( \
     .a_clk(tb.dut.u_port``N.u_table.u_sram.a_clk), .a_men(tb.dut.u_port``N.u_table.u_sram.a_men), \
     .a_wr(tb.dut.u_port``N.u_table.u_sram.a_wr), .b_clk(tb.dut.u_port``N.u_table.u_sram.b_clk), \
@@ -133,7 +218,7 @@ endmodule
                               tb.dut.u_port``N.u_ingress.s3_valid_q, \
                               tb.dut.u_port``N.flush && tb.dut.u_port``N.u_ingress.frame_active_q, \
                               !tb.dut.u_port``N.core_rst_n}; \
-  assign core_demand``N = {1'b0, tb.dut.u_port``N.ingress_active, tb.dut.u_port``N.fifo_valid, \
+  assign core_demand``N = {tb.dut.u_port``N.line_error, tb.dut.u_port``N.ingress_active, tb.dut.u_port``N.fifo_valid, \
                            tb.dut.u_port``N.ingress_busy, \
                            |tb.dut.u_port``N.xp_write, |tb.dut.u_port``N.xp_gnt, |tb.dut.u_port``N.xp_valid, \
                            !tb.dut.u_port``N.core_rst_n || !tb.dut.u_port``N.lane_core_rst_n || tb.dut.u_port``N.flush}; \

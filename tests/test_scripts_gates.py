@@ -13,11 +13,12 @@ CASES = ROOT / "tests" / "cases"
 CHECK = ROOT / "scripts" / "gate_check.py"
 TIMEOUT = 900
 
-# Each model takes the build of the whole bench, so the three are built side by side, on four jobs in all
+# Each model takes the build of the whole bench, so the four are built side by side, on five jobs in all
 MODELS = {
     "rtl": ["--jobs", "2"],
     "always_open": ["--gate", CASES / "gate_always_open.sv", "--test", "idle", "--jobs", "1"],
     "late_open": ["--gate", CASES / "gate_late_open.sv", "--test", "idle", "--jobs", "1"],
+    "ingress_open": ["--gate", CASES / "gate_ingress_open.sv", "--test", "idle", "--jobs", "1"],
 }
 
 
@@ -52,6 +53,8 @@ def test_gate_check_passes_every_bench_run_on_the_rtl(checks):
     for test in ["idle", "workload", "traffic", "ring", "reset_mix"]:
         assert any(line.startswith(f"{test}: PASS") for line in lines), lines
     assert any(line.startswith("idle: IDLE u_port0.u_lane_gate open") for line in lines)
+    assert any(re.match(r"errors: COUNTS \d+ count sets in stage 3, [1-9]\d* one edge after a frame's LAST$", line)
+               for line in lines), lines
 
 
 def test_gate_check_fails_on_a_gate_that_never_closes(checks):
@@ -69,3 +72,12 @@ def test_gate_check_fails_on_a_gate_that_opens_an_edge_late(checks):
     assert code != 0
     assert any(line.startswith("idle: FAIL") for line in lines)
     assert any("closed on an edge where its group must act" in line for line in lines), lines
+
+
+def test_gate_check_fails_on_an_ingress_gate_that_opens_for_count_sets(checks):
+    code, lines = checks("ingress_open")
+    assert lines[-1] == "FAIL", lines
+    assert code != 0
+    assert any(line.startswith("idle: FAIL") for line in lines)
+    assert any(re.search(r"ERROR idle: ingress gates passed \d+, \d+, \d+ and \d+ edges", line) for line in lines), lines
+    assert not any("u_core_gate open" in line and "ERROR" in line for line in lines), lines
