@@ -11,7 +11,9 @@ from pathlib import Path
 from scan_shift import (KIT, ROOT, SRAMS, THREADS, VERILATOR_WAIVERS, CheckError, netlist_file, read_modules,
                         results, run, verilator_cells)
 
-LIMIT_PCT = 16.0
+# The requirements allow 16%; the project holds a point in hand for the standby budget, so that a change of a
+# tree cannot take the figure past the requirement unseen
+LIMIT_PCT = 15.0
 ANNOTATED_PCT = 95.0
 PARTITIONS = 4
 STDCELL_LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -425,7 +427,7 @@ def check(args, odb, spef, port_odb, port_spef, work):
         print(f"FIGURE {test}_cell_power_mw {totals[test]['total']:.3f}")
     ratio = 100.0 * totals["idle"]["total"] / totals["workload"]["total"]
     print(f"FIGURE annotated_pct {lowest:.1f}")
-    print(f"FIGURE idle_power_pct {ratio:.1f}")
+    print(f"FIGURE idle_power_pct {ratio:.2f}")
     if ratio > LIMIT_PCT:
         problems.append(f"idle power is {ratio:.1f}% of the workload's, over {LIMIT_PCT:g}%")
     return problems
