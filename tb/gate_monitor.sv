@@ -202,8 +202,9 @@ endmodule
       .scan_mode(tb.scan_mode)); \
   end
 
-// Partition core gate: a FIFO entry waits, the ingress path is busy or takes a count set, credits or an event,
-// a crosspoint is written, granted or drives a word, or a reset or flush is on. Ingress gate (below the core
+// Partition core gate: a FIFO entry waits, the ingress path is busy, a count set is in its stages, a line error
+// comes, an event or returned blocks wait, a crosspoint is written, granted or drives a word, or a reset or flush
+// is on. The terms are read from the registers themselves, not from the enable that the RTL makes of them. Ingress gate (below the core
 // gate): a frame's FIFO entry is read or is in one of the three stages, an open frame is flushed, or the core
 // reset is on; a count set alone does not open it. Lane gate: the decoder holds anything but two idle
 // characters, the framer writes the FIFO, or the rx side is in reset.
@@ -218,7 +219,9 @@ endmodule
                               tb.dut.u_port``N.u_ingress.s3_valid_q, \
                               tb.dut.u_port``N.flush && tb.dut.u_port``N.u_ingress.frame_active_q, \
                               !tb.dut.u_port``N.core_rst_n}; \
-  assign core_demand``N = {tb.dut.u_port``N.line_error, tb.dut.u_port``N.ingress_active, tb.dut.u_port``N.fifo_valid, \
+  assign core_demand``N = {tb.dut.u_port``N.line_error || tb.dut.u_port``N.u_ingress.pending_q != '0 || \
+                             tb.dut.u_port``N.u_ingress.gap_q != '0 || tb.dut.u_port``N.u_ingress.return_blocks != '0, \
+                           tb.dut.u_port``N.u_ingress.count_valid_q != '0, tb.dut.u_port``N.fifo_valid, \
                            tb.dut.u_port``N.ingress_busy, \
                            |tb.dut.u_port``N.xp_write, |tb.dut.u_port``N.xp_gnt, |tb.dut.u_port``N.xp_valid, \
                            !tb.dut.u_port``N.core_rst_n || !tb.dut.u_port``N.lane_core_rst_n || tb.dut.u_port``N.flush}; \
