@@ -13,11 +13,15 @@ CHECKS_THREADS = 4
 checks-flat-timing:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/flat_timing
 
+# Each level's report is kept in build/checks_clock_top.log and build/checks_clock_port.log, which the skew schedule
+# table and the integration guide's tables read
 checks-clock:
 	@status=0; \
 	for level in rtr_top rtr_port; do \
+	  log=$(CHECKS_ROOT)/build/checks_clock_$${level#rtr_}.log; \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/clock_report.py --level $$level --threads $(CHECKS_THREADS) \
-	    --out $(CHECKS_OUT)/clock_report || status=1; \
+	    --out $(CHECKS_OUT)/clock_report > $$log 2>&1 || status=1; \
+	  cat $$log; \
 	done; \
 	exit $$status
 
