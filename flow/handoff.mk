@@ -8,7 +8,7 @@ HANDOFF_PYTHON ?= python3
 OUT ?= $(HANDOFF_ROOT)/build/handoff
 RUN ?=
 
-.PHONY: handoff doc-schedule
+.PHONY: handoff doc-schedule doc-integration
 
 handoff:
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff.py --out $(OUT) $(if $(strip $(RUN)),--run $(RUN))
@@ -21,3 +21,15 @@ doc-schedule:
 	@test -n "$(strip $(RUN))" || { echo "doc-schedule: name the clock report's run record, RUN=rtr_top_..."; exit 1; }
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/schedule_table.py --log $(SCHEDULE_LOG) --run $(RUN) \
 	  --schedule $(HANDOFF_ROOT)/constraints/skew_schedule.csv --out $(HANDOFF_ROOT)/doc/skew_schedule.rst
+
+# INTEGRATION GUIDE TABLES
+# doc/integration.rst's tables from one run's databases and reports: sign-off's output, the own checks' logs and the
+# top's flat clock report (SCHEDULE_LOG, with its sessions' logs in CLOCK_SESSIONS); RUN names the run record. The
+# prose around the tables is left as it stands.
+CLOCK_SESSIONS ?= $(HANDOFF_ROOT)/build/checks/clock_report
+INTEGRATION_WORK ?= $(HANDOFF_ROOT)/build/integration_tables
+
+doc-integration:
+	@test -n "$(strip $(RUN))" || { echo "doc-integration: name the run record, RUN=release_..."; exit 1; }
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/integration_tables.py --run $(RUN) --clock-log $(SCHEDULE_LOG) \
+	  --clock-sessions $(CLOCK_SESSIONS) --work $(INTEGRATION_WORK)

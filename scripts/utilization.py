@@ -76,6 +76,11 @@ def measure(layout, lefs):
     print("RESULT done 1")
 
 
+def utilization_pct(core, cell_area, taken_area):
+    """Standard-cell area as a share of the core outside macros, halos and hard blockages."""
+    return 100 * cell_area / ((core[2] - core[0]) * (core[3] - core[1]) - taken_area)
+
+
 def outline_at(target, cell_area, taken_area, die, core):
     """Die width and height at the target utilization, with the die's aspect ratio, the core margins and the macros kept."""
     aspect = (die[3] - die[1]) / (die[2] - die[0])
@@ -146,7 +151,7 @@ def main():
         if cells == 0 or free_area <= 0:
             failures.append(f"{level}: {layout} has {cells} standard cells and {free_area:.0f} um2 of free core")
             continue
-        utilization = 100 * cell_area / free_area
+        utilization = utilization_pct(core, cell_area, taken_area)
         width, height = outline_at(args.target_pct / 100, cell_area, taken_area, die, core)
         print(f"{level} {layout}: {cells} standard cells, {values['macros']} macros, core {core_area:.0f} um2, "
               f"macros {macro_area:.0f} um2, halos and blockages {taken_area - macro_area:.0f} um2")

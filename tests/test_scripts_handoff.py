@@ -12,6 +12,7 @@ SCRIPTS = ROOT / "scripts"
 sys.path.insert(0, str(SCRIPTS))
 
 import handoff  # noqa: E402
+import integration_tables  # noqa: E402
 
 PORT_RESULTS = Path("build/rtr_port/results/ihp-sg13g2/rtr_port/eco")
 TOP_RESULTS = Path("build/rtr_top/results/ihp-sg13g2/rtr_top/eco")
@@ -186,3 +187,42 @@ def test_schedule_table_fails_on_a_sink_with_no_measured_line(tmp_path):
     assert code != 0
     assert lines[-1] == "FAIL: u_port2/g_xp[0].u_xp.head_q[3]$_DFFE_PN0P_/CLK: no measured line at typ"
     assert not out.exists()
+
+
+
+# INTEGRATION GUIDE TABLES
+
+def test_integration_tables_read_the_flat_clock_report():
+    lines = integration_tables.insertion_block(CASES / "integration_clock_report.txt", "clk_core", "release_1_3")
+    text = "\n".join(lines)
+    assert "     - Mean of the unscheduled sinks (budget 4.6 ns at slow)" in text
+    assert "   * - slow\n     - 4.006 ns\n     - 3.793 to 4.261 ns\n     - 0.468 ns\n     - 4.471 ns" in text
+    assert "``u_cfg_div.divider$_DFF_P_/CLK`` 0.184 ns" in text
+
+
+def test_integration_tables_fail_on_a_clock_report_line_they_do_not_understand(tmp_path):
+    report = tmp_path / "clock_report.txt"
+    text = (CASES / "integration_clock_report.txt").read_text()
+    report.write_text(text.replace("typ clk_core earliest 2.418 ns at", "typ clk_core earliest 2.418ns at"))
+    with pytest.raises(integration_tables.IntegrationError, match=r"line 14: not understood: typ clk_core earliest"):
+        integration_tables.insertion_block(report, "clk_core", "release_1_3")
+
+
+def test_integration_tables_fail_on_a_clock_report_without_a_corner(tmp_path):
+    report = tmp_path / "clock_report.txt"
+    report.write_text("".join(line + "\n" for line in (CASES / "integration_clock_report.txt").read_text().splitlines()
+                              if not line.startswith("FIGURE clk_core_skew_fast_ns")))
+    with pytest.raises(integration_tables.IntegrationError, match=r"no 'clk_core_skew_fast_ns' at the fast corner"):
+        integration_tables.insertion_block(report, "clk_core", "release_1_3")
+
+
+def test_integration_tables_need_a_place_for_every_table():
+    guide = (CASES / "handoff_guide.rst").read_text()
+    blocks = {"outline": ["new outline"], "ir": ["new drop"]}
+    with pytest.raises(integration_tables.IntegrationError, match=r"no place for the block ir"):
+        integration_tables.replace_blocks(guide, blocks, "rtr_top_final_53")
+    written = integration_tables.replace_blocks(guide, {"outline": ["new outline"]}, "rtr_top_final_54")
+    assert "from run rtr_top_final_54; do not edit (outline)\n\nnew outline\n\n.. end of generated block (outline)" \
+        in written
+    assert "100.00 um by 50.00 um" not in written
+
