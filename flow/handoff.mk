@@ -2,9 +2,10 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_PYTHON ?= python3
 
 # HAND-OFF TO THE CHIP
-# Views of both levels from the databases that sign-off reads, with MANIFEST.txt. RUN names the run records they
-# come from, one per level (RUN="rtr_port_final_53 rtr_top_final_53"). The target fails, and writes FAULTS.txt in
-# place of the manifest, when a view is missing, older than its database or not what the database holds.
+# Views of both levels from the databases that sign-off reads, with MANIFEST.txt and the integration guide. RUN names
+# the run records they come from, one per level (RUN="rtr_port_final_53 rtr_top_final_53"). The target fails, and
+# writes FAULTS.txt in place of the manifest, when a view is missing, older than its database or not what the database
+# holds, or when the guide names another run.
 OUT ?= $(HANDOFF_ROOT)/build/handoff
 RUN ?=
 
@@ -25,7 +26,7 @@ doc-schedule:
 # INTEGRATION GUIDE TABLES
 # doc/integration.rst's tables from one run's databases and reports: sign-off's output, the own checks' logs and the
 # top's flat clock report (SCHEDULE_LOG, with its sessions' logs in CLOCK_SESSIONS); RUN names the run record. The
-# prose around the tables is left as it stands.
+# prose around the tables is left as it stands, and make handoff fails on a guide that names another run.
 CLOCK_SESSIONS ?= $(HANDOFF_ROOT)/build/checks/clock_report
 INTEGRATION_WORK ?= $(HANDOFF_ROOT)/build/integration_tables
 

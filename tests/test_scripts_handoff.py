@@ -37,6 +37,7 @@ def tree(tmp_path):
         "constraints/rtr_port.shift.sdc": "handoff_port.shift.sdc",
         "constraints/rtr_top.func.sdc": "handoff_top.func.sdc",
         "constraints/rtr_top.shift.sdc": "handoff_top.shift.sdc",
+        "doc/integration.rst": "handoff_guide.rst",
         PORT_RESULTS / "rtr_port.lef": "handoff_port.lef",
         PORT_RESULTS / "scan_chains.txt": "handoff_port_chains.txt",
         TOP_RESULTS / "scan_chains.txt": "handoff_top_chains.txt",
@@ -51,6 +52,7 @@ def tree(tmp_path):
         (root / results / "6_final.gds").write_bytes(b"layout")
     (root / "runs").mkdir()
     (root / "runs" / "rtr_top_final_53.rst").write_text("record\n")
+    (root / "runs" / "rtr_top_final_52.rst").write_text("record\n")
 
     for level, results in (("rtr_port", PORT_RESULTS), ("rtr_top", TOP_RESULTS)):
         folder = root / "build" / "signoff" / level
@@ -126,6 +128,34 @@ def test_handoff_names_no_run_that_has_no_record(tree):
     code, lines = check(tree, "--run", "rtr_top_final_99")
     assert code != 0
     assert "FAIL: no run record runs/rtr_top_final_99.rst" in lines
+
+
+# THE INTEGRATION GUIDE
+# It goes with the views, so every run that it names must be the one that the hand-off packs
+
+def test_handoff_passes_a_guide_that_names_the_run_it_packs(tree):
+    code, lines = check(tree, "--run", "rtr_top_final_53")
+    assert lines == ["INPUTS PASS"], lines
+    assert code == 0
+
+
+def test_handoff_fails_on_a_guide_that_names_another_run(tree):
+    guide = tree / "doc" / "integration.rst"
+    shutil.copyfile(CASES / "handoff_guide_other_run.rst", guide)
+    code, lines = check(tree, "--run", "rtr_top_final_53")
+    assert lines[-1] == "FAIL"
+    assert code != 0
+    # The generated block's header, the runs paragraph and the make command each name it
+    assert f"FAIL: {guide} names run rtr_top_final_52 (line 5, 6, 8, 20), and the hand-off packs rtr_top_final_53" \
+        in lines, lines
+
+
+def test_handoff_fails_on_a_guide_without_the_runs_paragraph(tree):
+    guide = tree / "doc" / "integration.rst"
+    guide.write_text(guide.read_text().replace("Each figure names its run", "Figures come from"))
+    code, lines = check(tree, "--run", "rtr_top_final_53")
+    assert code != 0
+    assert f"FAIL: {guide} has 0 paragraphs that say 'Each figure names its run', not one" in lines
 
 
 # SCAN CHAIN ROWS
