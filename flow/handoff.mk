@@ -3,9 +3,10 @@ HANDOFF_PYTHON ?= python3
 
 # HAND-OFF TO THE CHIP
 # Views of both levels from the databases that sign-off reads, with MANIFEST.txt and the integration guide. RUN names
-# the run records they come from, one per level (RUN="rtr_port_final_53 rtr_top_final_53"). The target fails, and
-# writes FAULTS.txt in place of the manifest, when a view is missing, older than its database or not what the database
-# holds, or when the guide names another run.
+# the run records they come from, one per level (RUN="rtr_port_final_53 rtr_top_final_53"). Each level's SDC also
+# leaves without the sign-off helper, one file per mode and corner, checked port by port against the original. The
+# target fails, and writes FAULTS.txt in place of the manifest, when a view is missing, older than its database or not
+# what the database holds, when a stand-alone SDC times a port otherwise, or when the guide names another run.
 OUT ?= $(HANDOFF_ROOT)/build/handoff
 RUN ?=
 

@@ -1,4 +1,5 @@
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -13,6 +14,8 @@ sys.path.insert(0, str(SCRIPTS))
 
 import handoff  # noqa: E402
 import integration_tables  # noqa: E402
+import standalone_sdc  # noqa: E402
+from flat_timing import PLATFORM  # noqa: E402
 
 PORT_RESULTS = Path("build/rtr_port/results/ihp-sg13g2/rtr_port/eco")
 TOP_RESULTS = Path("build/rtr_top/results/ihp-sg13g2/rtr_top/eco")
@@ -218,6 +221,55 @@ def test_schedule_table_fails_on_a_sink_with_no_measured_line(tmp_path):
     assert lines[-1] == "FAIL: u_port2/g_xp[0].u_xp.head_q[3]$_DFFE_PN0P_/CLK: no measured line at typ"
     assert not out.exists()
 
+
+
+# STAND-ALONE SDC
+# A small placed block, timed without parasitics, whose constraints count from the mean clock arrival through the
+# sign-off helper that the project's constraints source
+
+def standalone(tmp_path, *extra):
+    helpers, calls = standalone_sdc.helpers([ROOT / "constraints" / "rtr_port.func.sdc"])
+    assert calls and len(helpers) == 1, helpers
+    return run_script("standalone_sdc.py", "--layout", CASES / "sdc_block.def",
+                      "--lef", PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef",
+                      "--liberty", f"slow={PLATFORM / 'lib' / 'sg13g2_stdcell_slow_1p08V_125C.lib'}",
+                      "--sdc", CASES / "sdc_block.func.sdc", "--helper", helpers[0],
+                      "--out", tmp_path / "sdc_block.{corner}.sdc", "--work", tmp_path / "work", *extra)
+
+
+def test_standalone_sdc_times_every_port_as_the_original(tmp_path):
+    code, lines = standalone(tmp_path)
+    assert lines[-1] == "PASS", lines
+    assert code == 0
+    assert "slow: 4 ports timed" in lines
+    text = (tmp_path / "sdc_block.slow.sdc").read_text()
+    assert "at_mean_arrival" not in text
+    assert "set_input_delay 1.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {in_ff/CLK}] " \
+           "[get_ports {d_in}]" in text
+
+
+def test_standalone_sdc_fails_on_an_input_delay_moved_by_50_ps(tmp_path):
+    code, lines = standalone(tmp_path)
+    assert code == 0, lines
+    written = tmp_path / "sdc_block.slow.sdc"
+    text = written.read_text()
+    moved = re.sub(r"(?m)^set_input_delay 1\.000000 (.* -max .*\{d_in\}\]$)", r"set_input_delay 1.050000 \1", text)
+    assert moved != text
+    written.write_text(moved)
+
+    code, lines = standalone(tmp_path, "--check-only")
+    assert lines[-1] == "FAIL"
+    assert code != 0
+    failures = [line for line in lines if line.startswith("FAIL: ")]
+    assert len(failures) == 1, failures
+    assert re.fullmatch(r"FAIL: d_in setup at slow: worst slack (\S+) ns with the original SDC, (\S+) ns with the "
+                        r"stand-alone one, 50\.0 ps apart", failures[0]), failures
+
+
+def test_standalone_sdc_fails_without_the_file_to_check(tmp_path):
+    code, lines = standalone(tmp_path, "--check-only")
+    assert code != 0
+    assert lines[-2:] == [f"FAIL: no file {tmp_path / 'sdc_block.slow.sdc'}", "FAIL"]
 
 
 # INTEGRATION GUIDE TABLES
