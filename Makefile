@@ -12,6 +12,7 @@ help:
 	@echo "     rtr_port-final-timing | -abstract"
 	@echo "make ci-flow        rtr_port through global placement, with its checks"
 	@echo "make handoff        views of both levels for the chip in build/handoff (OUT=..., RUN=...)"
+	@echo "make doc-integration RUN=...  the integration guide's tables from that run's databases and reports"
 
 # PORT PARTITION
 PORT_CONFIG = $(CURDIR)/flow/rtr_port/config.mk
