@@ -12,8 +12,8 @@ import json
 import re
 import statistics
 import subprocess
-import textwrap
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -24,7 +24,6 @@ from utilization import utilization_pct  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
 CORNER_NAMES = {"slow": "slow", "typ": "typical", "fast": "fast"}
-ROLES = {"slow": "slow", "typ": "typical", "fast": "fast"}
 
 # The guide's line length, which the tables keep to where a cell's words allow
 LINE = 79
