@@ -404,19 +404,21 @@ the skew schedule, scan, resets and the shift-mode clock entry.
      - ``signoff`` slack in shift at the fast corner on the top, run record
        rtr_top_final_54
 
-Count sets beside the ingress path
-----------------------------------
+Unchanged count sets dropped at the read
+----------------------------------------
 
-The count-set change (plan, "Power and clock gating", after release 1.3)
-changes which clock a group of the partition's registers takes, so the
-changed plan went to one fresh reviewer with no part in it, who had only the
-plan and the interface specification and worked the cases named in the
-change's brief: a count set's path to the trusted count against the guard,
-the ingress gate opening before a SOF that follows a count set, scan with the
-moved registers, and each reset alone. The reviewer read no RTL; each finding
-was then checked against the RTL. "Seen to fail" names a scratch run of
-scripts/gate_check.py on a copy of the RTL with the stated fault, which is not
-kept.
+The idle-power change after release 1.3 (plan, "Power and clock gating")
+went to a fresh reviewer with no part in it, who had only the plan and the
+interface specification and worked the cases named in the change's brief: a
+count set's path to the trusted count against the guard, the ingress gate
+opening before a SOF that follows a count set, scan, and each reset alone.
+The reviewer read no RTL; each finding was then checked against the RTL.
+The change's first form (count stages on the core gate's clock) had a round
+of its own, whose eleven findings went with that form when its trial
+(runs/count_stages_trial) replaced it; they are in commit fd5bc75. "Seen to
+fail" names a scratch run of scripts/gate_check.py on a copy of the RTL with
+the stated fault, which is not kept. The gate monitor's probes read the
+registers themselves, not the enables that the RTL makes of them.
 
 .. list-table::
    :header-rows: 1
@@ -427,117 +429,114 @@ kept.
      - Severity
      - Fix
      - Covered by
-   * - C1
-     - A frame's LAST entry and the count set sent after its EOF can be read
-       in consecutive ``clk_core`` cycles. If the count path were shorter
-       than the frame's, or the frame's term taken an edge later, the two
-       would meet at one edge or swap, and a credit would be returned twice
-       and ``lost`` counted.
-     - medium
-     - None needed in the RTL: the count stages are three, as the ingress
-       stages, and the trusted count takes both terms from stage 3. The plan
-       now states the alignment.
-     - Gate monitor (``make checks-gates``), every bench run: stage 3 never
-       holds a count set and a frame entry together, and a count set is in
-       stage 3 exactly three edges after its read; the monitor reports how
-       often a count set reached stage 3 one edge after a LAST (138 times
-       over the twelve runs, 32 in ``errors``). Seen to fail with the stages
-       cut to two (``count stages 110 after reads 010``).
-   * - C2
-     - A count set in the count stages when the link falls or the lane is
-       reset: the trusted count could be updated after its clear, or the
-       core gate close before the clear, and the link rise with extra
-       credits.
-     - medium
-     - None needed: a count is trusted only with the link up, so the clear
-       wins, and the core gate stays open while the link is down (the credit
-       return's term) and while the trusted count is not zero. The plan
-       states it.
-     - Gate monitor, every run: after an edge with the link down the trusted
-       count is zero and no block is returned; bench ``reset_lane`` and
-       ``reset_mix``. Seen to fail with the clear removed (run
-       ``reset_lane``, ``trusted count 7 and 0 returned blocks after an edge
-       with the link down``). Removing only the ingress path's own clear term from
-       the core gate's enable is not seen, since the credit return's term
-       already holds the gate open while the link is down.
-   * - C3
-     - The plan gave no reset for the moved registers; with the lane reset
-       they would drop a queued ``abort`` or ``lost``.
-     - medium
-     - None needed: they keep the core reset they had. A lane reset is a
-       flush for them, as before. The plan states it.
-     - Bench ``reset_core``, ``reset_lane``, ``reset_mix`` on the RTL and on
-       both netlists (sign-off bench); four-state reset simulation on the
-       routed levels.
-   * - C4
-     - An event output register left high when the core gate closes would
-       be counted by the top on every cycle.
-     - medium
-     - None needed: after each pulse the event's gap counter is loaded with
-       three and is a term of the core gate's enable, so the edge that clears
-       the pulse is passed.
-     - Gate monitor, every run: no event output is high on two root edges in
-       a row. Seen to fail with the gap term removed from the enable (run
-       ``errors``, ``event output 00000100 high on two root edges in a
-       row``; the bench failed too).
-   * - C5
-     - The synchronized line-error change must open the core gate, or two
-       errors close together cancel and neither is counted.
-     - medium
-     - None needed: ``line_error`` is a term of the ingress path's core-gate
-       enable.
-     - Gate monitor: ``line_error`` is now one of the core gate's demand
-       bits, so a closed gate on such an edge is an error; bench ``errors``.
-   * - C6
-     - A register below the ingress gate that counts freed blocks as pulses
-       would miss frees that drain while the lane idles, and later frames
-       would end as ``oversize``.
-     - medium
-     - None needed: the crosspoint's write side changes only with a write, a
-       commit or a discard; freed blocks reach it as the read side's held
-       count, a level.
-     - Bench ``workload``, ``traffic`` and ``delayed`` (frames after
-       crosspoints drain while lanes idle; the bench checks every frame and
-       the counters).
-   * - C7
-     - The ingress gate's enable now decodes the FIFO head's kind through
-       the read multiplexer, longer than an OR of registers; the plan gave it
-       no budget.
+   * - D1
+     - After a lane reset in idle the transmitter keeps sending C equal to
+       the old E, so every set is dropped; if nothing else opened the
+       ingress gate, E would never be cleared, and after the link rises a
+       count of zero would return up to 16 blocks too many or count
+       ``lost`` on every trusted count.
+     - high
+     - None needed in the RTL: the ingress gate's enable keeps its term of
+       release 1.3 for E not zero with the link down, so E is cleared on the
+       first edge after the link falls. The plan now lists the enable's
+       terms.
+     - Gate monitor (``make checks-gates``), every run: the ingress gate's
+       demand holds E not zero with the link down, and after an ingress edge
+       with the link down E is zero and no block is returned. Seen to fail
+       with that term removed from the enable (run ``reset_lane``: ``closed
+       on an edge where its group must act (demand 00000010)``; the bench
+       failed too, 20 errors) and with the clear removed (run
+       ``reset_lane``: ``E = 7 and 0 returned blocks after an edge with the
+       link down``).
+   * - D2
+     - A set dropped one to three cycles before the link falls: in release
+       1.3 it met the cleared E at stage 3 and might have counted ``lost``.
      - low
-     - The plan states the path; the kind is qualified by ``fifo_valid``
-       from the synchronized pointer in the same AND.
-     - ``signoff`` gating checks (slack) on the routed partition and top,
+     - None needed: a count is trusted only with the link up, so in release
+       1.3 it changed nothing either. The plan states it.
+     - Bench ``reset_lane`` and ``reset_mix`` (link and counters checked
+       against the bench's model).
+   * - D3
+     - State below the ingress gate that relied on the count sets' openings
+       (the event queue, line errors, a flushed frame's abort, the event
+       pulse's clear) would be late or lost in idle.
+     - medium
+     - None needed: each has its own term in the ingress gate's enable,
+       kept from release 1.3; the plan lists them.
+     - Gate monitor, every run: the ingress gate's demand is built from
+       those registers (a waiting event or gap, a line error, returned
+       blocks, a flushed open frame), and no event output is high on two
+       root edges in a row. Seen to fail with the gap term removed from the
+       enable (run ``errors``: ``closed on an edge where its group must act
+       (demand 00001000)`` and ``event output 01000001 high on two root
+       edges in a row``).
+   * - D4
+     - The FIFO head word, written from the rx side, now reaches a clock
+       gate's enable; when the FIFO is empty it may change at any time.
+     - medium
+     - None needed: the decision reads the word only behind ``fifo_valid``
+       from the synchronized write pointer, as the header's lookup register
+       has always done; the ICG's latch takes its enable only at the clock's
+       rising edge, so a settled masked term cannot open it.
+     - ``signoff`` crossings (the FIFO words as a qualified crossing) on the
+       routed partition, release 1.4.
+   * - D5
+     - The enable path (read pointer, FIFO multiplexer, compare with E, gate)
+       is longer than an OR of registers and has no stated budget.
+     - low
+     - The plan names the path; sign-off times it.
+     - ``signoff`` slack (clock-gating checks) on the routed partition,
        release 1.4.
-   * - C8
-     - The core gate's row and the enable list did not name the stage-3 edge
-       or the flush of an open frame.
+   * - D6
+     - E must change only at the stage-3 edge and by its clear, and every
+       kind of entry but a dropped count set must enter stage 1, or a set
+       dropped just after a frame misses a ``lost``.
      - low
-     - Plan: the ingress gate's enable holds both, and the core gate's
-       enable holds the ingress gate's.
-     - Gate monitor: the ingress gate's probe demands an edge for stage 3
-       and for a flush of an open frame.
-   * - C9
-     - Scan: the core tree's chain grows by the count stages, and shift hold
-       between the two gated groups needs checking.
+     - Holds in the RTL: E has no other writer, and stage 1 takes every
+       read entry but the dropped set.
+     - Gate monitor, every run: three root edges after a dropped set's read
+       E still equals its count unless the link is down. Seen to fail with
+       every count set dropped (run ``errors``: ``a dropped count set of 22
+       would have met E = 20 in stage 3``).
+   * - D7
+     - Only a count set may be dropped; a frame cut by a COUNT must still
+       end as ``code_err``.
      - low
-     - None needed: ``scan_en`` holds both gates open; the plan states the
-       chain's growth.
-     - scripts/scan_shift.py through every chain, and ``signoff`` slack in
+     - Holds: the decision requires the entry's kind to be a count set, and
+       the framer's entries are unchanged.
+     - Bench ``errors`` (a COUNT inside a frame on every lane).
+   * - D8
+     - FIFO entries have no reset, so an unknown head word could make the
+       gate's enable unknown in the four-state reset simulation.
+     - low
+     - None needed: the read is held off by ``fifo_valid``, which the reset
+       clears, and the reset term opens the gate anyway.
+     - scripts/reset_xsim.py (four-state reset simulation) on the routed
+       partition and top, release 1.4.
+   * - D9
+     - Scan: the decision logic in shift and capture.
+     - low
+     - None needed: no register changed clock, and ``scan_en`` holds the
+       gates open in shift as before.
+     - scripts/scan_shift.py through every chain and ``signoff`` slack in
        shift mode, release 1.4.
-   * - C10
-     - A COUNT inside a frame: the core could apply a count set while the
-       frame is still open.
+   * - D10
+     - The link rises up to three cycles sooner after a reset (also after a
+       core reset and after a disabled ring's wait).
+     - holds
+     - Within the interface specification's "Credits and the link", which
+       bounds the rise only from below.
+     - Bench ``reset_core``, ``reset_lane`` and ``reset_mix``.
+   * - D11
+     - A flushed frame's abort event comes up to three cycles sooner.
+     - holds
+     - No latency is specified for it; it is still counted once (D3).
+     - Bench ``reset_lane`` (abort counters against the model).
+   * - D12
+     - The change's claim of no other port difference has no check of its
+       own; the reviewer proposed a sequential equivalence check against
+       release 1.3 with resets held off, or a differential simulation.
      - low
-     - None needed: the framer's order of entries is unchanged, and for the
-       ingress stages a count entry was a bubble before as now.
-     - Bench ``errors`` (a COUNT inside a frame on every lane); gate monitor
-       (never both in stage 3).
-   * - C11
-     - The change came with no test or power figure of its own.
-     - low
-     - Gate monitor probes for the ingress gate and the count stages, an
-       idle judgement that no ingress gate opens, and the idle power of the
-       release.
-     - ``make checks-gates`` (the idle judgement is seen to fail on
-       tests/cases/gate_ingress_open.sv, which leaves the ingress gates
-       open); scripts/idle_power.py in release 1.4.
+     - Not done in release 1.4: the bench's self-checks against its model
+       and the probes above are what was run. Listed as open.
+     - Open.

@@ -404,13 +404,11 @@ that everything below a closed gate, wires and buffers included, stops:
      - Open while
    * - ``rtr_port``
      - ``u_core_gate`` (``clk_core``)
-     - the FIFO read pointer, the ingress path with its own gate (frames
-       only), the count stages, trusted count and event counters, the four
+     - the FIFO read pointer, the ingress path with its own gate, the four
        crosspoints with their read gates, the credit return
      - a FIFO entry waits, the ingress path or a crosspoint holds or moves a
-       word, a count set is in its stages, an event is pending, credits are
-       pending or stepping, the link or count guard is changing, a flush, or
-       the reset
+       word, credits are pending or stepping, the link or count guard is
+       changing, a flush, or the reset
    * - ``rtr_port``
      - ``u_lane_gate`` (``rx_clk``)
      - the framer's frame and count-set assembly, the FIFO write pointer and
@@ -536,39 +534,54 @@ event gate's group 0.006 mW. The free trees built by the ECO's swaps are part
 of the free groups above and take 0.46 mW at the partition, most of it the
 decoder's tree, which must run on every symbol.
 
-Count sets beside the ingress path. A count set's FIFO entry no longer
-enters the ingress stages. It moves through three count stages of its own
-(a valid bit and the 5-bit count each), clocked from the core gate's clock,
-so that it reaches the trusted count in the same cycle as before and in the
-same order with the frames around it. The trusted count, the returned
-blocks and the event counters move to the core gate's clock with it, since
-a count set changes the first two and a lost count is an event. Every term
-that these take from the ingress stages is zero while the ingress gate is
-closed, because that gate stays open for one edge after a frame's entry
-leaves stage 3. The ingress gate now opens for a frame's entry being read
-or in a stage, and for the flush of an open frame; the core gate's enable
-gains the count stages, the events, the returned blocks and the trusted
-count's clear, which the ingress gate's enable held before. In shift mode
-both gates are held open by ``scan_en`` as before, and the moved registers
-join the core tree's chain. Cause: the breakdown above (release 1.3).
+Unchanged count sets dropped at the read. A count set changes nothing when
+its count C equals the trusted count E: M = 0 returns no block, counts no
+``lost`` and leaves E as it is, and a set that is not trusted changes nothing
+either. E changes only at stage 3, by a frame with a good CRC or a trusted
+count set, or by its clear while the link is down. So a count set read while
+no entry is in stages 1 to 3 meets, when it reaches stage 3, the E that it
+sees at the read: an entry read after it reaches stage 3 after it. Such a set
+is now dropped at the FIFO read when C = E, and the ingress gate does not open
+for it. Every other count set goes through the stages as before. An idle
+lane's transmitter sends C = E, so in idle the ingress gate stays closed, and
+the core gate opens only for the read. The decision is made from the FIFO
+head, E and the stages' valid bits, all held still while the ingress gate is
+closed; the ingress gate's enable takes it in place of the plain read. Cause:
+the breakdown above (release 1.3).
 
-The count stages line up with the ingress stages: an entry read at the
-edge ending cycle t is in stage (or count stage) k during cycle t + k, and
-the trusted count takes a frame's term and a count set's term from stage 3
-alone, at the edge ending cycle t + 3. A count set read one cycle after a
-frame's LAST entry is therefore taken one edge after the frame, never at the
-same edge and never before it (design review C1; the gate monitor counts
-this order in every bench run). While the link is down the trusted count
-is cleared ahead of any update, since a count is trusted only with the link
-up, and the core gate stays open until it is zero (C2). The count stages
-are not cleared by a lane reset, as the ingress stages were not: a lane
-reset stops the FIFO reads (flush), and the stages drain. The moved
-registers keep the core reset that they had (C3). The ingress gate's enable
-now decodes the FIFO head's kind through the read multiplexer, qualified by
-``fifo_valid`` from the synchronized pointer, so it is longer than an OR of
-registers; sign-off's gating check times it (C7). The scan chain of the core
-tree gains the count stages, 18 registers less the one stage-3 count bit
-(C9).
+A first form moved the count sets, the trusted count, the returned blocks and
+the event counters onto the core gate's clock, with three count stages of
+their own (commit 00f9fe0). In a trial of it on this outline (runs/
+count_stages_trial) the partition's idle power fell to 1.476 mW, but its
+workload power rose to 13.130 mW, 4.4% over release 1.3's: the core gate's
+own tree grew from 23 to 51 ``sg13g2_buf_16`` to reach the 68 moved
+registers among the ingress path's, where the ingress tree already ran, and
+the two trees together cost 0.42 mW more in the workload. The form above
+keeps every register on the clock that it had in release 1.3.
+
+The ingress gate's enable is unchanged but for the read: it opens for a
+FIFO entry that is taken, for an entry in a stage, for the flush of an open
+frame, while an event waits or spaces its pulses, for a line error, while
+returned blocks wait, while E is not zero with the link down (so E is
+cleared at once when the link falls, whether or not count sets come), and
+during the reset. A count set dropped one to three cycles before the link
+falls would have met a cleared E at stage 3 in release 1.3, but a count is
+trusted only with the link up, so it changed nothing there either. The
+decision reads the FIFO head only behind ``fifo_valid``, from the
+synchronized write pointer, as the header's table lookup always did, so the
+word is settled whenever it can open the gate; sign-off's crossing check
+judges the FIFO words as qualified, and its gating check times the enable
+(design review D4, D5). After a reset the head word is unknown until written,
+but the read is held off by ``fifo_valid`` and the reset term opens the gate
+anyway (D8).
+
+Where the dropped set differs from release 1.3 at a port: the ingress path's
+``idle`` status, which the credit return reads to raise ``rx_linkN`` after a
+flush, no longer goes low for the three cycles that an unchanged count set
+took in the stages, so the link can rise up to three cycles sooner after a
+lane reset; the specification asks only that it rise after the FIFO is empty,
+no frame is held and 8 cycles have passed, which still holds. An abort event
+for a flushed frame can come up to three cycles sooner for the same reason.
 
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
@@ -765,9 +778,9 @@ The RTL is frozen since the partition's final run (run record
 rtr_port_final_53). Its last changes were the clock gates that open during
 reset (design review M10) and the framer's fixed byte-lane index (M11). A
 later RTL change needs a reason from a report, a review or a failing test.
-After release 1.3 the count sets were moved beside the ingress path, for the
-idle breakdown (see "Power and clock gating"), with a design-review round of
-its own.
+After release 1.3 the ingress path drops unchanged count sets at the FIFO
+read, for the idle breakdown (see "Power and clock gating"), with a
+design-review round of its own.
 
 Verification and sign-off
 -------------------------

@@ -2,13 +2,11 @@
 module ingress_ctrl
   import rtr_pkg::*;
 (
-  input  logic                   clk,            // ingress path clock, for frames
-  input  logic                   core_clk,       // core gate's clock, for count sets, credits and events
+  input  logic                   clk,            // ingress path clock
   input  logic                   rst_n,
   input  logic                   flush,          // lane reset still seen on the core side
   output logic                   busy,           // enable of the ingress path clock gate
-  output logic                   active,         // count sets, credits and events: a core gate term
-  output logic                   idle,           // no frame or count set of the lane in the path
+  output logic                   idle,           // no frame of the lane in the path
 
   // RECEIVE FIFO
   input  logic                   fifo_valid,
@@ -45,19 +43,22 @@ module ingress_ctrl
 );
 
   // STAGE 1: FIFO READ AND TABLE ADDRESS
-  // A count set leaves the FIFO into the count stages below, on the core gate's clock, so that the ingress path's
-  // gate stays closed while a lane idles. Frame entries take stages 1 to 3 on the ingress clock.
+  // A count set whose count equals E while no entry is in the stages is read and dropped: it cannot change E,
+  // return a block or count lost, since nothing ahead of it can change E before it reaches stage 3. An idle lane
+  // sends only such sets, so the ingress path's gate stays closed while it idles.
   fifo_entry_t fifo_in;
   fifo_entry_t s1_q;
   logic        s1_valid_q;
   logic        s1_tbl_valid_q;
-  logic        pop_count;
-  logic        pop_frame;
+  logic        stages_empty;
+  logic        count_unchanged;
+  logic        take;
+  logic [4:0]  expected_q;     // E, the transmitter's count as far as the core knows it
 
   assign fifo_in = fifo_entry;
   assign fifo_pop = fifo_valid && !flush;
-  assign pop_count = fifo_pop && fifo_in.kind == ENTRY_COUNT;
-  assign pop_frame = fifo_pop && fifo_in.kind != ENTRY_COUNT;
+  assign count_unchanged = fifo_in.kind == ENTRY_COUNT && fifo_in.data[4:0] == expected_q;
+  assign take = fifo_pop && !(count_unchanged && stages_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,7 +68,7 @@ module ingress_ctrl
       lookup <= 1'b0;
       lookup_addr <= '0;
     end else begin
-      s1_valid_q <= pop_frame;
+      s1_valid_q <= take;
       s1_q <= fifo_in;
       s1_tbl_valid_q <= tbl_valid;
       lookup <= fifo_pop && fifo_in.kind == ENTRY_WORD && fifo_in.info[0];
@@ -142,6 +143,7 @@ module ingress_ctrl
   logic        s3_body_q;
   logic        s3_last_q;
   logic        s3_error_q;
+  logic        s3_count_q;
   logic        s3_last_bytes_q; // LAST entry with frame bytes in its data
   logic        s3_oversize_q;
   logic        s3_tbl_valid_q;
@@ -159,6 +161,7 @@ module ingress_ctrl
       s3_body_q <= 1'b0;
       s3_last_q <= 1'b0;
       s3_error_q <= 1'b0;
+      s3_count_q <= 1'b0;
       s3_last_bytes_q <= 1'b0;
       s3_oversize_q <= 1'b0;
       s3_tbl_valid_q <= 1'b0;
@@ -174,6 +177,7 @@ module ingress_ctrl
       s3_body_q <= s2_valid_q && s2_q.kind == ENTRY_WORD && !s2_q.info[0];
       s3_last_q <= s2_valid_q && s2_q.kind == ENTRY_LAST;
       s3_error_q <= s2_valid_q && s2_q.kind == ENTRY_ERROR;
+      s3_count_q <= s2_valid_q && s2_q.kind == ENTRY_COUNT;
       s3_last_bytes_q <= s2_valid_q && s2_q.kind == ENTRY_LAST && s2_q.info != 3'd0 && s2_q.info != LAST_OVERSIZE;
       s3_oversize_q <= s2_valid_q && s2_q.kind == ENTRY_LAST && s2_q.info == LAST_OVERSIZE;
       s3_tbl_valid_q <= s2_tbl_valid_q;
@@ -262,33 +266,7 @@ module ingress_ctrl
     end
   end
 
-  // COUNT STAGES
-  // A count set takes the three cycles that it took in stages 1 to 3, so counts and frames keep their order and
-  // their cycle at the trusted count below
-  logic [3:1]      count_valid_q;
-  logic [3:1][4:0] count_data_q;
-  logic            s3_count_q;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_valid_q <= '0;
-      count_data_q <= '0;
-    end else begin
-      count_valid_q <= {count_valid_q[2:1], pop_count};
-      count_data_q[3:2] <= count_data_q[2:1];
-      if (pop_count) begin
-        count_data_q[1] <= fifo_in.data[4:0];
-      end
-    end
-  end
-
-  assign s3_count_q = count_valid_q[3];
-
   // TRUSTED COUNTS
-  // On the core gate's clock: a count set changes them while the ingress path's gate is closed. Every term from
-  // the ingress path's registers is zero while that gate is closed, since it stays open for one edge after a frame
-  // entry leaves stage 3.
-  logic [4:0] expected_q;      // E, the transmitter's count as far as the core knows it
   logic       trusted;
   logic [4:0] count_value;
   logic [4:0] missing;         // M
@@ -299,7 +277,7 @@ module ingress_ctrl
   logic [4:0] route_return;
 
   assign trusted = link_up && (good_crc || (s3_count_q && counts_open));
-  assign count_value = s3_count_q ? count_data_q[3] : frame_count_q;
+  assign count_value = s3_count_q ? s3_data_q[4:0] : frame_count_q;
   assign missing = count_value - expected_q;
   assign lost = trusted && missing != 5'd0;
   assign recovered = (lost && missing <= 5'(LANE_CREDITS)) ? missing : 5'd0;
@@ -309,7 +287,7 @@ module ingress_ctrl
   assign base_count = behind ? expected_q : count_value;
   assign route_return = (no_route && link_up) ? 5'(s3_cost_q) : 5'd0;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_q <= '0;
       return_blocks <= '0;
@@ -324,8 +302,7 @@ module ingress_ctrl
   end
 
   // EVENTS
-  // Each event waits in a small counter, so two pulses of one bit are STAT_GAP_CYCLES apart. On the core gate's
-  // clock, as the trusted counts, since a lost count is an event.
+  // Each event waits in a small counter, so two pulses of one bit are STAT_GAP_CYCLES apart.
   logic [NUM_STATS-1:0][1:0] event_add;
   logic [NUM_STATS-1:0][1:0] pending_q;
   logic [NUM_STATS-1:0][1:0] gap_q;
@@ -352,7 +329,7 @@ module ingress_ctrl
     assign fire[b] = pending_q[b] != 2'd0 && gap_q[b] == 2'd0;
     assign total = 3'(pending_q[b]) + 3'(event_add[b]) - 3'(fire[b]);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending_q[b] <= '0;
         gap_q[b] <= '0;
@@ -365,13 +342,13 @@ module ingress_ctrl
     end
   end
 
-  // CLOCK ENABLES AND STATUS
-  // Both gates also run during reset, so the gated registers see their reset in simulation too. The ingress path's
-  // gate opens for frame entries alone; the core gate for everything that moves on core_clk here.
-  assign busy = !rst_n || pop_frame || s1_valid_q || s2_valid_q || s3_valid_q || (flush && frame_active_q);
-  assign active = !rst_n || count_valid_q != '0 || pending_q != '0 || gap_q != '0 || line_error
-               || (!link_up && expected_q != 5'd0) || return_blocks != 5'd0;
-  assign idle = !s1_valid_q && !s2_valid_q && !s3_valid_q && count_valid_q == '0 && !frame_active_q;
+  // CLOCK ENABLE AND STATUS
+  // The gate also runs during reset, so the gated registers see their reset in simulation too
+  assign stages_empty = !s1_valid_q && !s2_valid_q && !s3_valid_q;
+  assign busy = !rst_n || take || s1_valid_q || s2_valid_q || s3_valid_q || (flush && frame_active_q)
+             || pending_q != '0 || gap_q != '0 || line_error || (!link_up && expected_q != 5'd0)
+             || return_blocks != 5'd0;
+  assign idle = !s1_valid_q && !s2_valid_q && !s3_valid_q && !frame_active_q;
 
   // CHECKS
   // A header is handled in stage 3 (written to its crosspoint, or found without a route) within 5 cycles

@@ -229,7 +229,6 @@ module rtr_port
   // INGRESS PATH
   logic        ingress_clk;
   logic        ingress_busy;
-  logic        ingress_active;
   logic        ingress_idle;
   logic        lookup;
   logic [8:0]  lookup_addr;
@@ -256,11 +255,9 @@ module rtr_port
 
   ingress_ctrl u_ingress (
     .clk(ingress_clk),
-    .core_clk(gated_core_clk),
     .rst_n(core_rst_n),
     .flush(flush),
     .busy(ingress_busy),
-    .active(ingress_active),
     .idle(ingress_idle),
     .fifo_valid(fifo_valid),
     .fifo_entry(fifo_entry),
@@ -361,9 +358,9 @@ module rtr_port
 
   // CORE GATE ENABLE
   // A crosspoint's commit and every returned block come from registers that the ingress path's or the
-  // crosspoint's own enable covers, and count sets, line errors and events reach the ingress path's core-clock
-  // term. The FIFO read side clears with the lane reset, which the credit return's enable holds.
-  assign core_active = fifo_valid || ingress_busy || ingress_active || (|xp_active) || credit_active;
+  // crosspoint's own enable covers, and line errors reach the ingress path's. The FIFO read side clears
+  // with the lane reset, which the credit return's enable holds.
+  assign core_active = fifo_valid || ingress_busy || (|xp_active) || credit_active;
 
   // SCAN
   assign scan_out = '0;

@@ -268,6 +268,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 428,681 um2 (52.00%); top 383,655 um2 (33.85% of the band)
+   * - count_stages_trial
+     - rtr_port, 922.56 x 1,474.20 um, commit db74b3f
+     - through the ECO (partial run; its form was replaced)
+     - +0.132 (flow extraction)
+     - 0
+     - +0.100 func (fast)
+     - 0
+     - 0
+     - 430,512 um2 (52.3%)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,

@@ -16,7 +16,7 @@ LARGE_SOURCE = 4_000_000
 ERRORS_SHOWN = 3
 
 GATE_LINE = re.compile(r"^GATE (\S+) open (\d+) of (\d+) root cycles \((\S+)%\)$")
-COUNTS_LINE = re.compile(r"^COUNTS (\S+) (\d+) count sets in stage 3, (\d+) of them one edge after a frame's LAST$")
+COUNTS_LINE = re.compile(r"^COUNTS (\S+) (\d+) count sets read, (\d+) of them dropped$")
 IDLE_LINE = re.compile(r"^IDLE (\S+) open (\d+) of (\d+) cycles \((\S+)%\) in (\d+) bursts, (\d+) count sets$")
 ERROR_LINE = re.compile(r"\bERROR\b|^%Error")
 
@@ -229,12 +229,12 @@ def check(args, work):
             print(f"{result['test']}: {line}")
 
     # COUNT SETS
-    # How often each run put a count set in stage 3 one edge after a frame's LAST entry, the closest the two come
+    # How many count sets each run read, and how many of them were dropped at the read as equal to E
     for result in results:
         if result["counts"]:
             sets = sum(value[0] for value in result["counts"].values())
-            after = sum(value[1] for value in result["counts"].values())
-            print(f"{result['test']}: COUNTS {sets} count sets in stage 3, {after} one edge after a frame's LAST")
+            dropped = sum(value[1] for value in result["counts"].values())
+            print(f"{result['test']}: COUNTS {sets} count sets read, {dropped} dropped")
     return problems
 
 

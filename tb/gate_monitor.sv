@@ -87,24 +87,22 @@ module root_gate_probe #(
                100.0 * total_open / total_cycles);
 endmodule
 
-// COUNT STAGES
-// A count set leaves the FIFO into three count stages on the core gate's clock while frame entries take the
-// ingress stages. Checked at every edge of the core gate's clock: stage 3 never holds a count set and a frame
-// entry together; a count set is in stage 3 exactly three edges after its read; after an edge with the link down
-// the trusted count is zero and no block is returned. Checked at every root edge: each event output is high for
-// one root cycle at a time, since a pulse that the core gate leaves standing is counted again by the top.
-// Reported: how often a count set reached stage 3 one edge after a frame's LAST entry, the closest order that
-// the two can take (design review C1).
-module count_stage_probe #(
+// COUNT SETS
+// A count set equal to the trusted count E, read while no entry is in the ingress stages, is dropped at the FIFO
+// read. Checked at every root edge: E still equals a dropped set's count three root edges after its read, when the
+// set would have reached stage 3, unless the link is down (then no count is trusted); each event output is high for
+// one root cycle at a time, since a pulse that a gate leaves standing is counted again by the top. Checked at every
+// edge of the ingress clock: after an edge with the link down, E is zero and no block is returned. Reported: how
+// many count sets were read and how many of them dropped (design review C1 and C2).
+module count_set_probe #(
   parameter string NAME = ""
 ) (
   input logic       root_clk,
-  input logic       clk,
+  input logic       ingress_clk,
   input logic       rst_n,
-  input logic       pop_count,
-  input logic [3:1] count_valid,
-  input logic       s3_valid,
-  input logic       s3_last,
+  input logic       read_count,
+  input logic       taken,
+  input logic [4:0] count,
   input logic       link_up,
   input logic [4:0] expected,
   input logic [4:0] return_blocks,
@@ -112,52 +110,49 @@ module count_stage_probe #(
 );
   import rtr_tb_pkg::*;
 
-  logic [3:1] reads = '0;
+  logic [4:0] dropped_count [3:1];
+  logic [3:1] dropped = '0;
   bit         link_was_down = 0;
-  bit         last_was_in_stage3 = 0;
-  int         sets = 0;
-  int         after_last = 0;
+  int         reads = 0;
+  int         drops = 0;
   int         reported = 0;
   logic [7:0] events_before = '0;
 
-  always @(posedge clk) begin
-    // The reset clears the stages asynchronously, so the reads before it are forgotten
-    if (!rst_n)
-      reads = '0;
-    if (count_valid[3] && s3_valid && reported < 3) begin
-      reported++;
-      fail($sformatf("%s: a count set and a frame entry in stage 3 together", NAME));
-    end
-    if (count_valid != reads && reported < 3) begin
-      reported++;
-      fail($sformatf("%s: count stages %b after reads %b", NAME, count_valid, reads));
-    end
-    if (link_was_down && (expected != 5'd0 || return_blocks != 5'd0) && reported < 3) begin
-      reported++;
-      fail($sformatf("%s: trusted count %0d and %0d returned blocks after an edge with the link down", NAME,
-                     expected, return_blocks));
-    end
-    if (count_valid[3]) begin
-      sets++;
-      if (last_was_in_stage3)
-        after_last++;
-    end
-    reads = {reads[2:1], pop_count};
-    link_was_down = !link_up;
-    last_was_in_stage3 = s3_valid && s3_last;
-  end
-
   always @(posedge root_clk) begin
+    if (!rst_n)
+      dropped = '0;
+    if (dropped[3] && link_up && expected != dropped_count[3] && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: a dropped count set of %0d would have met E = %0d in stage 3", NAME, dropped_count[3],
+                     expected));
+    end
     if ((stat_event & events_before) != 8'd0 && reported < 3) begin
       reported++;
       fail($sformatf("%s: event output %b high on two root edges in a row", NAME, stat_event & events_before));
     end
     events_before = stat_event;
+    dropped_count[3] = dropped_count[2];
+    dropped_count[2] = dropped_count[1];
+    dropped_count[1] = count;
+    dropped = {dropped[2:1], read_count && !taken};
+    if (read_count) begin
+      reads++;
+      if (!taken)
+        drops++;
+    end
+  end
+
+  always @(posedge ingress_clk) begin
+    if (link_was_down && rst_n && (expected != 5'd0 || return_blocks != 5'd0) && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: E = %0d and %0d returned blocks after an edge with the link down", NAME, expected,
+                     return_blocks));
+    end
+    link_was_down = !link_up;
   end
 
   final
-    $display("COUNTS %s %0d count sets in stage 3, %0d of them one edge after a frame's LAST", NAME, sets,
-             after_last);
+    $display("COUNTS %s %0d count sets read, %0d of them dropped", NAME, reads, drops);
 endmodule
 
 // PARTITION PROBES
@@ -177,14 +172,14 @@ endmodule
     .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
     .demand(|lane_demand``N), \
     .demand_bits(lane_demand``N)); \
-  count_stage_probe #(.NAME($sformatf("u_port%0d.u_ingress", N))) u_count_stages``N ( \
+  count_set_probe #(.NAME($sformatf("u_port%0d.u_ingress", N))) u_count_sets``N ( \
     .root_clk(tb.dut.u_port``N.core_clk), \
-    .clk(tb.dut.u_port``N.gated_core_clk), \
+    .ingress_clk(tb.dut.u_port``N.ingress_clk), \
     .rst_n(tb.dut.u_port``N.core_rst_n), \
-    .pop_count(tb.dut.u_port``N.u_ingress.pop_count), \
-    .count_valid(tb.dut.u_port``N.u_ingress.count_valid_q), \
-    .s3_valid(tb.dut.u_port``N.u_ingress.s3_valid_q), \
-    .s3_last(tb.dut.u_port``N.u_ingress.s3_last_q), \
+    .read_count(tb.dut.u_port``N.fifo_pop && \
+                tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] == rtr_pkg::ENTRY_COUNT), \
+    .taken(tb.dut.u_port``N.u_ingress.take), \
+    .count(tb.dut.u_port``N.fifo_entry[4:0]), \
     .link_up(tb.dut.u_port``N.rx_link), \
     .expected(tb.dut.u_port``N.u_ingress.expected_q), \
     .return_blocks(tb.dut.u_port``N.u_ingress.return_blocks), \
@@ -202,26 +197,31 @@ endmodule
       .scan_mode(tb.scan_mode)); \
   end
 
-// Partition core gate: a FIFO entry waits, the ingress path is busy, a count set is in its stages, a line error
-// comes, an event or returned blocks wait, a crosspoint is written, granted or drives a word, or a reset or flush
-// is on. The terms are read from the registers themselves, not from the enable that the RTL makes of them. Ingress gate (below the core
-// gate): a frame's FIFO entry is read or is in one of the three stages, an open frame is flushed, or the core
-// reset is on; a count set alone does not open it. Lane gate: the decoder holds anything but two idle
-// characters, the framer writes the FIFO, or the rx side is in reset.
+// Partition core gate: a FIFO entry waits, the ingress path is busy, a line error comes, a crosspoint is
+// written, granted or drives a word, or a reset or flush is on. Ingress gate (below the core gate): a FIFO entry is
+// read that is not a count set equal to E with the stages empty, an entry is in one of the three stages, an open
+// frame is flushed, an event, a line error or returned blocks wait, E is to be cleared, or the core reset is on. The
+// terms are read from the registers themselves, not from the enables that the RTL makes of them. Lane gate: the
+// decoder holds anything but two idle characters, the framer writes the FIFO, or the rx side is in reset.
 `define PORT_DEMANDS(N) \
   logic [7:0] core_demand``N; \
   logic [7:0] ingress_demand``N; \
   logic [7:0] lane_demand``N; \
-  assign ingress_demand``N = {2'b00, \
+  logic       stages_empty``N; \
+  assign stages_empty``N = !tb.dut.u_port``N.u_ingress.s1_valid_q && !tb.dut.u_port``N.u_ingress.s2_valid_q && \
+                           !tb.dut.u_port``N.u_ingress.s3_valid_q; \
+  assign ingress_demand``N = {1'b0, \
                               tb.dut.u_port``N.fifo_valid && !tb.dut.u_port``N.flush && \
-                                tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] != rtr_pkg::ENTRY_COUNT, \
-                              tb.dut.u_port``N.u_ingress.s1_valid_q, tb.dut.u_port``N.u_ingress.s2_valid_q, \
-                              tb.dut.u_port``N.u_ingress.s3_valid_q, \
+                                !(tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] == rtr_pkg::ENTRY_COUNT && \
+                                  tb.dut.u_port``N.fifo_entry[4:0] == tb.dut.u_port``N.u_ingress.expected_q && \
+                                  stages_empty``N), \
+                              !stages_empty``N, \
                               tb.dut.u_port``N.flush && tb.dut.u_port``N.u_ingress.frame_active_q, \
+                              tb.dut.u_port``N.u_ingress.pending_q != '0 || tb.dut.u_port``N.u_ingress.gap_q != '0, \
+                              tb.dut.u_port``N.line_error || tb.dut.u_port``N.u_ingress.return_blocks != '0, \
+                              !tb.dut.u_port``N.rx_link && tb.dut.u_port``N.u_ingress.expected_q != '0, \
                               !tb.dut.u_port``N.core_rst_n}; \
-  assign core_demand``N = {tb.dut.u_port``N.line_error || tb.dut.u_port``N.u_ingress.pending_q != '0 || \
-                             tb.dut.u_port``N.u_ingress.gap_q != '0 || tb.dut.u_port``N.u_ingress.return_blocks != '0, \
-                           tb.dut.u_port``N.u_ingress.count_valid_q != '0, tb.dut.u_port``N.fifo_valid, \
+  assign core_demand``N = {tb.dut.u_port``N.line_error, 1'b0, tb.dut.u_port``N.fifo_valid, \
                            tb.dut.u_port``N.ingress_busy, \
                            |tb.dut.u_port``N.xp_write, |tb.dut.u_port``N.xp_gnt, |tb.dut.u_port``N.xp_valid, \
                            !tb.dut.u_port``N.core_rst_n || !tb.dut.u_port``N.lane_core_rst_n || tb.dut.u_port``N.flush}; \

@@ -53,8 +53,7 @@ def test_gate_check_passes_every_bench_run_on_the_rtl(checks):
     for test in ["idle", "workload", "traffic", "ring", "reset_mix"]:
         assert any(line.startswith(f"{test}: PASS") for line in lines), lines
     assert any(line.startswith("idle: IDLE u_port0.u_lane_gate open") for line in lines)
-    assert any(re.match(r"errors: COUNTS \d+ count sets in stage 3, [1-9]\d* one edge after a frame's LAST$", line)
-               for line in lines), lines
+    assert any(re.match(r"idle: COUNTS [1-9]\d* count sets read, [1-9]\d* dropped$", line) for line in lines), lines
 
 
 def test_gate_check_fails_on_a_gate_that_never_closes(checks):
