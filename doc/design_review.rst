@@ -537,6 +537,12 @@ registers themselves, not the enables that the RTL makes of them.
        own; the reviewer proposed a sequential equivalence check against
        release 1.3 with resets held off, or a differential simulation.
      - low
-     - Not done in release 1.4: the bench's self-checks against its model
-       and the probes above are what was run. Listed as open.
-     - Open.
+     - A differential simulation was run (scratch, not kept): the twelve
+       bench runs on this RTL and on the same RTL with release 1.3's ingress
+       path, every partition output compared at each ``clk_core`` cycle.
+       The sequential equivalence check was not run.
+     - Scratch differential simulation: identical outputs in eight runs; in
+       ``table``, ``reset_core``, ``reset_lane`` and ``reset_mix`` the first
+       difference is ``rx_linkN`` rising one to three cycles sooner on a
+       lane (D10), and the other lanes' differences come later (their frames
+       share the outputs); both sides pass the bench in every run.

@@ -530,7 +530,10 @@ power, for count sets alone. At the top with its partitions (9.742 of
 61.334 mW) the four ingress groups take 2.77 mW; the top's own ``clk_core``
 free tree (the trunks to the partitions and the root of each output's gate)
 0.750 mW, its ``clk_cfg`` tree 0.373 mW, its free registers 0.186 mW and the
-event gate's group 0.006 mW. The free trees built by the ECO's swaps are part
+event gate's group 0.006 mW; the top's four output gates, its event gate and
+the register file's access and counter gates pass no edge in the idle run,
+so what the top spends in idle is its free trees and registers, which run
+the partitions' clocks and the divider. The free trees built by the ECO's swaps are part
 of the free groups above and take 0.46 mW at the partition, most of it the
 decoder's tree, which must run on every symbol.
 
