@@ -150,38 +150,55 @@ eco_log "SRAM input drivers made buf_4: $sram_drivers"
 # repair_design then runs once more for the load that the larger inputs put on their drivers (411 fF on one). Only
 # buffers on paths within ECO_FANOUT_SLACK of failing here are changed: all 2,284 of them took 20,000 um2, put the
 # partition over its utilization and loaded their drivers past the capacitance limit (rtr_port_final_54).
-set fanout_drivers 0
-set fanout_skipped 0
-foreach inst [$block getInsts] {
-  if { ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
-    continue
-  }
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set loads 0
-  foreach load [$net getITerms] {
-    if { [$load isInputSignal] } {
-      incr loads
+# The second repair_design can add new single-strength fan-out buffers of its own: in a run of 8dfc457 one of them
+# drove eight loads at 1.02 ns in sign-off on the partition's path into its core gate's enable, which sign-off missed
+# by 0.090 ns at the slow corner where this session's extraction gave +0.43 ns (runs/release_1_4_trial). So the step
+# runs again on what repair_design left, for up to ECO_FANOUT_ROUNDS rounds, until it changes nothing.
+proc eco_fanout_round { round } {
+  set block [ord::get_db_block]
+  set changed 0
+  set skipped 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+      continue
     }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads < 4 } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/X] slack_max]
+    if { $slack eq "INF" || $slack > $::env(ECO_FANOUT_SLACK) } {
+      incr skipped
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+    incr changed
   }
-  if { $loads < 4 } {
-    continue
-  }
-  set slack [get_property [get_pins [$inst getName]/X] slack_max]
-  if { $slack eq "INF" || $slack > $::env(ECO_FANOUT_SLACK) } {
-    incr fanout_skipped
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
-  incr fanout_drivers
+  eco_log "fan-out buffers, round $round: left as they are, with more than $::env(ECO_FANOUT_SLACK) ns of slack: $skipped"
+  eco_log "fan-out buffers, round $round: made buf_4: $changed"
+  return $changed
 }
-eco_log "fan-out buffers left as they are, with more than $::env(ECO_FANOUT_SLACK) ns of slack: $fanout_skipped"
-eco_log "fan-out buffers made buf_4: $fanout_drivers"
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
 
+set fanout_rounds [expr {[info exists ::env(ECO_FANOUT_ROUNDS)] ? $::env(ECO_FANOUT_ROUNDS) : 3}]
+for { set round 0 } { $round < $fanout_rounds } { incr round } {
+  if { [eco_fanout_round $round] == 0 } {
+    break
+  }
+  repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -verbose
+}
+if { $round == $fanout_rounds } {
+  eco_log "fan-out buffers: repair_design may have left new ones after $fanout_rounds rounds"
+}
 
 # HOLD CELLS ON SETUP PATHS
 # A hold cell that an earlier repair put at a source's output delays every branch after it, and a multi-corner
