@@ -150,13 +150,16 @@ eco_log "SRAM input drivers made buf_4: $sram_drivers"
 # repair_design then runs once more for the load that the larger inputs put on their drivers (411 fF on one). Only
 # buffers on paths within ECO_FANOUT_SLACK of failing here are changed: all 2,284 of them took 20,000 um2, put the
 # partition over its utilization and loaded their drivers past the capacitance limit (rtr_port_final_54).
-# The second repair_design can add new single-strength fan-out buffers of its own: in a run of 8dfc457 one of them
-# drove eight loads at 1.02 ns in sign-off on the partition's path into its core gate's enable, which sign-off missed
-# by 0.090 ns at the slow corner where this session's extraction gave +0.43 ns (runs/release_1_4_trial). So the step
-# runs again on what repair_design left, for up to ECO_FANOUT_ROUNDS rounds, until it changes nothing.
+# A fan-out buffer that repair_design added in this session drives nets that the extraction read here does not hold,
+# so its slack here counts no wire: in a run of 8dfc457 one of them, added by the first repair_design, drove eight
+# loads at 1.02 ns in sign-off on the partition's path into its core gate's enable, which sign-off missed by
+# 0.090 ns at the slow corner (runs/release_1_4_trial). Such a buffer becomes a buf_4 whatever its slack here. The
+# step runs again on what the next repair_design leaves, for up to ECO_FANOUT_ROUNDS rounds, until it changes
+# nothing.
 proc eco_fanout_round { round } {
   set block [ord::get_db_block]
   set changed 0
+  set added 0
   set skipped 0
   foreach inst [$block getInsts] {
     if { ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
@@ -176,16 +179,20 @@ proc eco_fanout_round { round } {
     if { $loads < 4 } {
       continue
     }
-    set slack [get_property [get_pins [$inst getName]/X] slack_max]
-    if { $slack eq "INF" || $slack > $::env(ECO_FANOUT_SLACK) } {
-      incr skipped
-      continue
+    if { [dict exists $::before [$inst getName]] } {
+      set slack [get_property [get_pins [$inst getName]/X] slack_max]
+      if { $slack eq "INF" || $slack > $::env(ECO_FANOUT_SLACK) } {
+        incr skipped
+        continue
+      }
+    } else {
+      incr added
     }
     $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
     incr changed
   }
   eco_log "fan-out buffers, round $round: left as they are, with more than $::env(ECO_FANOUT_SLACK) ns of slack: $skipped"
-  eco_log "fan-out buffers, round $round: made buf_4: $changed"
+  eco_log "fan-out buffers, round $round: made buf_4: $changed, of them added by repair_design here: $added"
   return $changed
 }
 
