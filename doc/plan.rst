@@ -799,7 +799,9 @@ skew schedule, hold-buffer area, idle power and utilization.
 
 ECO stages. Each level ends with a scripted ECO on its routed database
 (flow/rtr_port/eco.tcl): load and slew repair, SRAM output and input
-buffers, fan-out buffers made ``buf_4`` on paths within 1.0 ns of failing,
+buffers, fan-out buffers made ``buf_4`` on paths within 1.0 ns of failing
+(and every fan-out buffer that the ECO's own repair added, whose new nets its
+extraction does not hold, runs/release_1_4_trial),
 hold cells bypassed on paths within the setup margin, setup and hold
 repair, then only the new and resized cells legalised and their nets routed
 again. Its database is then extracted in a session of its own and its hold

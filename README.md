@@ -36,6 +36,34 @@ script passes. What is open, with its figure and cause in signoff/pending:
 Release 1.2 (commit 70c9c43), 1.1 (commit e3a5b1e) and 1.0 (commit c506813)
 are recorded in runs/release_1_2, runs/release_1_1 and runs/release_1_0.
 
+### Main since release 1.3 (not yet released)
+
+Main has moved on from release 1.3, and no full run of main's head has been
+made yet, so the figures below are still release 1.3's. What changed:
+
+- **Idle power.** An idle breakdown of release 1.3 (scripts/idle_breakdown.py,
+  plan "Power and clock gating") found a third of the partition's idle power
+  in its ingress gate's tree and registers, opened by count sets. The ingress
+  path now drops a count set equal to its trusted count at the FIFO read, so
+  the gate stays closed in idle; one design-review round (D1 to D12) and the
+  gate monitor's new probes cover it. In the trial run of commit 8dfc457
+  (runs/release_1_4_trial) the partition's idle power was 1.141 of 12.500 mW,
+  9.13% (release 1.3: 2.009 of 12.580 mW). A first form, with count stages on
+  the core gate's clock, was tried and replaced (runs/count_stages_trial:
+  workload power +4.4%).
+- **Outline.** The partition is 922.56 x 1,474.20 um, 1.598:1 at 52%
+  (release 1.3: 930.24 x 1,462.86 um, 1.573:1), and the top's die
+  3,824.64 x 1,807.68 um with a band for its own cells at 38%; the CI
+  floorplan check holds the aspect.
+- **ECO.** The trial's partition missed sign-off slack by 0.090 ns at its
+  core gate's enable, behind a fan-out buffer that the ECO's own repair had
+  added and timed without its wire; the ECO now sizes such buffers up
+  (runs/release_1_4_trial).
+- **Hand-off.** `make handoff RUN=...` also writes a stand-alone SDC per level,
+  mode and corner for the chip's timer, checked port by port against the
+  project's SDC, and fails on an integration guide of another run; the
+  guide's tables are generated from the release (`make doc-integration`).
+
 | Item | State |
 |---|---|
 | Specification, plan, design review | written (doc/); review of the root gates G1 to G7 |
@@ -44,7 +72,7 @@ are recorded in runs/release_1_2, runs/release_1_1 and runs/release_1_0.
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
 | Top | routed, ECO, GDS; sign-off OPEN on levels alone |
-| Hand-off | `make handoff` builds the views (doc/integration.rst) |
+| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
 
 ## Targets and results
 
@@ -66,9 +94,10 @@ otherwise.
 | Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.419 ns, top 0.157 ns |
 | Clock slew (sign-off, typical) | 150 ps | partition 65.5 ps, top 107.8 ps |
 | Partition utilization | 52% within a point | 52.00%; 428,681 um2 of cells in the locked outline |
+| Partition aspect | 1.6:1 within 0.3% | 1.573:1 in release 1.3 (missed); main's outline 1.598:1 (CI floorplan check) |
 | Top utilization | | 33.85% of the band |
 | Hold-buffer area | under 10% | 1.36% partition, 3.87% top |
-| Idle power against full load | 16% | 15.97% partition (2.009 of 12.580 mW), 15.88% top with partitions (9.737 of 61.320 mW) |
+| Idle power against full load | 16% (project target 15%) | 15.97% partition (2.009 of 12.580 mW), 15.88% top with partitions (9.737 of 61.320 mW); main's trial partition 9.13% (1.141 of 12.500 mW, runs/release_1_4_trial) |
 | Static IR drop | 1.5% per level | partition 0.030%, top 0.223% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
@@ -115,5 +144,7 @@ and runs outside CI.
 
 The RTL was frozen after design review M10 and M11. The root clock gates
 changed it since, for the reason the idle-power report gives (plan, "Power and
-clock gating"), after a review of the changed plan (design review G1 to G7);
-any further change needs such a reason too.
+clock gating"), after a review of the changed plan (design review G1 to G7),
+and so did the dropped count sets, for the idle breakdown of release 1.3,
+after a review of their own (D1 to D12); any further change needs such a
+reason too.
