@@ -61,3 +61,31 @@ added the rounds alone, which changed nothing: round 1 made no buffer
 The run was stopped during the top's ECO, when the fix was ready; the
 top's routed database before its ECO had no global-route overflow (Metal3
 45.9%, Metal5 32.5% on the 268.38 um band).
+
+Check of the fix on the trial's partition: the trial's partition build
+folder copied to a folder of its own, and ``make rtr_port-eco-timing
+rtr_port-abstract`` run there on commit 22bb6ec, so that only the ECO and the
+views were made again (synthesis to the final stage up to date by content).
+The ECO made the 14 fan-out buffers of its own repair ``buf_4``:
+
+.. code-block:: text
+
+   eco: fan-out buffers, round 0: left as they are, with more than 1.0 ns of slack: 2236
+   eco: fan-out buffers, round 0: made buf_4: 48, of them added by repair_design here: 14
+   eco: fan-out buffers, round 1: made buf_4: 0, of them added by repair_design here: 0
+
+Flow's extraction after it: setup +0.177 ns (slow), hold +0.100 ns (fast).
+Sign-off of that partition, ``signoff run signoff/rtr_port.toml -j 6 --only
+slack,clocks,electrical,parasitics,corners,routing,antenna,drc,lvs,equiv``
+with an output folder of its own (12 min): all ten pass.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 35 s
+   figures: wire_length_um=1.32e+06 period_ns=8.333 setup_slack_ns=0.022601 hold_slack_ns=0.079425
+
+The worst setup path is now the grant loop, ``xp_gnt[1]`` to
+``g_xp[1].u_xp.xp_req`` at +0.023 ns (slow; release 1.3's partition had
++0.109 ns); the core gate's enable no longer appears among the worst. This
+is not a release: the partition was not laid out from its sources in this
+folder, and the top was not run on it by the time of this record.
