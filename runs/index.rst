@@ -277,6 +277,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0
      - 430,512 um2 (52.3%)
+   * - release_1_4_trial
+     - rtr_port and rtr_top, commit 8dfc457; the partition's ECO again on 22bb6ec
+     - partition through sign-off (slack missed, then fixed); top through routing
+     - -0.090 partition (sign-off), +0.023 after the fix
+     - 0
+     - +0.079 partition (sign-off, after the fix)
+     - 0 (top: Metal3 45.9%)
+     - 0 (partition)
+     - 427,952 um2 (52.0%)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,

@@ -1,6 +1,13 @@
 Release 1.4 trial: the partition's core-gate enable in sign-off
 ===============================================================
 
+.. image:: release_1_4_trial_port.png
+
+.. image:: release_1_4_trial_top.png
+
+The partition after the fix's ECO (below), and the top's routed database
+before its ECO, on the 3,824.64 x 1,807.68 um die.
+
 ``make signoff SIGNOFF_FLAGS=--record`` of commit 8dfc457 (unchanged count
 sets dropped at the FIFO read, the 922.56 x 1,474.20 um outline), in a
 checkout of its own with an empty build folder and an empty HOME, from
