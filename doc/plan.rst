@@ -554,8 +554,8 @@ the breakdown above (release 1.3).
 
 A first form moved the count sets, the trusted count, the returned blocks and
 the event counters onto the core gate's clock, with three count stages of
-their own (commit 00f9fe0). In a trial of it on this outline (runs/
-count_stages_trial) the partition's idle power fell to 1.476 mW, but its
+their own (commit 00f9fe0). In a trial of it on this outline
+(runs/count_stages_trial) the partition's idle power fell to 1.476 mW, but its
 workload power rose to 13.130 mW, 4.4% over release 1.3's: the core gate's
 own tree grew from 23 to 51 ``sg13g2_buf_16`` to reach the 68 moved
 registers among the ingress path's, where the ingress tree already ran, and
@@ -585,6 +585,12 @@ took in the stages, so the link can rise up to three cycles sooner after a
 lane reset; the specification asks only that it rise after the FIFO is empty,
 no frame is held and 8 cycles have passed, which still holds. An abort event
 for a flushed frame can come up to three cycles sooner for the same reason.
+
+Measured on the partition of the trial run of commit 8dfc457
+(runs/release_1_4_trial; scripts/idle_power.py, same method): idle 1.141 mW
+against 12.500 mW in the workload, 9.13%, from 2.009 of 12.580 mW (15.97%) in release
+1.3; the idle power fell by 43% and the workload's by 0.6%. The top with its
+partitions was not measured in that run.
 
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
