@@ -96,3 +96,16 @@ The worst setup path is now the grant loop, ``xp_gnt[1]`` to
 +0.109 ns); the core gate's enable no longer appears among the worst. This
 is not a release: the partition was not laid out from its sources in this
 folder, and the top was not run on it by the time of this record.
+
+In the same folder ``make signoff`` then built the top on the fixed
+partition's views. Its ECO session's own summary (slow corner, the ECO's
+parasitics, eco.rpt):
+
+.. code-block:: text
+
+   before  setup_worst_ns -0.042 setup_violations 2 hold_worst_ns 0.334 hold_violations 0 max_cap_violations 0 max_slew_violations 0
+   after   setup_worst_ns 0.443 setup_violations 0 hold_worst_ns 0.334 hold_violations 0 max_cap_violations 0 max_slew_violations 0
+
+The run was stopped there, at the end of the working session, before the
+top's shift-mode hold repair, its views and sign-off; the top on the new die
+has no sign-off figure yet.
