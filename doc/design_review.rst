@@ -409,7 +409,7 @@ Unchanged count sets dropped at the read
 
 The idle-power change after release 1.3 (plan, "Power and clock gating")
 went to a fresh reviewer with no part in it, who had only the plan and the
-interface specification and worked the cases named in the change's brief: a
+interface specification and worked the cases that the change called for: a
 count set's path to the trusted count against the guard, the ingress gate
 opening before a SOF that follows a count set, scan, and each reset alone.
 The reviewer read no RTL; each finding was then checked against the RTL.
