@@ -261,10 +261,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["rtr_port", "rtr_top"], default="rtr_port")
     parser.add_argument("--work", help="scripts/idle_power.py's work folder (default: build/checks_sim/power_LEVEL)")
-    parser.add_argument("--run", required=True, help="the run record that the figures belong to")
+    parser.add_argument("--run", help="the run record that the figures belong to")
     parser.add_argument("--out", help="write the tables here as JSON too")
     parser.add_argument("--timeout", type=int, default=2400)
+    parser.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="write a before-and-after table of two runs' --out files as reStructuredText, and run "
+                             "nothing else")
     args = parser.parse_args()
+    if args.compare:
+        try:
+            compare(*args.compare)
+        except CheckError as error:
+            print(f"error: {error}", file=sys.stderr)
+            print("FAIL", file=sys.stderr)
+            return 1
+        return 0
+    if not args.run:
+        parser.error("--run is required")
     work = Path(args.work or ROOT / "build" / "checks_sim" / f"power_{args.level}").absolute()
     try:
         report(args, work)
@@ -361,12 +374,92 @@ def report(args, work):
         raise CheckError("a root gate's clock never rises in the idle dump, so the dump is not the idle run's")
     if args.out:
         Path(args.out).write_text(json.dumps({
-            "run": args.run, "level": args.level,
+            "generator": "scripts/idle_breakdown.py --out", "run": args.run, "level": args.level,
             "tables": {test: {"total": tables[test]["total"],
                               "groups": [[group, kind, power] for (group, kind), power in
                                          tables[test]["groups"].items()],
                               "units": tables[test]["units"]} for test in TESTS},
             "openings": openings}, indent=1))
+
+
+# BEFORE AND AFTER
+# Two runs' --out files of one level side by side. Groups that differ only in a FIFO entry's or a crosspoint's
+# index are summed into one row, and groups under COMPARE_FLOOR mW in both runs and both tests into a last row, so
+# that every column still adds up to the run's total.
+COMPARE_FLOOR = 0.02
+
+
+def load_breakdown(path):
+    try:
+        data = json.loads(Path(path).read_text())
+        tables = {test: data["tables"][test] for test in TESTS}
+        return data["run"], data["level"], tables, data["openings"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path} is not a breakdown written by --out: {error}")
+
+
+def folded_groups(table):
+    groups = defaultdict(float)
+    for group, kind, power in table["groups"]:
+        name = re.sub(r"g_entry\[\d+\]", "g_entry[*]", group)
+        name = re.sub(r"g_xp\[\d+\]", "g_xp[*]", name)
+        groups[(name, kind)] += power
+    return groups
+
+
+def run_label(run):
+    match = re.fullmatch(r"release_(\d+)_(\d+)", run)
+    return f"release {match.group(1)}.{match.group(2)}" if match else run
+
+
+def compare(before_path, after_path):
+    runs, levels, tables, openings = zip(*(load_breakdown(path) for path in (before_path, after_path)))
+    if levels[0] != levels[1]:
+        raise CheckError(f"the two files are of different levels: {levels[0]} and {levels[1]}")
+    groups = {(run, test): folded_groups(table[test]) for run, table in zip(runs, tables) for test in TESTS}
+    keys = set().union(*(set(table) for table in groups.values()))
+    shown = sorted((key for key in keys if max(table.get(key, 0.0) for table in groups.values()) >= COMPARE_FLOOR),
+                   key=lambda key: -max(groups[(runs[0], "idle")].get(key, 0.0), groups[(runs[1], "idle")].get(key, 0.0)))
+    columns = [(run, test) for test in TESTS for run in runs]
+    print(f".. Written by scripts/idle_breakdown.py --compare from {Path(before_path).name} and "
+          f"{Path(after_path).name}.")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Group (clock port / gates passed)")
+    print("     - Kind")
+    for run, test in columns:
+        print(f"     - {test.capitalize()}, {run_label(run)} (mW)")
+    rows = [(group or "(data logic)", kind, [groups[column].get((group, kind), 0.0) for column in columns])
+            for group, kind in shown]
+    rest = [sum(power for key, power in groups[column].items() if key not in shown) for column in columns]
+    rows.append((f"groups under {COMPARE_FLOOR} mW in both runs", "", rest))
+    totals = [table[test]["total"] for test in TESTS for table in tables]
+    for index, column in enumerate(columns):
+        if abs(sum(row[2][index] for row in rows) - totals[index]) > 0.0005:
+            raise CheckError(f"the rows of {column} do not add up to its total {totals[index]:.3f} mW")
+    rows.append(("**Total**", "", totals))
+    for name, kind, powers in rows:
+        print(f"   * - {name}")
+        print(f"     - {kind}")
+        for power in powers:
+            print(f"     - {power:.3f}")
+    print()
+    print("Root gate openings in the idle run (rising edges out / in):")
+    print()
+    names = sorted(set(openings[0]) & set(openings[1]))
+    if not names:
+        raise CheckError("the two files share no clock gate")
+    for name in names:
+        if "g_entry" in name or "g_xp" in name:
+            continue
+        cells = []
+        for run, table in zip(runs, openings):
+            out, ticks = table[name]
+            share = f"{100.0 * out / ticks:.2f}%" if ticks else "its clock is stopped above it"
+            cells.append(f"{run_label(run)} {out} / {ticks} ({share})")
+        print(f"- ``{name}``: " + "; ".join(cells))
 
 
 if __name__ == "__main__":
