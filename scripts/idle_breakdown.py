@@ -398,13 +398,23 @@ def load_breakdown(path):
         raise CheckError(f"{path} is not a breakdown written by --out: {error}")
 
 
+def folded(name):
+    return re.sub(r"(g_entry|g_xp|g_dest|g_count_gate)\[\d+\]", r"\1[*]", name)
+
+
 def folded_groups(table):
     groups = defaultdict(float)
     for group, kind, power in table["groups"]:
-        name = re.sub(r"g_entry\[\d+\]", "g_entry[*]", group)
-        name = re.sub(r"g_xp\[\d+\]", "g_xp[*]", name)
-        groups[(name, kind)] += power
+        groups[(folded(group), kind)] += power
     return groups
+
+
+def folded_openings(openings):
+    folded_table = defaultdict(lambda: [0, 0])
+    for name, (out, ticks) in openings.items():
+        folded_table[folded(name)][0] += out
+        folded_table[folded(name)][1] += ticks
+    return folded_table
 
 
 def run_label(run):
@@ -446,21 +456,22 @@ def compare(before_path, after_path):
         for power in powers:
             print(f"     - {power:.3f}")
     print()
-    print("Root gate openings in the idle run (rising edges out / in):")
+    print("Gate openings in the idle run, rising edges out / in, summed over the instances of a gate that differ only "
+          "in an index; gates whose clock is stopped above them in both runs are left out:")
     print()
-    names = sorted(set(openings[0]) & set(openings[1]))
+    tables = [folded_openings(table) for table in openings]
+    names = sorted(set(tables[0]) & set(tables[1]))
     if not names:
         raise CheckError("the two files share no clock gate")
     for name in names:
-        if "g_entry" in name or "g_xp" in name:
+        if tables[0][name][1] == 0 and tables[1][name][1] == 0:
             continue
         cells = []
-        for run, table in zip(runs, openings):
+        for run, table in zip(runs, tables):
             out, ticks = table[name]
             share = f"{100.0 * out / ticks:.2f}%" if ticks else "its clock is stopped above it"
             cells.append(f"{run_label(run)} {out} / {ticks} ({share})")
         print(f"- ``{name}``: " + "; ".join(cells))
-
 
 if __name__ == "__main__":
     sys.exit(main())
