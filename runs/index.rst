@@ -286,6 +286,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0 (top: Metal3 45.9%)
      - 0 (partition)
      - 427,952 um2 (52.0%)
+   * - release_1_4
+     - rtr_port and rtr_top from their sources, commit 276c454
+     - every stage, sign-off of both levels, own scripts, hand-off
+     - +0.023 partition, +0.282 top (sign-off); flat +0.277
+     - 0
+     - +0.079 partition func and shift (fast), +0.120 top shift (fast); flat func hold +0.079; 1.24% and 4.44% hold buffers
+     - 0
+     - 0 at both levels
+     - 428,080 um2 (51.98%); top 386,754 um2 (38.27% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -302,5 +311,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_3); signoff's record check compares later runs'
+(last by run record release_1_4); signoff's record check compares later runs'
 main figures with it.
