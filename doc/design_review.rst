@@ -479,14 +479,14 @@ registers themselves, not the enables that the RTL makes of them.
        has always done; the ICG's latch takes its enable only at the clock's
        rising edge, so a settled masked term cannot open it.
      - ``signoff`` crossings (the FIFO words as a qualified crossing) on the
-       routed partition, release 1.4.
+       routed partition: passes in run record ``release_1_4``.
    * - D5
      - The enable path (read pointer, FIFO multiplexer, compare with E, gate)
        is longer than an OR of registers and has no stated budget.
      - low
      - The plan names the path; sign-off times it.
-     - ``signoff`` slack (clock-gating checks) on the routed partition,
-       release 1.4.
+     - ``signoff`` slack (clock-gating checks) on the routed partition:
+       passes in run record ``release_1_4``.
    * - D6
      - E must change only at the stage-3 edge and by its clear, and every
        kind of entry but a dropped count set must enter stage 1, or a set
@@ -512,14 +512,14 @@ registers themselves, not the enables that the RTL makes of them.
      - None needed: the read is held off by ``fifo_valid``, which the reset
        clears, and the reset term opens the gate anyway.
      - scripts/reset_xsim.py (four-state reset simulation) on the routed
-       partition and top, release 1.4.
+       partition and top: passes in run record ``release_1_4``.
    * - D9
      - Scan: the decision logic in shift and capture.
      - low
      - None needed: no register changed clock, and ``scan_en`` holds the
        gates open in shift as before.
      - scripts/scan_shift.py through every chain and ``signoff`` slack in
-       shift mode, release 1.4.
+       shift mode: both pass in run record ``release_1_4``.
    * - D10
      - The link rises up to three cycles sooner after a reset (also after a
        core reset and after a disabled ring's wait).

@@ -349,7 +349,8 @@ Power and clock gating
 Idle means every lane sends idle characters, with the count sets that the
 transmitter puts between them. The idle run of the bench gives the activity
 for the idle power figure, which must be at most 16% of the workload's
-standard-cell power. Both are measured by scripts/idle_power.py on the routed
+standard-cell power by the specification; scripts/idle_power.py holds 15%
+since release 1.4, for a margin. Both are measured by scripts/idle_power.py on the routed
 level with its own extracted parasitics (the flow's 6_final.spef), the typical
 Liberty (1.20 V, 25 C), and the bench's idle and workload runs replayed on the
 final netlist, over the same windows at both levels.
@@ -590,7 +591,12 @@ Measured on the partition of the trial run of commit 8dfc457
 (runs/release_1_4_trial; scripts/idle_power.py, same method): idle 1.141 mW
 against 12.500 mW in the workload, 9.13%, from 2.009 of 12.580 mW (15.97%) in release
 1.3; the idle power fell by 43% and the workload's by 0.6%. The top with its
-partitions was not measured in that run.
+partitions was not measured in that run. In release 1.4 (runs/release_1_4,
+same method) the partition draws 1.141 of 12.510 mW, 9.12%, and the top with
+its partitions 6.457 of 61.110 mW, 10.57% (release 1.3: 9.737 of 61.320 mW,
+15.88%). The run record's before-and-after tables by group show the ingress
+group at 0.001 mW in idle, and one item that grew: the top's own clk_core
+free tree, 0.750 to 0.935 mW, with 64 cells against 50 on the new band.
 
 Timing of the gates. In a partition the root mux joins its one gate among
 the gate's sinks; at the top the gates join the core root mux. Each root gate
@@ -697,8 +703,8 @@ at RTL freeze and then locked as a die-area goal.
 On the wider die the top's regular TopMetal1 straps, at a 75.6 um pitch, fell
 on two channels' own VDD and VSS pair and the grid generator dropped one net
 there (run record of the top's placement on the wider die). They now come
-twelve to a partition pitch (79.6 um), so each channel lies midway between two
-of them. The routed partition on the 930 um outline has 50.92% utilization on
+twelve to a partition pitch (79.6 um; 78.96 um on release 1.4's outline), so
+each channel lies midway between two of them. The routed partition on the 930 um outline has 50.92% utilization on
 its final database (run record of the final partition).
 
 Later the routed cells came to 428,186 um2, 50.45% (runs/rtr_port_final_56).

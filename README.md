@@ -11,13 +11,13 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions, release 1.3](runs/release_1_3_top.png)
+![Routed top with its four partitions, release 1.4](runs/release_1_4_top.png)
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 is commit 5fdd5a2. Its figures below come from one `make signoff`
+Release 1.4 is commit 276c454. Its figures below come from one `make signoff`
 in a checkout of its own with an empty build folder, run once from start to
-end in 2 h 43 min, and from `make handoff` in that checkout (runs/release_1_3).
+end in 3 h 1 min, and from `make handoff` in that checkout (runs/release_1_4).
 The design is **not signed off**:
 
 ```
@@ -33,36 +33,34 @@ script passes. What is open, with its figure and cause in signoff/pending:
   survivors shows at the ports under traffic and clocks that the
   specification allows (the same five since release 1.0).
 
-Release 1.2 (commit 70c9c43), 1.1 (commit e3a5b1e) and 1.0 (commit c506813)
-are recorded in runs/release_1_2, runs/release_1_1 and runs/release_1_0.
+Against release 1.3 (commit 5fdd5a2, runs/release_1_3):
 
-### Main since release 1.3 (not yet released)
-
-Main has moved on from release 1.3, and no full run of main's head has been
-made yet, so the figures below are still release 1.3's. What changed:
-
+- **Outline.** The partition is 922.56 x 1,474.20 um, 1.598:1 at 51.98%
+  (release 1.3: 930.24 x 1,462.86 um, 1.573:1), and the top's die
+  3,824.64 x 1,807.68 um with a band for its own cells at 38.27%; the CI
+  floorplan check holds the aspect.
 - **Idle power.** An idle breakdown of release 1.3 (scripts/idle_breakdown.py,
   plan "Power and clock gating") found a third of the partition's idle power
   in its ingress gate's tree and registers, opened by count sets. The ingress
   path now drops a count set equal to its trusted count at the FIFO read, so
   the gate stays closed in idle; one design-review round (D1 to D12) and the
-  gate monitor's new probes cover it. In the trial run of commit 8dfc457
-  (runs/release_1_4_trial) the partition's idle power was 1.141 of 12.500 mW,
-  9.13% (release 1.3: 2.009 of 12.580 mW). A first form, with count stages on
-  the core gate's clock, was tried and replaced (runs/count_stages_trial:
-  workload power +4.4%).
-- **Outline.** The partition is 922.56 x 1,474.20 um, 1.598:1 at 52%
-  (release 1.3: 930.24 x 1,462.86 um, 1.573:1), and the top's die
-  3,824.64 x 1,807.68 um with a band for its own cells at 38%; the CI
-  floorplan check holds the aspect.
-- **ECO.** The trial's partition missed sign-off slack by 0.090 ns at its
-  core gate's enable, behind a fan-out buffer that the ECO's own repair had
-  added and timed without its wire; the ECO now sizes such buffers up
-  (runs/release_1_4_trial).
+  gate monitor's probes cover it. Idle power is 9.12% of the workload's at
+  the partition (1.141 of 12.510 mW; release 1.3 15.97%) and 10.57% at the
+  top with its partitions (6.457 of 61.110 mW; release 1.3 15.88%).
+- **ECO.** Fan-out buffers that the ECO's own repair adds are sized up, since
+  the ECO times them without their wire (runs/release_1_4_trial).
 - **Hand-off.** `make handoff RUN=...` also writes a stand-alone SDC per level,
   mode and corner for the chip's timer, checked port by port against the
-  project's SDC, and fails on an integration guide of another run; the
-  guide's tables are generated from the release (`make doc-integration`).
+  project's SDC (0.000 ps largest difference), and fails on an integration
+  guide of another run; the guide's tables are generated from the release
+  (`make doc-integration`).
+
+Margins that fell against release 1.3, all within their limits, are listed
+at the end of runs/release_1_4.
+
+Release 1.3 (commit 5fdd5a2), 1.2 (commit 70c9c43), 1.1 (commit e3a5b1e) and
+1.0 (commit c506813) are recorded in runs/release_1_3, runs/release_1_2,
+runs/release_1_1 and runs/release_1_0.
 
 | Item | State |
 |---|---|
@@ -76,32 +74,35 @@ made yet, so the figures below are still release 1.3's. What changed:
 
 ## Targets and results
 
-All figures are from runs/release_1_3 (commit 5fdd5a2) unless the row says
-otherwise.
+All figures are from runs/release_1_4 (commit 276c454).
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
-| Setup, partition, sign-off | 0 | +0.109 ns func (slow), +17.232 ns shift |
-| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.062 ns shift (slow) |
-| Setup, top, sign-off | 0 | +0.363 ns func (slow), +0.403 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.081 ns func (fast), +0.129 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.363 ns (slow), func hold +0.079 ns (fast), shift setup +15.11 ns, shift hold +0.060 ns (slow) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.471 ns (slow); mean 4.006 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.468 ns (slow), 0.316 ns (typical), 0.224 ns (fast), flat; partition alone 0.448 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.191 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.115 ns (slow), 0.060 ns (typical), 0.060 ns (fast), flat; partition alone 0.100 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.419 ns, top 0.157 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 65.5 ps, top 107.8 ps |
-| Partition utilization | 52% within a point | 52.00%; 428,681 um2 of cells in the locked outline |
-| Partition aspect | 1.6:1 within 0.3% | 1.573:1 in release 1.3 (missed); main's outline 1.598:1 (CI floorplan check) |
-| Top utilization | | 33.85% of the band |
-| Hold-buffer area | under 10% | 1.36% partition, 3.87% top |
-| Idle power against full load | 16% (project target 15%) | 15.97% partition (2.009 of 12.580 mW), 15.88% top with partitions (9.737 of 61.320 mW); main's trial partition 9.13% (1.141 of 12.500 mW, runs/release_1_4_trial) |
-| Static IR drop | 1.5% per level | partition 0.030%, top 0.223% |
-| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
+| Setup, partition, sign-off | 0 | +0.023 ns func (slow), +16.805 ns shift |
+| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.079 ns shift (fast) |
+| Setup, top, sign-off | 0 | +0.282 ns func (slow), +0.866 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.129 ns func (fast), +0.120 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.277 ns (slow), func hold +0.079 ns (fast), shift setup +15.28 ns, shift hold +0.070 ns (slow) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.641 ns (slow); mean 4.161 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.518 ns (slow), 0.348 ns (typical), 0.259 ns (fast), flat; partition alone 0.472 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.238 ns |
+| Scheduled sinks against plan | 0.15 ns | 0.130 ns (slow), 0.090 ns (typical), 0.063 ns (fast), flat; partition alone 0.085 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.405 ns, top 0.125 ns |
+| Clock slew (sign-off, typical) | 150 ps | partition 93.6 ps, top 130.7 ps |
+| Partition utilization | 52% within a point | 51.98%; 428,080 um2 of cells |
+| Partition aspect | 1.6:1 within 0.3% | 922.56 x 1,474.20 um, 1.598:1 (-0.13%) |
+| Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,913,725 um2 |
+| Top utilization | | 38.27% of the band |
+| Hold-buffer area | under 10% | 1.24% partition, 4.44% top |
+| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.57% top with partitions (6.457 of 61.110 mW) |
+| Idle power, mW, against release 1.3 | below 2.009 / 9.737 | 1.141 / 6.457 (partition / top with partitions) |
+| Workload power, mW, against release 1.3 | at most +2% (12.832 / 62.546) | 12.510 / 61.110 |
+| Static IR drop | 1.5% per level | partition 0.034%, top 0.227% |
+| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 (27 in the `--release` run; runs/release_1_4) |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
+| Root gates (`make checks-gates`) | monitor passes | pass; idle: ingress gate closed, core gate open 4.17% |
 
 ## Layout of the repository
 
