@@ -671,6 +671,13 @@ doc-integration RUN=release_1_4`` with its prose brought to this run, and the
 row that ``--record`` wrote; both are committed with this record, with
 doc/skew_schedule.rst from ``make doc-schedule RUN=release_1_4``.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME: passed in 9 min 51 s at the
+release commit 276c454, and in 9 min 27 s at commit 63a4e8b, which adds this
+record's documents and the test of ``idle_breakdown.py --compare``.
+
 Against release 1.3
 -------------------
 
