@@ -18,6 +18,7 @@ COLOURS = {
     "tie": (150, 150, 60),
     "port": (200, 0, 160),
     "strap": (190, 150, 190),
+    "spare": (0, 0, 0),
 }
 
 
@@ -104,6 +105,20 @@ def main():
             continue
         box = inst.getBBox()
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLOURS[cell_kind(master.getName())])
+
+    # SPARE CLUSTERS
+    # Each cluster is framed, since its cells are too small to see at the picture's scale
+    clusters = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_c") and inst.isPlaced():
+            box = inst.getBBox()
+            cluster = clusters.setdefault(name.split("_")[1], [box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+            cluster[:] = [min(cluster[0], box.xMin()), min(cluster[1], box.yMin()),
+                          max(cluster[2], box.xMax()), max(cluster[3], box.yMax())]
+    for x0, y0, x1, y1 in clusters.values():
+        fill(x0, y0, x1, y1, COLOURS["spare"])
+        fill(x0 - 4 * scale, y0 - 4 * scale, x1 + 4 * scale, y1 + 4 * scale, COLOURS["spare"], outline=True)
 
     # PORTS
     for bterm in block.getBTerms():

@@ -51,6 +51,11 @@ export SLEW_MARGIN = 20
 # The density follows the cells' own lower bound, so it tracks the RTL as it grows
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/global_place.tcl
+# Spare clusters on a 250 um grid, each register within 270 um of one, and those of the ingress control and the lane
+# framer within 150 um (see the implementation plan, Spare cells)
+export SPARE_PITCH = 250
+export SPARE_REACH = 270
+export SPARE_DENSE = 150 u_ingress. u_framer.
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/detail_place.tcl
 # The improvement pass after legalization leaves cells off the rows along the SRAM tie columns (DPL-0004, DPL-0006)
 export ENABLE_DPO = 0

@@ -89,5 +89,9 @@ dict for {name net} $shared {
 }
 utl::info FLW 931 "write data: $split buffers at the channel mouths"
 
+# SPARE CELLS
+source $::env(COMMON_FLOW)/spares.tcl
+spare_clusters $::env(SPARE_PITCH) $::env(SPARE_REACH) [list $::env(SPARE_DENSE)]
+
 # SUPPLIES OF NEW CELLS
 global_connect

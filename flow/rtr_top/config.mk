@@ -51,10 +51,10 @@ export SYNTH_REPEATABLE_BUILD = 1
 export PRE_FLOORPLAN_TCL = $(BLOCK_FLOW)/setup.tcl
 # Scan twins go in before the power grid, since scan replacement crashes once the grid stands
 export POST_FLOORPLAN_TCL = $(BLOCK_FLOW)/scan_flops.tcl
-# Four partitions 24.96 um apart with 29.76 um margins, and a band of 71 rows over them, sized for the top's own
-# cells at 38% (see the implementation plan, Floorplan)
-export DIE_AREA = 0 0 3824.64 1807.68
-export CORE_AREA = 29.76 30.24 3794.88 1780.38
+# Four partitions 24.96 um apart with 29.76 um margins, and a band of 73 rows over them, sized for the top's own
+# cells and spares at 38% (see the implementation plan, Floorplan)
+export DIE_AREA = 0 0 3824.64 1815.24
+export CORE_AREA = 29.76 30.24 3794.88 1787.94
 export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -73,6 +73,11 @@ export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_FLOW)/scan_chains.tcl
+# Spare clusters on a 300 um grid, each register within 320 um of one, and those of the register block and the four
+# output stages within 200 um (see the implementation plan, Spare cells)
+export SPARE_PITCH = 300
+export SPARE_REACH = 320
+export SPARE_DENSE = 200 u_regs. g_dest[0].u_stage. g_dest[1].u_stage. g_dest[2].u_stage. g_dest[3].u_stage.
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/channels.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_FLOW)/unfence.tcl
 
