@@ -786,6 +786,97 @@ which the first tree broke (0.689 ns). They are now planned +0.35 ns late,
 which the grant loop meets once the antenna diodes stand beside their loads
 (design review M8).
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells, so that a fix found after the base
+layers are made (a register bit, an inverted enable, a missing term) can be
+made in metal alone. The mix follows the fixes that this design is likely to
+need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - For
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register bit, the design's own scan flop with its active-low
+       asynchronous reset, so that a fixed bit resets like its neighbours
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - a missing or wrong term
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted enable or reset
+   * - ``sg13g2_a21o_1``
+     - 1
+     - an AND-OR, the shape of a qualified enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a selection, or a register's hold path
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a parity term of the CRC-16 check or the SEC-DED encoder
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive for a fix that adds load to a long net
+   * - ``sg13g2_tielo``
+     - 3
+     - the cluster's own ties, at most eight inputs each (the Liberty fan-out
+       limit)
+
+A cluster is 14 cells and 185.07 um2. Every spare input, the flop's clock,
+reset and scan pins included, is tied low, and outputs are left open. A spare
+flop is then held in reset with no clock, so it is on no clock tree and no scan
+chain and has no timing path, and neither timing nor hold repair sees it. The
+gates and tie cells are ``dont_touch``. The flops are not, since a
+``dont_touch`` flop stops the tree builder. Every spare, tie cell and tie net
+is named ``spare_cNN_...``, and no other object starts with ``spare_``.
+
+The clusters are made after global placement (flow/common/spares.tcl) and
+legalized with the rest. A grid of pitch P over the core keeps each point that
+is clear of the macros, halos and blockages and has a register within reach.
+On a square grid no place is more than P from a grid point (Manhattan
+distance), so the reach is P plus 20 um for the points that step aside from a
+keep-out. Any register still beyond reach gets a point of its own, and the
+registers of the units where fixes are likeliest are then covered again to a
+shorter reach, each new point the one that reaches the most of them. These
+units are found by their instance paths in the placed design, as the
+floorplan finds its regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch / reach
+     - Denser for
+     - Clusters at the first placement
+   * - Partition
+     - 250 / 270 um
+     - ingress control and lane framer, 150 um
+     - 19 on the grid, 6 more, 25 in all (4,627 um2)
+   * - Top
+     - 300 / 320 um
+     - AXI4-Lite register block and the four output stages, 200 um
+     - 13 on the grid, 17 more, 30 in all (5,552 um2)
+
+The pitch was chosen against the spare budget of 2% of each level's
+standard-cell area. At the partition a 250 um grid over the 824,402 um2 outside
+the macros gives 19 clusters, and the ingress control and framer need six
+more at 150 um: 1.1% of release 1.4's routed partition cells. At the top the band is one row of points at 300 um, and the
+register block and output stages, each strung 500 to 1,100 um along the band's
+north edge, take 16 more at 200 um: 1.4%.
+
+Spares count in utilization. The partition's 4,627 um2 raise it by about
+0.6 point, which stays within 51% to 53% on the present outline. The top's
+band is sized again at 38%: release 1.4's 386,754 um2 of top cells and
+5,552 um2 of spares need 1,032,384 um2 outside the macros and halos, 21,901 um2
+more than the band of 71 rows gives, so the band grows by two rows (7.56 um) to
+73 rows, 37.76% at release 1.4's cells. The die becomes 3,824.64 um by
+1,815.24 um, 6,942,640 um2, within the 7,042,200 um2 goal.
+
 RTL freeze
 ----------
 
