@@ -8,7 +8,7 @@ CHECKS_THREADS = 4
 # OWN CHECKS ON THE ROUTED LEVELS
 # The timing checks read the netlists and parasitics that signoff writes, so
 # they run after its whole run of each level
-.PHONY: checks-flat-timing checks-clock checks-hold checks-utilization
+.PHONY: checks-flat-timing checks-clock checks-hold checks-utilization checks-spares
 
 checks-flat-timing:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/flat_timing
@@ -31,3 +31,16 @@ checks-hold:
 # The partition's utilization target is 52% within a point, the band that its outline's die-area goal is read as
 checks-utilization:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/utilization.py --band rtr_port:51:53 --out $(CHECKS_OUT)/utilization
+
+# Spare table of each routed level, held to the reach of its own config
+checks-spares:
+	@status=0; \
+	for level in rtr_port rtr_top; do \
+	  config=$(CHECKS_ROOT)/flow/$$level/config.mk; \
+	  reach=$$(sed -n 's/^export SPARE_REACH = //p' $$config); \
+	  dense=$$(sed -n 's/^export SPARE_DENSE = //p' $$config); \
+	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/spare_table.py \
+	    --layout $(CHECKS_ROOT)/build/$$level/results/ihp-sg13g2/$$level/eco/6_final.odb \
+	    --reach "$$reach" --dense "$$dense" --out $(CHECKS_OUT)/spares/$$level.json || status=1; \
+	done; \
+	exit $$status

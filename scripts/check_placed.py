@@ -3,8 +3,13 @@
 import os
 import re
 import sys
+from pathlib import Path
 
 from openroad import Design, Tech
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spare_table import (SpareError, collect, coverage, judge, parse_dense, read_mix, setup_lines,  # noqa: E402
+                         summary)
 
 ORIENT_NEEDS = {
     "R0": set(), "R180": {"X", "Y"}, "MX": {"X"}, "MY": {"Y"},
@@ -51,8 +56,9 @@ verdict("sdc_matches", unmatched, f"{len(unmatched)} constraints match nothing")
 tcl("utl::teeStringBegin")
 tcl("check_setup -verbose -unconstrained_endpoints -no_clock -loops")
 setup_log = tcl("utl::teeStringEnd")
-setup_lines = [line for line in setup_log.splitlines() if line.strip()]
-verdict("constrained", setup_lines, f"{len(setup_lines)} lines from check_setup")
+# Spare flops are listed as unclocked: their clock pin is tied low, so that a fix can connect it
+setup_faults, spare_pins = setup_lines(setup_log.splitlines())
+verdict("constrained", setup_faults, f"{len(setup_faults)} lines from check_setup, {spare_pins} spare pins left out")
 
 # OUTLINE
 # The requirements ask for a 1.6:1 partition; whole sites and rows keep it within 0.3%
@@ -141,6 +147,30 @@ for inst in macros:
                 supply_faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} has a {layer} shape at "
                                      f"{x0 / dbu:.2f} {y0 / dbu:.2f} with no via")
 verdict("supplies", supply_faults, f"{bars} macro supply shapes, every cell on a supply net, grid checked")
+
+# SPARE CELLS
+# Every cluster complete, every register near a cluster centre and the spares within their share of the area.
+# The radii are the level's own, from the config that the flow exports.
+spare_detail = "not measured"
+try:
+    if not os.environ.get("SPARE_REACH") or not os.environ.get("SPARE_DENSE"):
+        raise SpareError("SPARE_REACH and SPARE_DENSE are not set; run from the level's flow, whose config exports them")
+    reach = float(os.environ["SPARE_REACH"])
+    dense = parse_dense(os.environ["SPARE_DENSE"])
+    found = collect(block)
+    spares = judge(found, read_mix())
+    covers, cover_faults = coverage(found, spares, reach, [dense])
+    spare_faults = spares["faults"] + cover_faults
+    for line in summary(block.getName(), spares, covers):
+        print(line)
+    present = sum(1 for row in spares["clusters"] if row["cells"])
+    spare_detail = (f"{present} clusters of {len(spares['clusters'])} numbered, {spares['spares']} cells, "
+                    f"{spares['share_pct'] or 0:.2f}% of the other standard-cell area; "
+                    + ", ".join(f"{cover['registers']} within {cover['radius_um']:g} um (farthest "
+                                f"{cover['farthest_um']} um)" for cover in covers))
+except (SpareError, ValueError) as error:
+    spare_faults = [str(error)]
+verdict("spares", spare_faults, spare_detail)
 
 # REPORT
 with open(os.environ["CHECK_REPORT"], "w") as report:

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from flat_timing import CORNERS, ROOT, CannotRun, design_tcl, figure, run_sta, verdict
+from spare_table import is_spare
 
 COLUMNS = ["level", "sink", "reason", "slow_ns", "typ_ns", "fast_ns"]
 PLAN_COLUMN = {"slow": "slow_ns", "typ": "typ_ns", "fast": "fast_ns"}
@@ -225,6 +226,11 @@ def main():
                 pins.add(value)
             elif key == "unannotated" and value != "0":
                 failures.append(f"{corner}: {value} loaded nets without parasitics")
+        # Spare flops have their clock pin tied low, so that a fix can connect it, and stay out of every figure
+        spares = [pin for pin in unclocked if is_spare(pin.rpartition("/")[0])]
+        unclocked = [pin for pin in unclocked if pin not in spares]
+        if spares:
+            print(f"{corner} {len(spares)} spare flops left out, their clock pins tied low")
         for arrival in ideal:
             print(f"{corner} ideal arrival of {arrival}")
         if ideal:

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from flat_timing import ROOT, VARIANTS, CannotRun, existing, figure, layout_tcl, run_tool, verdict
+from spare_table import is_spare
 
 LIMIT_PCT = 10.0
 HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
@@ -111,6 +112,12 @@ def measure(layout, lefs):
         area = master.getWidth() * master.getHeight() / dbu ** 2
         counts["cells"] += 1
         areas["cells"] += area
+        # Spare cells count in the cell area and never as hold buffers. An unused spare has its output open and no
+        # spare is a delay cell or named hold*, but a fix may wire a spare sg13g2_buf_4 into a data path.
+        if is_spare(inst.getName()):
+            counts["spares"] += 1
+            areas["spares"] += area
+            continue
         inputs, outputs = signal_pins(inst, "INPUT"), signal_pins(inst, "OUTPUT")
         if len(inputs) != 1 or len(outputs) != 1:
             continue
@@ -129,9 +136,10 @@ def measure(layout, lefs):
         masters[name] += 1
         serves[f"{source_kind(inst)}_to_{endpoint_kind(inst)}"] += area
 
-    for key in ("cells", "hold_by_name", "hold_by_master", "clock_delay_cells"):
+    for key in ("cells", "hold_by_name", "hold_by_master", "clock_delay_cells", "spares"):
         print(f"RESULT {key} {counts[key]}")
     print(f"RESULT cell_area {areas['cells']:.3f}")
+    print(f"RESULT spare_area {areas['spares']:.3f}")
     print(f"RESULT hold_area {areas['hold']:.3f}")
     for name, count in sorted(masters.items()):
         print(f"RESULT master {name} {count}")
@@ -184,6 +192,8 @@ def main():
             cell_area = float(values["cell_area"])
             hold_area = float(values["hold_area"])
             hold_cells = int(values["hold_by_name"]) + int(values["hold_by_master"])
+            spares = int(values["spares"])
+            spare_area = float(values["spare_area"])
         except (KeyError, ValueError) as error:
             failures.append(f"{level}: openroad gave no readable {error}")
             continue
@@ -193,6 +203,8 @@ def main():
         share = 100 * hold_area / cell_area
         print(f"{level} {layout}: {hold_cells} hold buffers ({values['hold_by_name']} named by the repair, "
               f"{values['hold_by_master']} delay cells on data nets), {values['clock_delay_cells']} delay cells in clock trees left out")
+        print(f"{level}: {spares} spare cells (spare_*, {spare_area:.1f} um2) in the cell area, told apart by name and "
+              f"never counted as hold buffers")
         figure(f"{level}_cell_area_um2", f"{cell_area:.1f}")
         figure(f"{level}_hold_buffers", hold_cells)
         figure(f"{level}_hold_area_um2", f"{hold_area:.1f}")

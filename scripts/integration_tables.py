@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """The integration guide's tables from one run: outline, pins, supply pins, static IR drop, clock insertion, the
-forwarded clock, the lane clocks, scan chains and the partition views' clock-to-output spread.
+forwarded clock, the lane clocks, scan chains, the partition views' clock-to-output spread and the spare cells.
 
 Each table is written into doc/integration.rst between a pair of comments that name this script and the run, and the
 prose around them is left as it stands. Databases are read in openroad -python on one thread; reports are parsed, and
@@ -18,8 +18,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from clock_report import CORE_SKEW_NS, INSERTION_NS  # noqa: E402
+from flat_timing import CannotRun  # noqa: E402
 from handoff import (CORNERS, HandoffError, chain_rows, generated_clock_cells, query_database,  # noqa: E402
                      read_chain_list, read_level)
+from spare_table import SpareError, judge, read_layout, read_mix  # noqa: E402
 from utilization import utilization_pct  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -373,6 +375,7 @@ CLOCK_LINES = {
     "end": re.compile(r"^(slow|typ|fast) (\S+) (earliest|latest) ([\d.]+) ns at (\S+)$"),
     "insertion": re.compile(r"^(slow|typ|fast) (\S+) insertion ([\d.]+) ns at (\S+)$"),
     "scheduled": re.compile(r"^(slow|typ|fast) scheduled (\S+) planned ([-+][\d.]+) measured ([-+][\d.]+) ns$"),
+    "spares": re.compile(r"^(slow|typ|fast) \d+ spare flops left out, their clock pins tied low$"),
     "source": re.compile(r"^(\S+) tree source (\S+) arrives (.+) ns; left out of the unscheduled \S+ sinks as the "
                          r"register that makes (.+) from \S+$"),
     "verdict": re.compile(r"^(PASS|FAIL)$"),
@@ -618,6 +621,44 @@ def hold_view_block(results, block_name, run):
     return table("", ["Corner", "Functional views", "Shift views", "Run"], rows)
 
 
+# SPARE CELLS
+# Each level's own spares, judged as scripts/spare_table.py judges them; a level whose spares fail gives no table
+
+def spare_rows(table, mix):
+    order = [master for master, _ in mix["kinds"].values()] + [mix["tie_master"]]
+    entries = sorted(table["masters"], key=lambda entry: (order.index(entry["master"]) if entry["master"] in order
+                                                          else len(order), entry["master"]))
+    cell_area = table["cell_area_um2"]
+    rows = []
+    for entry in entries:
+        low, high = entry["per_cluster"]
+        rows.append([f"``{entry['master']}``", f"{low}" if low == high else f"{low} to {high}", f"{entry['count']:,}",
+                     f"{entry['area_um2']:,.1f}", f"{100 * entry['area_um2'] / cell_area:.2f}%"])
+    clusters = len(table["clusters"])
+    rows.append(["All spares", f"{table['spares'] / clusters:g}", f"{table['spares']:,}",
+                 f"{table['spare_area_um2']:,.1f}",
+                 f"{table['share_pct']:.2f}% of {cell_area:,.0f} um2 (limit {table['share_limit_pct']:g}%)"])
+    return rows
+
+
+def spares_block(levels, work, timeout):
+    try:
+        mix = read_mix()
+        lines = []
+        for level in levels:
+            spares = judge(read_layout(level["odb"], [], work, level["name"], timeout), mix)
+            if spares["faults"]:
+                raise IntegrationError(f"{level['name']} spares: {'; '.join(spares['faults'][:3])}")
+            if lines:
+                lines.append("")
+            lines += table(f"Spare cells of ``{level['name']}``, {len(spares['clusters'])} clusters",
+                           ["Cell", "In each cluster", "Count", "Area (um2)", "Share of the other cells"],
+                           spare_rows(spares, mix), widths=[24, 14, 10, 14, 38])
+    except (CannotRun, SpareError) as error:
+        raise IntegrationError(f"spares: {error}")
+    return lines
+
+
 # THE GUIDE
 
 def replace_blocks(text, blocks, run):
@@ -704,6 +745,7 @@ def main():
             "rx_clk": lane_block((ROOT / args.clock_sessions).resolve(), top["name"], r"rx_clk\d+", args.run),
             "scan": scan_block(block, top, work, args.timeout, args.run),
             "hold_view": hold_view_block(block["odb"].parent, block["name"], args.run),
+            "spares": spares_block([top, block], work, args.timeout),
         }
         text = replace_blocks(guide.read_text(), blocks, args.run)
     except (IntegrationError, HandoffError) as error:

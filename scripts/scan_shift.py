@@ -10,6 +10,7 @@ import time
 from pathlib import Path
 
 from flat_timing import VARIANTS
+from spare_table import is_spare
 
 ROOT = Path(__file__).resolve().parents[1]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
@@ -108,7 +109,7 @@ def read_modules(path):
         stripped = line.strip()
         if stripped.startswith("module "):
             name = re.match(r"module\s+(\\\S+|\w+)", stripped).group(1)
-            current = {"ports": [], "cells": {}, "flops": set()}
+            current = {"ports": [], "cells": {}, "flops": set(), "spare_flops": set()}
             modules[name] = current
             continue
         if current is None:
@@ -126,12 +127,15 @@ def read_modules(path):
         if match and match.group(1) not in ("wire", "assign", "reg", "module"):
             current["cells"][match.group(1)] = current["cells"].get(match.group(1), 0) + 1
             if re.match(r"sg13g2_s?df", match.group(1)):
-                current["flops"].add(match.group(2).lstrip("\\"))
+                instance = match.group(2).lstrip("\\")
+                current["spare_flops" if is_spare(instance) else "flops"].add(instance)
     return modules
 
 
+# Spare flops stand on no chain, every input tied low, so they are left out of the count by name
 def flop_count(module):
-    return sum(count for name, count in module["cells"].items() if re.match(r"sg13g2_s?df", name))
+    flops = sum(count for name, count in module["cells"].items() if re.match(r"sg13g2_s?df", name))
+    return flops - len(module["spare_flops"])
 
 
 # FLOPS LEFT OFF THE CHAINS
@@ -340,6 +344,8 @@ def check(args, netlist, chain_file, port_netlist, port_chain_file, work):
         flops = {"rtr_port": flop_count(modules["rtr_port"])}
         chained = {"rtr_port": sum(lengths.values())}
     off_chain = sum(flops[name] - chained[name] for name in flops)
+    for name in flops:
+        print(f"{name}: {len(modules[name]['spare_flops'])} spare flops (spare_*) left out of the flops to chain")
     print(f"FIGURE scan_flops_off_chain {off_chain}")
     for name in flops:
         for flop in OFF_CHAIN.get(name, []):
@@ -351,6 +357,10 @@ def check(args, netlist, chain_file, port_netlist, port_chain_file, work):
                 flops[name] -= 1
         if flops[name] != chained[name]:
             problems.append(f"{name} has {flops[name]} flops and its chains list {chained[name]}")
+        listed_spares = [flop for chain in tables[name].values() for flop in chain["flops"]
+                         if is_spare(re.sub(r"\\(.)", r"\1", flop))]
+        if listed_spares:
+            problems.append(f"the chain file of {name} lists {len(listed_spares)} spare flops, first {listed_spares[0]}")
         strangers = unknown_flops(tables[name], modules[name])
         if strangers:
             problems.append(f"the chain file of {name} names {len(strangers)} flops that its netlist lacks, "

@@ -6,6 +6,7 @@ import sys
 from pathlib import Path
 
 from flat_timing import ROOT, VARIANTS, CannotRun, existing, figure, layout_tcl, run_tool, verdict
+from spare_table import is_spare
 
 
 def union_area(boxes):
@@ -57,14 +58,21 @@ def measure(layout, lefs):
     halos = [box for box in halos if box]
 
     # STANDARD CELLS
+    # Spare cells take sites like any other cell, so they count; their share is given as well
     cells = 0
     cell_area = 0.0
+    spares = 0
+    spare_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or master.isFiller() or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
+        area = master.getWidth() * master.getHeight() / dbu ** 2
         cells += 1
-        cell_area += master.getWidth() * master.getHeight() / dbu ** 2
+        cell_area += area
+        if is_spare(inst.getName()):
+            spares += 1
+            spare_area += area
 
     print(f"RESULT die {die.xMin() / dbu} {die.yMin() / dbu} {die.xMax() / dbu} {die.yMax() / dbu}")
     print(f"RESULT core {core.xMin() / dbu} {core.yMin() / dbu} {core.xMax() / dbu} {core.yMax() / dbu}")
@@ -73,6 +81,8 @@ def measure(layout, lefs):
     print(f"RESULT taken_area {union_area(macros + halos):.3f}")
     print(f"RESULT cells {cells}")
     print(f"RESULT cell_area {cell_area:.3f}")
+    print(f"RESULT spares {spares}")
+    print(f"RESULT spare_area {spare_area:.3f}")
     print("RESULT done 1")
 
 
@@ -139,6 +149,8 @@ def main():
             cell_area = float(values["cell_area"])
             macro_area = float(values["macro_area"])
             taken_area = float(values["taken_area"])
+            spares = int(values["spares"])
+            spare_area = float(values["spare_area"])
         except CannotRun as error:
             failures.append(f"{level}: {error}")
             continue
@@ -155,7 +167,10 @@ def main():
         width, height = outline_at(args.target_pct / 100, cell_area, taken_area, die, core)
         print(f"{level} {layout}: {cells} standard cells, {values['macros']} macros, core {core_area:.0f} um2, "
               f"macros {macro_area:.0f} um2, halos and blockages {taken_area - macro_area:.0f} um2")
+        print(f"{level}: {spares} spare cells, {spare_area:.0f} um2, {100 * spare_area / cell_area:.2f}% of the cell "
+              f"area and {100 * spare_area / free_area:.2f} points of the utilization, counted in it")
         figure(f"{level}_cell_area_um2", f"{cell_area:.1f}")
+        figure(f"{level}_spare_area_um2", f"{spare_area:.1f}")
         figure(f"{level}_free_core_um2", f"{free_area:.1f}")
         figure(f"{level}_utilization_pct", f"{utilization:.2f}")
         figure(f"{level}_die_um", f"{die[2] - die[0]:.2f}x{die[3] - die[1]:.2f}")

@@ -1,0 +1,5 @@
+create_clock -name clk -period 10 [get_ports clk]
+create_clock -name clk_b -period 10 [get_ports clk_b]
+set_input_delay 1 -clock clk [get_ports {d rst_n}]
+set_output_delay 1 -clock clk_b [get_ports q]
+set_output_delay 1 -clock clk [get_ports far]
