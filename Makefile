@@ -110,7 +110,9 @@ PORT_ECO_REPORTS = $(PORT_WORK)/reports/ihp-sg13g2/rtr_port/eco
 # Sign-off's slow corner reads a long net's delay up to 0.7 ns later than the flow's extraction (0.27 ns on the
 # read-gate enable after a first repair to +0.3 ns), and its capacitance 12% higher. 150 um of routed wire is about
 # 30 fF, half of an SRAM output's limit.
-PORT_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0
+# The functional hold repair keeps its cells off every net on the worst path to an endpoint within 0.5 ns of a
+# setup miss (flow/rtr_port/eco.tcl, setup guard)
+PORT_ECO_MARGIN = ECO_SETUP_MARGIN=0.5 ECO_SRAM_REACH=150 ECO_FANOUT_SLACK=1.0 ECO_FUNC_HOLD_GUARD=0.5
 PORT_ECO_ORFS = $(PORT_ORFS) FLOW_VARIANT=eco $(PORT_ECO_MARGIN)
 # The scheduled sinks are set again on the routed tree to within the clock stage's tolerance (flow/rtr_port/eco_schedule.tcl),
 # after the free register groups' trees take sg13g2_buf_4 (flow/rtr_port/eco_free_tree.tcl). Unscheduled sinks more

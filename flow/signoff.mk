@@ -8,12 +8,16 @@ SIGNOFF_FLAGS =
 SIGNOFF_RUN = signoff run -j 8 $(SIGNOFF_FLAGS)
 
 .PHONY: signoff
+# The partition's sign-off runs beside the top's flow, and its log is shown once both have ended.
 signoff:
 	$(MAKE) --no-print-directory rtr_port-eco-timing rtr_port-abstract
-	$(MAKE) --no-print-directory rtr_top-final-timing
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/rtr_port.toml --out $(SIGNOFF_OUT)/rtr_port || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF_RUN) signoff/rtr_port.toml --out $(SIGNOFF_OUT)/rtr_port > $(SIGNOFF_OUT)/rtr_port.log 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory rtr_top-final-timing || status=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_OUT)/rtr_port.log; \
 	$(SIGNOFF_RUN) signoff/rtr_top.toml --out $(SIGNOFF_OUT)/rtr_top || status=1; \
 	$(MAKE) --no-print-directory -k checks-flat-timing checks-clock checks-hold checks-utilization checks-scan \
-	  checks-reset checks-idle-power || status=1; \
+	  checks-reset checks-idle-power checks-spares || status=1; \
 	exit $$status

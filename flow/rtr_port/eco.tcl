@@ -252,7 +252,42 @@ for { set round 0 } { $round < 4 } { incr round } {
 eco_log "loads moved ahead of hold cells: $moved_loads"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# SETUP GUARD FOR THE HOLD REPAIR
+# Where ECO_FUNC_HOLD_GUARD gives a slack, every net on the worst setup path to an endpoint within it is dont_touch
+# for the hold repair below, so that a hold cell goes on a branch of its own. In release 1.4 this repair put a
+# 0.584 ns sg13g2_dlygate4sd3_1 between the partition's xp_gnt[1] port and its buffer, ahead of every load, for a
+# hold margin at the SRAM read enables, and the grant loop's setup through it fell to +0.023 ns in sign-off.
+set guarded {}
+if { [info exists ::env(ECO_FUNC_HOLD_GUARD)] } {
+  set guarded_endpoints 0
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_FUNC_HOLD_GUARD) -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    incr guarded_endpoints
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [$pin net]
+      if { $net eq "NULL" && [$pin term] ne "NULL" } {
+        set net [[$pin term] net]
+      }
+      if { $net eq "NULL" } {
+        continue
+      }
+      set db_net [sta::sta_to_db_net $net]
+      if { ![$db_net isDoNotTouch] } {
+        $db_net setDoNotTouch 1
+        lappend guarded $db_net
+      }
+    }
+  }
+  eco_log [format "setup guard: %d nets on the paths to %d endpoints within %.2f ns kept free of hold cells" \
+    [llength $guarded] $guarded_endpoints $::env(ECO_FUNC_HOLD_GUARD)]
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 
 
 eco_route $before eco
