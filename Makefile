@@ -206,6 +206,7 @@ ci-flow: rtr_port-gplace
 	  CHECK_REPORT=$(PORT_REPORTS)/ci_checks.rpt
 
 -include flow/rtr_top/rtr_top.mk
+include flow/common/eco_spare.mk
 
 -include flow/checks.mk
 -include flow/sim_checks.mk
