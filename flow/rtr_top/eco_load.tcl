@@ -77,8 +77,9 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
   if { ![dict exists $limits $master] || [$inst isDoNotTouch] } {
     continue
   }
+  # An open output, such as a spare's, gives the word NULL
   set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
+  if { $net eq "" || $net eq "NULL" || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" } {
     continue
   }
   set cap [expr { [$net capacitance $scene max] * 1e12 }]
@@ -130,7 +131,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if { $net eq "" } {
+  if { $net eq "" || $net eq "NULL" } {
     continue
   }
   set cap_ff [expr { [$net capacitance $scene max] * 1e15 }]
