@@ -92,6 +92,8 @@ RTR_TOP_ECO_ORFS = $(RTR_TOP_ORFS) FLOW_VARIANT=eco $(RTR_TOP_ECO_MARGIN)
 # (flow/rtr_port/eco_free_tree.tcl)
 # The free trees' buffers are made larger again where their loads' clock slew exceeds ECO_TREE_SLEW at the slow corner
 RTR_TOP_ECO_TREE = ECO_TREE_TOLERANCE=0.03 ECO_FREE_TREE_MASTER=sg13g2_buf_4 ECO_TREE_SLEW=0.15
+# Runs of this many rebuffer cells in a row on a path within the setup margin are taken out (flow/rtr_top/eco_chains.tcl)
+RTR_TOP_ECO_CHAIN = ECO_CHAIN_LENGTH=4
 # A clock gate's enable net loaded past this (fF, the ECO's extraction, slow corner) gets a buffer beside its driver
 # (flow/rtr_top/eco_load.tcl)
 RTR_TOP_ECO_GATE = ECO_GATE_ENABLE_FF=100
@@ -112,11 +114,12 @@ rtr_top-eco: rtr_top-final
 	@$(RTR_TOP_STAGE) eco --after final --files $(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl $(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl \
+	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_chains.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_tree.tcl $(RTR_TOP_ROOT)/flow/common/clock_schedule.tcl \
 	  $(RTR_TOP_ROOT)/flow/common/floorplan.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_free_tree.tcl \
 	  $(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc \
 	  $(RTR_TOP_PORT_VIEWS)/rtr_port_slow_hold.lib $(RTR_TOP_PORT_VIEWS)/rtr_port_fast_hold.lib \
-	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) $(RTR_TOP_ECO_GATE) RTR_TOP_SHIFT_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
+	  --set $(RTR_TOP_ECO_MARGIN) $(RTR_TOP_ECO_TREE) $(RTR_TOP_ECO_GATE) $(RTR_TOP_ECO_CHAIN) RTR_TOP_SHIFT_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(RTR_TOP_ECO_RESULTS); mkdir -p $(RTR_TOP_ECO_RESULTS); \
 	  for f in $(RTR_TOP_ECO_COPIES); do cp $(RTR_TOP_RESULTS)/$$f $(RTR_TOP_ECO_RESULTS)/; done; \
@@ -127,6 +130,9 @@ rtr_top-eco: rtr_top-final
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
 	    ECO_LOAD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc CORNERS=slow $(RTR_TOP_ECO_GATE) \
 	    ECO_LOAD_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_chains; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_chains.tcl RUN_LOG_NAME_STEM=eco_chains \
+	    ECO_CHAIN_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc CORNERS=slow $(RTR_TOP_ECO_CHAIN); \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
 	    ECO_HOLD_SDC=$(RTR_TOP_ROOT)/constraints/rtr_top.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(RTR_TOP_SHIFT_HOLD_MARGIN) \
