@@ -654,6 +654,11 @@ def spares_block(levels, work, timeout):
             lines += table(f"Spare cells of ``{level['name']}``, {len(spares['clusters'])} clusters",
                            ["Cell", "In each cluster", "Count", "Area (um2)", "Share of the other cells"],
                            spare_rows(spares, mix), widths=[24, 14, 10, 14, 38])
+            lines.append("")
+            lines += table(f"Spare clusters of ``{level['name']}``, centre of their cells",
+                           ["Cluster", "x (um)", "y (um)", "Cells"],
+                           [[f"``spare_c{row['index']:02d}``", f"{row['x']:,.1f}", f"{row['y']:,.1f}", f"{row['cells']}"]
+                            for row in spares["clusters"]], widths=[25, 25, 25, 25])
     except (CannotRun, SpareError) as error:
         raise IntegrationError(f"spares: {error}")
     return lines
