@@ -4,34 +4,34 @@ rtr_port,bench_lane_mbps,6400
 rtr_port,bench_short_mbps,6400
 rtr_port,bench_single_mbps,4614.2
 rtr_port,bench_uniform_mbps,6335.6
-rtr_port,cell_area_um2,428080
+rtr_port,cell_area_um2,431388
 rtr_port,core_area_um2,1.33898e+06
 rtr_port,die_area_um2,1.36004e+06
 rtr_port,excepted_endpoints,154
 rtr_port,exceptions,12
-rtr_port,hold_slack_ns,0.079425
+rtr_port,hold_slack_ns,0.034659
 rtr_port,max_delays_ns,33
 rtr_port,period_ns,8.333
-rtr_port,power_mw,10.3007
-rtr_port,setup_slack_ns,0.022601
+rtr_port,power_mw,10.2998
+rtr_port,setup_slack_ns,0.23721
 rtr_port,synth_cells,17073
 rtr_port,timed_endpoints,15875
-rtr_port,wire_length_um,1.31999e+06
+rtr_port,wire_length_um,1.32139e+06
 rtr_top,bench_delayed_mbps,5386.9
 rtr_top,bench_lane_mbps,6400
 rtr_top,bench_short_mbps,6400
 rtr_top,bench_single_mbps,4614.2
 rtr_top,bench_uniform_mbps,6335.6
-rtr_top,cell_area_um2,386754
-rtr_top,core_area_um2,6.58949e+06
-rtr_top,die_area_um2,6.91373e+06
-rtr_top,excepted_endpoints,2173
+rtr_top,cell_area_um2,388592
+rtr_top,core_area_um2,6.61795e+06
+rtr_top,die_area_um2,6.94264e+06
+rtr_top,excepted_endpoints,2213
 rtr_top,exceptions,18
-rtr_top,hold_slack_ns,0.120188
+rtr_top,hold_slack_ns,0.088951
 rtr_top,max_delays_ns,65
 rtr_top,period_ns,8.333
-rtr_top,power_mw,50.3607
-rtr_top,setup_slack_ns,0.281919
+rtr_top,power_mw,50.2542
+rtr_top,setup_slack_ns,-0.099616
 rtr_top,synth_cells,14167
-rtr_top,timed_endpoints,14908
-rtr_top,wire_length_um,2.2467e+06
+rtr_top,timed_endpoints,14928
+rtr_top,wire_length_um,2.24229e+06
