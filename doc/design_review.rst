@@ -546,3 +546,44 @@ registers themselves, not the enables that the RTL makes of them.
        difference is ``rx_linkN`` rising one to three cycles sooner on a
        lane (D10), and the other lanes' differences come later (their frames
        share the outputs); both sides pass the bench in every run.
+
+Release 1.4 review
+------------------
+
+Two items came from reading release 1.4 as a hand-off before tape-out. Both
+move the layout, so release 1.5 carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Neither level holds a spare cell, so a fix found after the base
+       layers are made needs new masks for every layer.
+     - medium
+     - Spare clusters at both levels (plan, section Spare cells), and a
+       metal-only ECO script for the routed databases
+       (flow/common/eco_spare.tcl).
+     - CI floorplan check on the placed partition: clusters, their cells
+       and every register within reach, seen to fail with a cluster taken
+       out (tests/test_scripts_spares.py). ``make checks-spares`` on both
+       routed levels and ``signoff`` (structure, equivalence, crossings,
+       LVS) in run record ``release_1_5``. A sample fix routed to no DRC
+       violation on a trial partition with spares, not run in CI.
+   * - S2
+     - The partition's hold repair put a 0.584 ns delay cell between the
+       ``xp_gnt[1]`` port and its buffer, on the grant loop, whose setup
+       fell to +0.023 ns.
+     - medium
+     - The minimum input delay could not be raised: the top's grant reaches
+       the pin 0.243 ns after the partition's mean clock arrival, from the
+       arbiter's ``owner`` register (plan, section Port budgets). The
+       partition ECO's hold repair now keeps its cells off the nets of
+       paths within 0.5 ns of a setup miss.
+     - Run record ``release_1_5``: no delay cell on an ``xp_gnt`` input, and
+       the grant loop's sign-off setup at the slow corner +0.302 ns.

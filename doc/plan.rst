@@ -225,6 +225,66 @@ registers, and are set in the partition's constraints:
      - 4.5 ns output delay
      - the top's 4.2 ns less 0.3 ns of wire to the die pin
 
+The minimum input delays are 0.3 ns after the mean arrival, and the rx_sym
+inputs keep the lane's own 4.5 ns. After release 1.4 we derived them from the
+routed top (scripts/port_budget.py): the earliest arrival that the top makes
+at each partition pin, in a flat timing session at the fast corner in both
+modes, counted from that partition's mean clock arrival, less a margin of
+0.2 ns, rounded down to 0.05 ns. The margin covers the layout's moves between
+releases and the gap between sign-off's extraction and the flow's, which read
+the rx_sym inputs' shift hold 0.11 to 0.17 ns apart. On release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition input
+     - Earliest arrival after the mean
+     - From
+     - Derived / set
+   * - ``xp_gnt``
+     - 0.243 ns
+     - the arbiter's ``owner`` register (``gnt = req & owner & room``)
+     - 0.0 / 0.3 ns
+   * - ``tbl_live``
+     - 1.052 ns
+     - ``u_table_select``
+     - 0.85 / 0.3 ns
+   * - ``tbl_valid``
+     - 0.006 ns
+     - ``u_table_select``, straight to the pin
+     - below 0 / 0.3 ns
+   * - ``tbl_wr_addr``, ``tbl_wr_data``, ``tbl_wr_en``
+     - 0.244 ns (``clk_cfg``)
+     - ``u_regs``
+     - 0.0 / 0.3 ns
+   * - ``scan_in``
+     - 0.089 ns (chain 1, ``rx_clk``)
+     - the top's scan inputs
+     - below 0 / 0.3 ns
+   * - ``rx_sym`` (shift)
+     - 0.569 ns (``scan_clk``)
+     - the top's lane inputs
+     - 0.35 / 0.3 ns
+   * - ``rx_sym`` (func)
+     - 4.743 ns from the ``rx_clk`` pin
+     - the top's lane inputs
+     - 4.5 / 4.5 ns
+
+A grant can therefore reach the partition 0.243 ns after its mean arrival,
+because the arbiter's own state ends a frame's grant, so the grant's 0.3 ns
+cannot be raised to take the hold delay off the grant loop. The partition's
+hold repair instead keeps its cells off the nets of paths within 0.5 ns of a
+setup miss (flow/rtr_port/eco.tcl, setup guard), so that a hold cell for the
+SRAM read enables stands on their own branch. Four budgets are later than the
+top's earliest arrival (``xp_gnt`` by 0.057 ns, ``tbl_wr_data`` by 0.056 ns,
+``tbl_valid`` by 0.294 ns, ``scan_in`` chain 1 by 0.211 ns). The partition's
+own hold closure does not cover that difference, and flat timing across the
+hierarchy holds those paths (release 1.4: ``xp_gnt`` +0.375 ns,
+``tbl_wr_data`` +0.182 ns, ``tbl_valid`` +0.331 ns, ``scan_in`` chain 1
++0.332 ns at the fast corner). We left the budgets as they are for release
+1.5; the two that could rise carry no hold cell (``tbl_live``) or are repaired
+against 0.18 ns in the ECO on purpose (``rx_sym`` in shift mode, Floorplan).
+
 Skew schedule
 -------------
 
@@ -852,11 +912,11 @@ floorplan finds its regions.
    * - Level
      - Pitch / reach
      - Denser for
-     - Clusters at the first placement
+     - Clusters (run record release_1_5)
    * - Partition
      - 250 / 270 um
      - ingress control and lane framer, 150 um
-     - 19 on the grid, 6 more, 25 in all (4,627 um2)
+     - 16 on the grid, 8 more, 24 in all (4,442 um2)
    * - Top
      - 300 / 320 um
      - AXI4-Lite register block and the four output stages, 200 um
@@ -864,13 +924,15 @@ floorplan finds its regions.
 
 The pitch was chosen against the spare budget of 2% of each level's
 standard-cell area. At the partition a 250 um grid over the 824,402 um2 outside
-the macros gives 19 clusters, and the ingress control and framer need six
-more at 150 um: 1.1% of release 1.4's routed partition cells. At the top the band is one row of points at 300 um, and the
+the macros gives 16 clusters, and the ingress control and framer need eight
+more at 150 um: 1.04% of the partition's other routed cells. At the top the band is one row of points at 300 um, and the
 register block and output stages, each strung 500 to 1,100 um along the band's
-north edge, take 16 more at 200 um: 1.4%.
+north edge, take 16 more at 200 um, and one register in a channel one more:
+1.46%. The checks measure from each cluster's centre, which stands up to 5 um
+from its point, and allow those 5 um.
 
-Spares count in utilization. The partition's 4,627 um2 raise it by about
-0.6 point, which stays within 51% to 53% on the present outline. The top's
+Spares count in utilization. The partition's 4,442 um2 raise it by about
+0.5 point, which stays within 51% to 53% on the present outline. The top's
 band is sized again at 38%: release 1.4's 386,754 um2 of top cells and
 5,552 um2 of spares need 1,032,384 um2 outside the macros and halos, 21,901 um2
 more than the band of 71 rows gives, so the band grows by two rows (7.56 um) to
