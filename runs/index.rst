@@ -295,6 +295,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 428,080 um2 (51.98%); top 386,754 um2 (38.27% of the band)
+   * - release_1_5
+     - rtr_port and rtr_top with spares, commit 7e6ff3f, continued at a651b7d
+     - every stage, sign-off of both levels, own scripts, hand-off
+     - +0.237 partition, **-0.100** top (sign-off, one endpoint); flat -0.123
+     - -0.100 top
+     - +0.079 partition func (fast), +0.035 partition shift (slow), +0.089 top shift (fast); flat func hold +0.079; 1.03% and 3.56% hold buffers
+     - 0
+     - 0 at both levels
+     - 431,388 um2 (52.38%); top 388,592 um2 (37.40% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -311,5 +320,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_4); signoff's record check compares later runs'
+(last by run record release_1_5); signoff's record check compares later runs'
 main figures with it.

@@ -11,98 +11,93 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions, release 1.4](runs/release_1_4_top.png)
+![Routed top with its four partitions and spare clusters, release 1.5](runs/release_1_5_top.png)
 
-## Status: release 1.4
+## Status: release 1.5
 
-Release 1.4 is commit 276c454. Its figures below come from one `make signoff`
-in a checkout of its own with an empty build folder, run once from start to
-end in 3 h 1 min, and from `make handoff` in that checkout (runs/release_1_4).
-The design is **not signed off**:
+Release 1.5 was run from commit 7e6ff3f and continued at commit a651b7d after
+the top's ECO stopped on the spares' open outputs (runs/release_1_5, which
+says what ran again). It is not the clean run from an empty build folder
+that a release needs. The design is **not signed off**:
 
 ```
 SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+SIGNOFF FAIL rtr_top (not signed off): 27 passed; failed: slack; open: levels; not applicable: lock, frozen, rebuilt, faults, record
 ```
 
-Every sign-off check of both levels passes but the partition's mutants, and
-the top's levels check, which follows the partition's verdict. Every own
-script passes. What is open, with its figure and cause in signoff/pending:
+What is open, with its figure and cause in signoff/pending:
 
+- the top's setup at the slow corner, -0.100 ns on one endpoint (flat timing
+  -0.123 ns), behind a chain of 44 `sg13g2_buf_1` that the global-route
+  stage's repair left on one net. The top's ECO removes such chains since
+  commit 2c14514 (+4.17 ns on that path on the flow's extraction of this
+  release's top); no release run has it yet;
 - the partition's mutants, 25 of 30 caught against 26; none of the five
   survivors shows at the ports under traffic and clocks that the
   specification allows (the same five since release 1.0).
 
-Against release 1.3 (commit 5fdd5a2, runs/release_1_3):
+Against release 1.4 (commit 276c454, runs/release_1_4):
 
-- **Outline.** The partition is 922.56 x 1,474.20 um, 1.598:1 at 51.98%
-  (release 1.3: 930.24 x 1,462.86 um, 1.573:1), and the top's die
-  3,824.64 x 1,807.68 um with a band for its own cells at 38.27%; the CI
-  floorplan check holds the aspect.
-- **Idle power.** An idle breakdown of release 1.3 (scripts/idle_breakdown.py,
-  plan "Power and clock gating") found a third of the partition's idle power
-  in its ingress gate's tree and registers, opened by count sets. The ingress
-  path now drops a count set equal to its trusted count at the FIFO read, so
-  the gate stays closed in idle; one design-review round (D1 to D12) and the
-  gate monitor's probes cover it. Idle power is 9.12% of the workload's at
-  the partition (1.141 of 12.510 mW; release 1.3 15.97%) and 10.57% at the
-  top with its partitions (6.457 of 61.110 mW; release 1.3 15.88%).
-- **ECO.** Fan-out buffers that the ECO's own repair adds are sized up, since
-  the ECO times them without their wire (runs/release_1_4_trial).
-- **Hand-off.** `make handoff RUN=...` also writes a stand-alone SDC per level,
-  mode and corner for the chip's timer, checked port by port against the
-  project's SDC (0.000 ps largest difference), and fails on an integration
-  guide of another run; the guide's tables are generated from the release
-  (`make doc-integration`).
-
-Margins that fell against release 1.3, all within their limits, are listed
-at the end of runs/release_1_4.
-
-Release 1.3 (commit 5fdd5a2), 1.2 (commit 70c9c43), 1.1 (commit e3a5b1e) and
-1.0 (commit c506813) are recorded in runs/release_1_3, runs/release_1_2,
-runs/release_1_1 and runs/release_1_0.
+- **Spare cells.** Both levels carry clusters of a scan flop, NAND2, NOR2,
+  inverters, an AND-OR, a MUX2, an XOR2, a `buf_4` and their own tie cells,
+  every input tied low and every output open, named `spare_cNN_...`: 24
+  clusters (4,442 um2, 1.04%) in the partition and 30 (5,552 um2, 1.45%) at
+  the top, every register within 270 / 320 um of one, denser over the
+  ingress control, lane framer, register block and output stages (plan,
+  "Spare cells"). Sign-off needed no entry for them. The top's band is two
+  rows taller, so the die is 3,824.64 x 1,815.24 um. `make rtr_top-spare-eco
+  FIX=...` makes a metal-only fix with them.
+- **Grant loop.** The grant can reach a partition 0.243 ns after its mean
+  clock arrival, so its 0.3 ns minimum input delay stays (scripts/port_budget.py).
+  The partition ECO's hold repair instead keeps its cells off nets of paths
+  near a setup miss: no delay cell on an `xp_gnt` input (release 1.4: 0.584
+  ns on `xp_gnt[1]`), and the grant loop's setup is +0.302 ns (release 1.4:
+  +0.023 ns).
 
 | Item | State |
 |---|---|
-| Specification, plan, design review | written (doc/); review of the root gates G1 to G7 |
+| Specification, plan, design review | written (doc/); release 1.4 review S1 and S2 |
 | Reference model | 194 known-answer tests pass |
-| RTL | root clock gates added after the freeze, for the idle-power report (plan) |
+| RTL | unchanged since release 1.4 |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
-| Partition | routed, ECO, GDS; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS; sign-off OPEN on levels alone |
+| Partition | routed, ECO, GDS, spares; sign-off OPEN on mutants alone (25 of 30) |
+| Top | routed, ECO, GDS, spares; sign-off FAIL on one setup path (fix in the ECO, not yet run in a release) |
 | Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
 
 ## Targets and results
 
-All figures are from runs/release_1_4 (commit 276c454).
+All figures are from runs/release_1_5.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
-| Setup, partition, sign-off | 0 | +0.023 ns func (slow), +16.805 ns shift |
-| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.079 ns shift (fast) |
-| Setup, top, sign-off | 0 | +0.282 ns func (slow), +0.866 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.129 ns func (fast), +0.120 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.277 ns (slow), func hold +0.079 ns (fast), shift setup +15.28 ns, shift hold +0.070 ns (slow) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.641 ns (slow); mean 4.161 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.518 ns (slow), 0.348 ns (typical), 0.259 ns (fast), flat; partition alone 0.472 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.238 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.130 ns (slow), 0.090 ns (typical), 0.063 ns (fast), flat; partition alone 0.085 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.405 ns, top 0.125 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 93.6 ps, top 130.7 ps |
-| Partition utilization | 52% within a point | 51.98%; 428,080 um2 of cells |
+| Setup, partition, sign-off | 0 | +0.237 ns func (slow), +17.151 ns shift |
+| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.035 ns shift (slow) |
+| Setup, top, sign-off | 0 | **-0.100 ns func (slow)**, +0.840 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.106 ns func (fast), +0.089 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | **func setup -0.123 ns (slow)**, func hold +0.079 ns (fast), shift setup +15.25 ns, shift hold +0.028 ns (slow) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.301 ns (slow); mean 3.873 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.407 ns (slow), 0.261 ns (typical), 0.196 ns (fast), flat; partition alone 0.401 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.255 ns |
+| Scheduled sinks against plan | 0.15 ns | 0.079 ns (slow), 0.068 ns (typical), 0.050 ns (fast), flat; partition alone 0.073 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.388 ns, top 0.169 ns |
+| Clock slew (sign-off, typical) | 150 ps | partition 105.1 ps, top 112.8 ps |
+| Partition utilization | 52% within a point | 52.38%; 431,388 um2 of cells, spares included |
 | Partition aspect | 1.6:1 within 0.3% | 922.56 x 1,474.20 um, 1.598:1 (-0.13%) |
-| Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,913,725 um2 |
-| Top utilization | | 38.27% of the band |
-| Hold-buffer area | under 10% | 1.24% partition, 4.44% top |
-| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.57% top with partitions (6.457 of 61.110 mW) |
-| Idle power, mW, against release 1.3 | below 2.009 / 9.737 | 1.141 / 6.457 (partition / top with partitions) |
-| Workload power, mW, against release 1.3 | at most +2% (12.832 / 62.546) | 12.510 / 61.110 |
-| Static IR drop | 1.5% per level | partition 0.034%, top 0.227% |
-| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 (27 in the `--release` run; runs/release_1_4) |
+| Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,942,640 um2 |
+| Top utilization | 38% (plan) | 37.40% of the band |
+| Spare cells | at most 2% of standard-cell area | partition 1.04%, top 1.45% |
+| Hold-buffer area | under 10% | 1.03% partition, 3.56% top |
+| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.29% top with partitions (6.282 of 61.030 mW) |
+| Workload power, mW, against release 1.4 | at most +2% (12.760 / 62.332) | 12.510 / 61.030 |
+| Static IR drop | 1.5% per level | partition 0.034%, top 0.228% |
+| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
-| Root gates (`make checks-gates`) | monitor passes | pass; idle: ingress gate closed, core gate open 4.17% |
+| Root gates (`make checks-gates`) | monitor passes | passes in CI; not run again in the release (RTL and bench as in release 1.4) |
+
+Releases 1.4 (commit 276c454), 1.3 (5fdd5a2), 1.2 (70c9c43), 1.1 (e3a5b1e) and
+1.0 (c506813) are recorded in runs/release_1_4 to runs/release_1_0.
 
 ## Layout of the repository
 
