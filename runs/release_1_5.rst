@@ -428,7 +428,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty HOME passed in 11 min 7 s at commit
-a651b7d, whose flow and scripts are this run's.
+a651b7d, whose flow and scripts are this run's, and in 10 min 2 s at commit
+390565b, which adds the top ECO's chain step, the cluster places in the guide
+and the documents.
 
 What is open
 ------------
