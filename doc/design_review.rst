@@ -569,9 +569,9 @@ move the layout, so release 1.5 carries them.
      - Spare clusters at both levels (plan, section Spare cells), and a
        metal-only ECO script for the routed databases
        (flow/common/eco_spare.tcl).
-     - CI floorplan check on the placed partition: clusters, their cells
-       and every register within reach, seen to fail with a cluster taken
-       out (tests/test_scripts_spares.py). ``make checks-spares`` on both
+     - CI checks on the placed partition and the placed top: clusters,
+       their cells and every register within reach, seen to fail with a
+       cluster taken out (tests/test_scripts_spares.py). ``make checks-spares`` on both
        routed levels and ``signoff`` (structure, equivalence, crossings,
        LVS) in run record ``release_1_5``. A sample fix routed to no DRC
        violation on a trial partition with spares, not run in CI.

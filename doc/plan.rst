@@ -931,6 +931,15 @@ north edge, take 16 more at 200 um, and one register in a channel one more:
 1.46%. The checks measure from each cluster's centre, which stands up to 5 um
 from its point, and allow those 5 um.
 
+CI counts the clusters and their cells and holds every register to its reach
+on both placed levels: the partition in its floorplan check
+(scripts/check_placed.py) and the top, placed on the partition's early
+abstract, with scripts/spare_table.py. After a metal-only fix
+(``make rtr_top-spare-eco FIX=file``) the same script reads the fixed database
+with the fix report's list of the spares used (``--used``): a listed spare may
+drive a net and take design nets on its inputs, but keeps its scan pins tied,
+and a spare that the list does not name must still be free.
+
 Spares count in utilization. The partition's 4,442 um2 raise it by about
 0.5 point, which stays within 51% to 53% on the present outline. The top's
 band is sized again at 38%: release 1.4's 386,754 um2 of top cells and

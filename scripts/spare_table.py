@@ -144,18 +144,50 @@ def is_tie_net(net, nets, spares):
     return tie in spares and [driver.rpartition("/")[0] for driver in record["drivers"]] == [tie]
 
 
-def judge(found, mix):
-    """The spare table of one level and its faults."""
+def read_used(path):
+    """The spares that a metal-only fix used, from the 'spares used' list of its report (flow/common/eco_spare.tcl)."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise SpareError(f"no fix report: {error}")
+    starts = [index for index, line in enumerate(lines) if re.fullmatch(r"spares used: \d+", line.strip())]
+    if len(starts) != 1:
+        raise SpareError(f"{path}: {len(starts)} 'spares used: N' lines, not one")
+    count = int(lines[starts[0]].split(":")[1])
+    used = {}
+    for line in lines[starts[0] + 1:]:
+        words = line.split()
+        if not line.startswith("  ") or len(words) != 2:
+            break
+        used[words[0]] = words[1]
+    if len(used) != count:
+        raise SpareError(f"{path}: 'spares used: {count}' lists {len(used)} spares")
+    return used
+
+
+def judge(found, mix, used=None):
+    """The spare table of one level and its faults. used maps each spare that a metal-only fix took to its master:
+    such a spare drives a net and its inputs follow the fix, but it stays off the scan chains and in its cluster."""
     faults = []
     spares = {spare["name"].replace("\\", ""): spare for spare in found["spares"]}
     kinds = mix["kinds"]
+    used = dict(used or {})
+    for name, master in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name}: the fix used it, but the layout holds no such spare")
+        elif spares[name]["master"] != master:
+            faults.append(f"{name}: the fix used a {master}, the layout holds a {spares[name]['master']}")
+        elif SPARE_NAME.fullmatch(name) and SPARE_NAME.fullmatch(name).group(2) == "tie":
+            faults.append(f"{name}: a tie cell is no spare that a fix can use")
 
     # CELLS BY MASTER AND CLUSTER
     masters = {}
     clusters = {}
     for name, spare in sorted(spares.items()):
-        entry = masters.setdefault(spare["master"], {"master": spare["master"], "count": 0, "area_um2": 0.0})
+        entry = masters.setdefault(spare["master"], {"master": spare["master"], "count": 0, "used": 0,
+                                                     "area_um2": 0.0})
         entry["count"] += 1
+        entry["used"] += name in used
         entry["area_um2"] += spare["area"]
         match = SPARE_NAME.fullmatch(name)
         if not match:
@@ -187,6 +219,7 @@ def judge(found, mix):
             faults.append(f"{label} lacks {', '.join(missing)}")
         rows.append({"index": index, "x": round(sum(spare["x"] for _, spare in members) / len(members), 2),
                      "y": round(sum(spare["y"] for _, spare in members) / len(members), 2), "cells": len(members),
+                     "used": sum(1 for _, spare in members if spare["name"].replace("\\", "") in used),
                      "complete": not missing, "missing": missing})
     if not spares:
         faults.append(f"{found['design']} holds no spare cell ({SPARE_PATTERN})")
@@ -195,6 +228,15 @@ def judge(found, mix):
     for name, spare in sorted(spares.items()):
         match = SPARE_NAME.fullmatch(name)
         if match and match.group(2) == "tie":
+            continue
+        if name in used:
+            # A used spare: its scan pins stay tied, so that it joins no chain, and it drives what the fix gave it
+            for pin, direction, net in spare["pins"]:
+                if pin in SCAN_PINS and not is_tie_net(net, found["nets"], spares):
+                    faults.append(f"{name}/{pin} is on {'no net' if net is None else f'net {net}'}, not a tie net: "
+                                  f"the used spare is in a scan chain")
+            if not any(direction == "OUTPUT" and net is not None for _, direction, net in spare["pins"]):
+                faults.append(f"{name}: the fix used it, but no output drives a net")
             continue
         for pin, direction, net in spare["pins"]:
             where = f"{name}/{pin}"
@@ -252,6 +294,7 @@ def judge(found, mix):
         "masters": sorted(masters.values(), key=lambda entry: entry["master"]),
         "clusters": rows,
         "spares": len(spares),
+        "used": sorted(name for name in used if name in spares),
         "dont_touch": sum(1 for spare in spares.values() if spare["dont_touch"]),
         "spare_area_um2": round(spare_area, 3),
         "cell_area_um2": round(cell_area, 3),
@@ -344,6 +387,12 @@ def summary(level, table, results=()):
     complete = sum(1 for row in table["clusters"] if row["complete"])
     lines.append(f"{level}: {complete} of {len(table['clusters'])} clusters complete, {table['dont_touch']} spares "
                  f"dont_touch")
+    if table.get("used"):
+        lines.append(f"{level}: {len(table['used'])} spares used by the fix, {table['spares'] - len(table['used'])} "
+                     f"cells left (tie cells among them)")
+        for entry in table["masters"]:
+            if entry.get("used"):
+                lines.append(f"{level} spare {entry['master']}: {entry['used']} of {entry['count']} used")
     for row in table["clusters"]:
         if not row["complete"]:
             lines.append(f"{level}: cluster {row['index']:02d} lacks {', '.join(row['missing'])}")
@@ -367,6 +416,8 @@ def main():
     parser.add_argument("--reach", type=float, help="fails if a register lies farther from every cluster centre (um)")
     parser.add_argument("--dense", action="append", default=[], metavar="'RADIUS PREFIX...'",
                         help="fails if a register of these prefixes lies farther from every cluster centre")
+    parser.add_argument("--used", help="the report of a metal-only fix (spare_eco.rpt), whose 'spares used' list names "
+                                       "the spares that may drive nets")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--measure", help=argparse.SUPPRESS)
     parser.add_argument("--answer", help=argparse.SUPPRESS)
@@ -382,11 +433,12 @@ def main():
     try:
         mix = read_mix()
         dense = [parse_dense(entry) for entry in args.dense]
+        used = read_used(args.used) if args.used else {}
         found = read_layout(args.layout, args.lef, out.parent, out.stem, args.timeout)
     except (CannotRun, SpareError) as error:
         return verdict([str(error)])
 
-    table = judge(found, mix)
+    table = judge(found, mix, used)
     table["layout"] = str(Path(args.layout).resolve())
     results = []
     if args.reach is not None:

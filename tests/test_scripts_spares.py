@@ -15,7 +15,7 @@ PLATFORM = FLOW_HOME / "platforms" / "ihp-sg13g2"
 sys.path.insert(0, str(SCRIPTS))
 
 import integration_tables  # noqa: E402
-from spare_table import judge, read_mix, setup_lines  # noqa: E402
+from spare_table import SpareError, judge, read_mix, read_used, setup_lines  # noqa: E402
 
 # A SMALL PLACED DESIGN WITH THE FLOW'S SPARES
 # Registers of three units on a 1.6:1 die and a chain of large buffers, so that the spares stay under their share
@@ -261,6 +261,96 @@ def test_judge_fails_without_spares(found):
     changed["spares"] = []
     assert faults_of(changed) == ["spares_design holds no spare cell (spare_*)"]
 
+
+
+# SPARES USED BY A METAL-ONLY FIX
+# The fix report's list, as flow/common/eco_spare.tcl writes it, and the layout after a fix that puts an inverter
+# and a flop of cluster 01 on design nets
+
+FIX_REPORT = """fix /tmp/fix.tcl
+pin changes:
+  spare_c01_inv0/A: 'spare_c01_tie0_net' to 'chain_3'
+spares used: 2
+  spare_c01_dff0 sg13g2_sdfrbpq_1
+  spare_c01_inv0 sg13g2_inv_1
+wires destroyed: 3 of 4 touched nets
+"""
+
+
+def used_layout(found):
+    changed = copy.deepcopy(found)
+    rewire(changed, "spare_c01_inv0", "A", "chain_3")
+    rewire(changed, "spare_c01_inv0", "Y", "spare_c01_inv0_net")
+    rewire(changed, "spare_c01_dff0", "CLK", "clk")
+    changed["nets"]["clk"]["type"] = "CLOCK"
+    rewire(changed, "spare_c01_dff0", "D", "chain_3")
+    rewire(changed, "spare_c01_dff0", "Q", "spare_c01_dff0_q")
+    return changed
+
+
+def used_faults(found, used):
+    return judge(found, read_mix(), used)["faults"]
+
+
+def test_read_used_gives_the_fix_reports_spares(tmp_path):
+    report = tmp_path / "spare_eco.rpt"
+    report.write_text(FIX_REPORT)
+    assert read_used(report) == {"spare_c01_dff0": "sg13g2_sdfrbpq_1", "spare_c01_inv0": "sg13g2_inv_1"}
+
+
+def test_read_used_fails_on_a_list_shorter_than_its_count(tmp_path):
+    report = tmp_path / "spare_eco.rpt"
+    report.write_text(FIX_REPORT.replace("spares used: 2", "spares used: 3"))
+    with pytest.raises(SpareError, match="'spares used: 3' lists 2 spares"):
+        read_used(report)
+
+
+def test_read_used_fails_on_a_report_without_the_list(tmp_path):
+    report = tmp_path / "spare_eco.rpt"
+    report.write_text("fix /tmp/fix.tcl\npin changes:\n")
+    with pytest.raises(SpareError, match="0 'spares used: N' lines"):
+        read_used(report)
+
+
+def test_judge_passes_the_spares_that_the_fix_used(found, tmp_path):
+    report = tmp_path / "spare_eco.rpt"
+    report.write_text(FIX_REPORT)
+    table = judge(used_layout(found), read_mix(), read_used(report))
+    assert table["faults"] == []
+    assert table["used"] == ["spare_c01_dff0", "spare_c01_inv0"]
+    assert table["clusters"][1]["used"] == 2 and table["clusters"][1]["complete"]
+    used = {entry["master"]: entry["used"] for entry in table["masters"]}
+    assert used["sg13g2_inv_1"] == 1 and used["sg13g2_sdfrbpq_1"] == 1 and used["sg13g2_nand2_1"] == 0
+
+
+def test_judge_fails_on_the_same_layout_without_the_fix_list(found):
+    faults = used_faults(used_layout(found), {})
+    assert "spare_c01_inv0/A is on net chain_3, not a spare tie net" in faults
+    assert "spare_c01_inv0/Y drives net spare_c01_inv0_net: a spare output stays open" in faults
+    assert "spare_c01_dff0/CLK is on clock net clk" in faults
+
+
+def test_judge_fails_on_a_used_flop_in_a_scan_chain(found):
+    changed = used_layout(found)
+    rewire(changed, "spare_c01_dff0", "SCE", "chain_7")
+    assert used_faults(changed, {"spare_c01_dff0": "sg13g2_sdfrbpq_1", "spare_c01_inv0": "sg13g2_inv_1"}) == [
+        "spare_c01_dff0/SCE is on net chain_7, not a tie net: the used spare is in a scan chain"]
+
+
+def test_judge_fails_on_a_used_spare_that_drives_nothing(found):
+    assert used_faults(found, {"spare_c02_nand2_0": "sg13g2_nand2_1"}) == [
+        "spare_c02_nand2_0: the fix used it, but no output drives a net"]
+
+
+def test_judge_fails_on_a_used_spare_that_the_layout_lacks(found):
+    faults = used_faults(used_layout(found), {"spare_c01_inv0": "sg13g2_inv_1", "spare_c01_dff0": "sg13g2_sdfrbpq_1",
+                                             "spare_c09_inv0": "sg13g2_inv_1"})
+    assert faults == ["spare_c09_inv0: the fix used it, but the layout holds no such spare"]
+
+
+def test_judge_fails_on_a_used_spare_of_another_master(found):
+    faults = used_faults(used_layout(found), {"spare_c01_inv0": "sg13g2_inv_2", "spare_c01_dff0": "sg13g2_sdfrbpq_1"})
+    assert faults == ["spare_c01_inv0: the fix used a sg13g2_inv_2, the layout holds a sg13g2_inv_1"]
 
 # CHECK_SETUP LINES
 # Spare flops are unclocked on purpose; anything else that check_setup lists still fails
