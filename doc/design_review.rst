@@ -551,7 +551,8 @@ Release 1.4 review
 ------------------
 
 Two items came from reading release 1.4 as a hand-off before tape-out. Both
-move the layout, so release 1.5 carries them.
+move the layout, so release 1.5 carries them. A third (S3) came from reading
+the failed top of release 1.5's first attempt.
 
 .. list-table::
    :header-rows: 1
@@ -587,3 +588,18 @@ move the layout, so release 1.5 carries them.
        paths within 0.5 ns of a setup miss.
      - Run record ``release_1_5``: no delay cell on an ``xp_gnt`` input, and
        the grant loop's sign-off setup at the slow corner +0.302 ns.
+   * - S3
+     - The top's global-route stage's setup repair left 44 ``sg13g2_buf_1``
+       in a row (4.8 ns) on the net from ``u_port3/xp_valid[0]`` to
+       destination 0's merge register, and the ECO's repair could not
+       rebuffer past them (RSZ-0075): the first attempt of release 1.5
+       missed sign-off setup by 0.100 ns there.
+     - high
+     - A step of the top's ECO (flow/rtr_top/eco_chains.tcl) takes out every
+       run of four or more rebuffer cells on a path within the setup margin,
+       moves the run's loads to the net that feeds it, repairs setup again
+       and routes the changed nets.
+     - Run record ``release_1_5``: the step removed that chain, the ECO's
+       worst setup went from +0.053 to +0.700 ns on the flow's extraction,
+       and the top's sign-off setup at the slow corner is +0.467 ns. No unit
+       test: the step is judged on the routed top alone.

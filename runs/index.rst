@@ -295,8 +295,8 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 428,080 um2 (51.98%); top 386,754 um2 (38.27% of the band)
-   * - release_1_5
-     - rtr_port and rtr_top with spares, commit 7e6ff3f, continued at a651b7d
+   * - release_1_5_first
+     - rtr_port and rtr_top with spares, commit 7e6ff3f, continued at a651b7d (its record is in runs/release_1_5, section The first attempt)
      - every stage, sign-off of both levels, own scripts, hand-off
      - +0.237 partition, **-0.100** top (sign-off, one endpoint); flat -0.123
      - -0.100 top
@@ -304,6 +304,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 431,388 um2 (52.38%); top 388,592 um2 (37.40% of the band)
+   * - release_1_5
+     - rtr_port and rtr_top with spares from their sources, commit c5b9e93 (brought to 70c2812 mid-run, no flow input changed)
+     - every stage, sign-off of both levels, own scripts, hand-off
+     - +0.237 partition, +0.467 top (sign-off); flat +0.467
+     - 0
+     - +0.079 partition func (fast), +0.035 partition shift (slow), +0.089 top shift (fast); flat func hold +0.079; 1.03% and 3.57% hold buffers
+     - 0
+     - 0 at both levels
+     - 431,388 um2 (52.38%); top 388,274 um2 (37.37% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,

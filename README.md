@@ -15,26 +15,19 @@ a top (`rtr_top`).
 
 ## Status: release 1.5
 
-Release 1.5 was run from commit 7e6ff3f and continued at commit a651b7d after
-the top's ECO stopped on the spares' open outputs (runs/release_1_5, which
-says what ran again). It is not the clean run from an empty build folder
-that a release needs. The design is **not signed off**:
+Release 1.5 is commit c5b9e93: one `make signoff SIGNOFF_FLAGS=--record`
+from an empty build folder on a clean clone (runs/release_1_5, which says
+how it ran). The design is **not signed off**:
 
 ```
 SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF FAIL rtr_top (not signed off): 27 passed; failed: slack; open: levels; not applicable: lock, frozen, rebuilt, faults, record
+SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, rebuilt, faults, record
 ```
 
-What is open, with its figure and cause in signoff/pending:
-
-- the top's setup at the slow corner, -0.100 ns on one endpoint (flat timing
-  -0.123 ns), behind a chain of 44 `sg13g2_buf_1` that the global-route
-  stage's repair left on one net. The top's ECO removes such chains since
-  commit 2c14514 (+4.17 ns on that path on the flow's extraction of this
-  release's top); no release run has it yet;
-- the partition's mutants, 25 of 30 caught against 26; none of the five
-  survivors shows at the ports under traffic and clocks that the
-  specification allows (the same five since release 1.0).
+What is open, with its figure and cause in signoff/pending: the partition's
+mutants, 25 of 30 caught against 26. None of the five survivors shows at the
+ports under traffic and clocks that the specification allows (the same five
+since release 1.0). The top's levels check follows the partition's verdict.
 
 Against release 1.4 (commit 276c454, runs/release_1_4):
 
@@ -53,15 +46,19 @@ Against release 1.4 (commit 276c454, runs/release_1_4):
   near a setup miss: no delay cell on an `xp_gnt` input (release 1.4: 0.584
   ns on `xp_gnt[1]`), and the grant loop's setup is +0.302 ns (release 1.4:
   +0.023 ns).
+- **Rebuffer chains.** The top's ECO takes out runs of rebuffer cells that the
+  global-route stage's repair leaves on near-critical paths
+  (flow/rtr_top/eco_chains.tcl). The first attempt of release 1.5 missed
+  setup by 0.100 ns behind 44 of them; this run's top has +0.467 ns.
 
 | Item | State |
 |---|---|
-| Specification, plan, design review | written (doc/); release 1.4 review S1 and S2 |
+| Specification, plan, design review | written (doc/); release 1.4 review S1 to S3 |
 | Reference model | 194 known-answer tests pass |
 | RTL | unchanged since release 1.4 |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS, spares; sign-off OPEN on mutants alone (25 of 30) |
-| Top | routed, ECO, GDS, spares; sign-off FAIL on one setup path (fix in the ECO, not yet run in a release) |
+| Top | routed, ECO, GDS, spares; sign-off OPEN on levels alone (follows the partition) |
 | Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
 
 ## Targets and results
@@ -73,25 +70,25 @@ All figures are from runs/release_1_5.
 | Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
 | Setup, partition, sign-off | 0 | +0.237 ns func (slow), +17.151 ns shift |
 | Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.035 ns shift (slow) |
-| Setup, top, sign-off | 0 | **-0.100 ns func (slow)**, +0.840 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.106 ns func (fast), +0.089 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | **func setup -0.123 ns (slow)**, func hold +0.079 ns (fast), shift setup +15.25 ns, shift hold +0.028 ns (slow) |
+| Setup, top, sign-off | 0 | +0.467 ns func (slow), +0.840 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.108 ns func (fast), +0.089 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.467 ns (slow), func hold +0.079 ns (fast), shift setup +15.25 ns, shift hold +0.028 ns (slow) |
 | clk_core insertion, top port to any sink | 5.1 ns | 4.301 ns (slow); mean 3.873 ns against a 4.6 ns budget |
 | Skew, unscheduled clk_core sinks | 0.6 ns | 0.407 ns (slow), 0.261 ns (typical), 0.196 ns (fast), flat; partition alone 0.401 ns |
 | Skew within each rx_clk domain | 0.5 ns | 0.255 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.079 ns (slow), 0.068 ns (typical), 0.050 ns (fast), flat; partition alone 0.073 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.388 ns, top 0.169 ns |
+| Scheduled sinks against plan | 0.15 ns | 0.078 ns (slow), 0.068 ns (typical), 0.050 ns (fast), flat; partition alone 0.073 ns |
+| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.388 ns, top 0.096 ns |
 | Clock slew (sign-off, typical) | 150 ps | partition 105.1 ps, top 112.8 ps |
 | Partition utilization | 52% within a point | 52.38%; 431,388 um2 of cells, spares included |
 | Partition aspect | 1.6:1 within 0.3% | 922.56 x 1,474.20 um, 1.598:1 (-0.13%) |
 | Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,942,640 um2 |
-| Top utilization | 38% (plan) | 37.40% of the band |
+| Top utilization | 38% (plan) | 37.37% of the band |
 | Spare cells | at most 2% of standard-cell area | partition 1.04%, top 1.45% |
-| Hold-buffer area | under 10% | 1.03% partition, 3.56% top |
+| Hold-buffer area | under 10% | 1.03% partition, 3.57% top |
 | Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.29% top with partitions (6.282 of 61.030 mW) |
 | Workload power, mW, against release 1.4 | at most +2% (12.760 / 62.332) | 12.510 / 61.030 |
 | Static IR drop | 1.5% per level | partition 0.034%, top 0.228% |
-| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 27 of 30 |
+| Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
 | Root gates (`make checks-gates`) | monitor passes | passes in CI; not run again in the release (RTL and bench as in release 1.4) |
@@ -131,7 +128,7 @@ make ci
 runs the model tests and the own scripts' tests, `signoff run ... --only
 lock,design,bench,mutants,coverage` at both levels, the root-gate monitor
 over every bench run (`make checks-gates`), the partition flow through global placement
-with its checks, and `signoff run --early` on every level. `make signoff`
+with its checks, the top's placement with its spare check, and `signoff run --early` on every level. `make signoff`
 rebuilds every level from a clean checkout and runs the full sign-off and the
 own scripts (flat timing across the hierarchy, clock insertion and skew
 against the skew schedule, hold-buffer area, utilization, scan shift through
