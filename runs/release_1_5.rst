@@ -417,8 +417,9 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty HOME passed in 11 min 6 s at commit
-70c2812, whose flow and scripts are this run's. The record's own commit adds
-only documents, the recorded sign-off rows and the pictures.
+70c2812, whose flow and scripts are this run's, and in 10 min 19 s at commit
+18d5af2, which adds this record, the recorded sign-off rows, the regenerated
+guide and schedule, and the pictures.
 
 What is open
 ------------
