@@ -509,7 +509,7 @@ accepted in the same cycle, the read returns the value before the write.
    * - 0x0000
      - ``ID``
      - R
-     - 0x52545201
+     - 0x52545202 (register map revision 2)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -567,8 +567,31 @@ accepted in the same cycle, the read returns the value before the write.
      - partition ``addr[11:10]``, entry ``addr[9:2]``, ``wdata[15:0]``; reads
        return zero
 
-Address bits 1:0 are ignored. A write to a read-only register changes nothing
-and is answered OKAY.
+Address bits 1:0 are ignored. A write to a read-only register (``ID``,
+``LINK`` or a ring's ``RING_TAIL``) changes nothing and is answered SLVERR.
+Every other write keeps its response, so a write of ``RING_BASE`` or
+``RING_SIZE`` while the ring is enabled is still answered OKAY and ignored.
+
+The register map has had two revisions. Software reads the revision in the
+low byte of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - ``ID``
+     - Change
+   * - 1
+     - 1.0 to 1.5
+     - 0x52545201
+     - first issue; a write to a read-only register was answered OKAY
+   * - 2
+     - 1.6
+     - 0x52545202
+     - a write to a read-only register is answered SLVERR, because software
+       must see an error on a write that cannot take effect; ``ID`` changes so
+       that software can tell this block from release 1.5's
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 ``IRQ_STATUS`` bits set on their event and clear when written with 1; an
