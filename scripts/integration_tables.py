@@ -21,7 +21,7 @@ from clock_report import CORE_SKEW_NS, INSERTION_NS  # noqa: E402
 from flat_timing import CannotRun  # noqa: E402
 from handoff import (CORNERS, HandoffError, chain_rows, generated_clock_cells, query_database,  # noqa: E402
                      read_chain_list, read_level)
-from spare_table import SpareError, judge, read_layout, read_mix  # noqa: E402
+from spare_table import SpareError, judge, read_layout, read_mix, read_used  # noqa: E402
 from utilization import utilization_pct  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -622,7 +622,8 @@ def hold_view_block(results, block_name, run):
 
 
 # SPARE CELLS
-# Each level's own spares, judged as scripts/spare_table.py judges them; a level whose spares fail gives no table
+# Each level's own spares, judged as scripts/spare_table.py judges them; a level whose spares fail gives no table. A
+# level read after a metal-only fix (its spare variant) is judged with the spares that the fix's report lists as used.
 
 def spare_rows(table, mix):
     order = [master for master, _ in mix["kinds"].values()] + [mix["tie_master"]]
@@ -633,12 +634,22 @@ def spare_rows(table, mix):
     for entry in entries:
         low, high = entry["per_cluster"]
         rows.append([f"``{entry['master']}``", f"{low}" if low == high else f"{low} to {high}", f"{entry['count']:,}",
-                     f"{entry['area_um2']:,.1f}", f"{100 * entry['area_um2'] / cell_area:.2f}%"])
+                     f"{entry['used']:,}", f"{entry['area_um2']:,.1f}",
+                     f"{100 * entry['area_um2'] / cell_area:.2f}%"])
     clusters = len(table["clusters"])
     rows.append(["All spares", f"{table['spares'] / clusters:g}", f"{table['spares']:,}",
-                 f"{table['spare_area_um2']:,.1f}",
+                 f"{sum(entry['used'] for entry in table['masters']):,}", f"{table['spare_area_um2']:,.1f}",
                  f"{table['share_pct']:.2f}% of {cell_area:,.0f} um2 (limit {table['share_limit_pct']:g}%)"])
     return rows
+
+
+def fix_report(odb):
+    """The metal-only fix's report beside a database of the spare variant, or None for any other database."""
+    parts = Path(odb).parts
+    if "results" not in parts or parts[-2] != "spare":
+        return None
+    index = len(parts) - 1 - parts[::-1].index("results")
+    return Path(*parts[:index], "reports", *parts[index + 1:-1], "spare_eco.rpt")
 
 
 def spares_block(levels, work, timeout):
@@ -646,19 +657,28 @@ def spares_block(levels, work, timeout):
         mix = read_mix()
         lines = []
         for level in levels:
-            spares = judge(read_layout(level["odb"], [], work, level["name"], timeout), mix)
+            report = fix_report(level["odb"])
+            used = read_used(existing(report, f"{level['name']} fix report")) if report else {}
+            spares = judge(read_layout(level["odb"], [], work, level["name"], timeout), mix, used)
             if spares["faults"]:
                 raise IntegrationError(f"{level['name']} spares: {'; '.join(spares['faults'][:3])}")
             if lines:
                 lines.append("")
             lines += table(f"Spare cells of ``{level['name']}``, {len(spares['clusters'])} clusters",
-                           ["Cell", "In each cluster", "Count", "Area (um2)", "Share of the other cells"],
-                           spare_rows(spares, mix), widths=[24, 14, 10, 14, 38])
+                           ["Cell", "In each cluster", "Count", "Used", "Area (um2)", "Share of the other cells"],
+                           spare_rows(spares, mix), widths=[22, 12, 9, 8, 13, 36])
             lines.append("")
-            lines += table(f"Spare clusters of ``{level['name']}``, centre of their cells",
-                           ["Cluster", "x (um)", "y (um)", "Cells"],
-                           [[f"``spare_c{row['index']:02d}``", f"{row['x']:,.1f}", f"{row['y']:,.1f}", f"{row['cells']}"]
-                            for row in spares["clusters"]], widths=[25, 25, 25, 25])
+            lines += table(f"Spare clusters of ``{level['name']}``, centre of their cells, and their spares (ties aside)",
+                           ["Cluster", "x (um)", "y (um)", "Cells", "Used", "Free"],
+                           [[f"``spare_c{row['index']:02d}``", f"{row['x']:,.1f}", f"{row['y']:,.1f}", f"{row['cells']}",
+                             f"{row['used']}", f"{sum(count for _, count in mix['kinds'].values()) - row['used']}"]
+                            for row in spares["clusters"]], widths=[20, 16, 16, 16, 16, 16])
+            if used:
+                lines.append("")
+                lines += table(f"Spares of ``{level['name']}`` used by its metal-only fix ({report.name})",
+                               ["Spare", "Cell", "Cluster"],
+                               [[f"``{name}``", f"``{master}``", f"``{name[:len('spare_cNN')]}``"]
+                                for name, master in sorted(used.items())], widths=[40, 35, 25])
     except (CannotRun, SpareError) as error:
         raise IntegrationError(f"spares: {error}")
     return lines

@@ -487,8 +487,24 @@ def test_integration_tables_give_the_spare_table(placed, tmp_path):
     lines = integration_tables.spares_block([{"name": "spares_design", "odb": placed / "placed.odb"}], tmp_path, 120)
     text = "\n".join(lines)
     assert lines[0] == ".. list-table:: Spare cells of ``spares_design``, 3 clusters"
-    assert "   * - ``sg13g2_sdfrbpq_1``\n     - 1\n     - 3\n     - 190.5\n" in text
-    assert "   * - All spares\n     - 14\n     - 42\n     - 555.2\n     - 1.47% of 37,905 um2 (limit 2%)" in text
+    assert "   * - ``sg13g2_sdfrbpq_1``\n     - 1\n     - 3\n     - 0\n     - 190.5\n" in text
+    assert "   * - All spares\n     - 14\n     - 42\n     - 0\n     - 555.2\n     - 1.47% of 37,905 um2 (limit 2%)" in text
+    assert "   * - ``spare_c02``\n     - 255.7\n     - 428.8\n     - 14\n     - 0\n     - 11" in text
+    assert "used by its metal-only fix" not in text
+
+
+def test_integration_tables_find_the_fix_report_of_a_spare_variant():
+    odb = Path("build/rtr_top/results/ihp-sg13g2/rtr_top/spare/6_final.odb")
+    assert integration_tables.fix_report(odb) == Path("build/rtr_top/reports/ihp-sg13g2/rtr_top/spare/spare_eco.rpt")
+    assert integration_tables.fix_report(Path("build/rtr_top/results/ihp-sg13g2/rtr_top/eco/6_final.odb")) is None
+
+
+def test_integration_tables_give_no_spare_table_without_the_fix_report(placed, tmp_path):
+    spare = tmp_path / "results" / "ihp-sg13g2" / "spares_design" / "spare"
+    spare.mkdir(parents=True)
+    (spare / "6_final.odb").symlink_to(placed / "placed.odb")
+    with pytest.raises(integration_tables.IntegrationError, match="spares_design fix report: no file"):
+        integration_tables.spares_block([{"name": "spares_design", "odb": spare / "6_final.odb"}], tmp_path, 120)
 
 
 def test_integration_tables_give_no_spare_table_with_a_cluster_taken_out(placed, tmp_path):

@@ -13,6 +13,13 @@ spare_table_after = $(SPARE_TABLE) --layout $(2)/6_final.odb --used $(3)/spare_e
   --reach "$(call spare_setting,$(1),SPARE_REACH)" --dense "$(call spare_setting,$(1),SPARE_DENSE)" \
   --out $(3)/spare_table.json
 
+# HOLD="Metal1 Metal3" routes the fix's nets within those layers and keeps every other wire as it was, so that the
+# layers above stay as released (flow/common/eco_hold_route.py)
+HOLD ?=
+SPARE_HOLD = $(if $(strip $(HOLD)),ECO_SPARE_HOLD_LAYERS="$(strip $(HOLD))")
+SPARE_HOLD_SCRIPT = $(SPARE_ROOT)/flow/common/eco_hold_route.py
+spare_hold_route = $(if $(strip $(HOLD)),$(1) run RUN_SCRIPT=$(SPARE_HOLD_SCRIPT) RUN_LOG_NAME_STEM=spare_hold_route $(SPARE_HOLD);)
+
 .PHONY: rtr_port-spare-eco rtr_top-spare-eco
 
 # PARTITION
@@ -26,9 +33,10 @@ rtr_port-spare-eco:
 	@bash -c 'set -e; rm -rf $(PORT_SPARE_RESULTS); mkdir -p $(PORT_SPARE_RESULTS); \
 	  for f in $(PORT_ECO_COPIES); do cp $(PORT_ECO_RESULTS)/$$f $(PORT_SPARE_RESULTS)/; done; \
 	  for ext in odb sdc; do cp $(PORT_ECO_RESULTS)/6_final.$$ext $(PORT_SPARE_RESULTS)/spare_in.$$ext; done; \
-	  $(PORT_SPARE_ORFS) run RUN_SCRIPT=$(SPARE_SCRIPT) RUN_LOG_NAME_STEM=spare_eco ECO_SPARE_FIX=$(SPARE_FIX); \
+	  $(PORT_SPARE_ORFS) run RUN_SCRIPT=$(SPARE_SCRIPT) RUN_LOG_NAME_STEM=spare_eco ECO_SPARE_FIX=$(SPARE_FIX) $(SPARE_HOLD); \
+	  $(call spare_hold_route,$(PORT_SPARE_ORFS)) \
 	  cp $(PORT_SPARE_RESULTS)/6_1_fill.sdc $(PORT_SPARE_RESULTS)/6_final.sdc; \
-	  $(PORT_SPARE_ORFS) do-6_report do-gds; rm -f $(PORT_SPARE_RESULTS)/spare_in.*; \
+	  $(PORT_SPARE_ORFS) do-6_report do-gds; rm -f $(PORT_SPARE_RESULTS)/spare_in.* $(PORT_SPARE_RESULTS)/spare_patched.*; \
 	  $(call spare_table_after,rtr_port,$(PORT_SPARE_RESULTS),$(PORT_SPARE_REPORTS))'
 
 # TOP
@@ -46,7 +54,8 @@ rtr_top-spare-eco:
 	@bash -c 'set -e; rm -rf $(RTR_TOP_SPARE_RESULTS); mkdir -p $(RTR_TOP_SPARE_RESULTS); \
 	  for f in $(RTR_TOP_ECO_COPIES); do cp $(RTR_TOP_ECO_RESULTS)/$$f $(RTR_TOP_SPARE_RESULTS)/; done; \
 	  for ext in odb sdc; do cp $(RTR_TOP_ECO_RESULTS)/6_final.$$ext $(RTR_TOP_SPARE_RESULTS)/spare_in.$$ext; done; \
-	  $(RTR_TOP_SPARE_ORFS) run RUN_SCRIPT=$(SPARE_SCRIPT) RUN_LOG_NAME_STEM=spare_eco ECO_SPARE_FIX=$(SPARE_FIX); \
+	  $(RTR_TOP_SPARE_ORFS) run RUN_SCRIPT=$(SPARE_SCRIPT) RUN_LOG_NAME_STEM=spare_eco ECO_SPARE_FIX=$(SPARE_FIX) $(SPARE_HOLD); \
+	  $(call spare_hold_route,$(RTR_TOP_SPARE_ORFS)) \
 	  cp $(RTR_TOP_SPARE_RESULTS)/6_1_fill.sdc $(RTR_TOP_SPARE_RESULTS)/6_final.sdc; \
-	  $(RTR_TOP_SPARE_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_SPARE_RESULTS)/spare_in.*; \
+	  $(RTR_TOP_SPARE_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_SPARE_RESULTS)/spare_in.* $(RTR_TOP_SPARE_RESULTS)/spare_patched.*; \
 	  $(call spare_table_after,rtr_top,$(RTR_TOP_SPARE_RESULTS),$(RTR_TOP_SPARE_REPORTS))'

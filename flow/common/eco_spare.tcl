@@ -427,11 +427,17 @@ set placed [spare_placement]
 set pins_before [spare_pins]
 set lengths_before [spare_wire_lengths]
 
+# With ECO_SPARE_HOLD_LAYERS (the lowest and highest routing layer of the fix), every other net keeps its wires and
+# the touched nets are routed within those layers in a session of their own (flow/common/eco_hold_route.py).
+set hold [env_var_exists_and_non_empty ECO_SPARE_HOLD_LAYERS]
+
 # The flow's routing layers and adjustments, without its PRE_GLOBAL_ROUTE_TCL and PRE_DETAIL_ROUTE_TCL hooks, which
 # place diodes. The incremental global route starts ahead of the fix, since it routes only nets changed after its
 # start.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+if { !$hold } {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 
 spare_log "pin changes:"
 source $fix_file
@@ -502,7 +508,100 @@ if { [llength $problems] } {
 spare_log "guard, after the fix: every touched net has one driver and at most $::spare_fanout_limit loads or no\
   more than before, every reconnected input a net"
 
+# SPARES USED
+if { [llength $::spare_created] } {
+  spare_log "nets made: $::spare_created"
+}
+set used [dict create]
+foreach change $::spare_changes {
+  set inst_name [lindex $change 0]
+  if { [string match spare_* $inst_name] } {
+    dict set used $inst_name [[[$block findInst $inst_name] getMaster] getName]
+  }
+}
+spare_log "spares used: [dict size $used]"
+dict for {name master} $used {
+  spare_log "  $name $master"
+}
+
 # ROUTE THE TOUCHED NETS AGAIN
+proc spare_terminals { net } {
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+# Metal layers that a net's wire reaches, vias' top and bottom layers included
+proc spare_wire_layers { net } {
+  set layers [dict create]
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return {}
+  }
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $shape] } {
+      set box [$shape cget -shape]
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getVia]
+        }
+        dict set layers [[$via getBottomLayer] getName] 1
+        dict set layers [[$via getTopLayer] getName] 1
+      } else {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+if { $hold } {
+  # A touched net loses its old wire, so one that reaches a held layer would change it
+  lassign $::env(ECO_SPARE_HOLD_LAYERS) low high
+  set routing {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] eq "ROUTING" } {
+      lappend routing [$layer getName]
+    }
+  }
+  set allowed [lrange $routing [lsearch $routing $low] [lsearch $routing $high]]
+  set outside {}
+  dict for {name _} $::spare_touched {
+    foreach layer [spare_wire_layers [$block findNet $name]] {
+      if { $layer ni $allowed } {
+        lappend outside "$name ($layer)"
+      }
+    }
+  }
+  foreach line [lrange $outside 0 19] {
+    spare_log "  touched net with a wire outside $low to $high: $line"
+  }
+  if { [llength $outside] } {
+    utl::error FLW 1220 "spare eco: [llength $outside] wires of touched nets lie outside $low to $high"
+  }
+  spare_log "guard, before the held route: every touched net's old wire lies within $low to $high"
+
+  # The touched nets leave without wires, for the held route
+  set touched [open $::env(RESULTS_DIR)/spare_touched.txt w]
+  dict for {name _} $::spare_touched {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $touched $name
+  }
+  close $touched
+  spare_log "touched nets: [dict size $::spare_touched], routed within $::env(ECO_SPARE_HOLD_LAYERS) with every other\
+    net held"
+  write_db $::env(RESULTS_DIR)/spare_patched.odb
+  write_def $::env(RESULTS_DIR)/spare_patched.def
+  file copy -force $::env(RESULTS_DIR)/spare_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 set destroyed 0
 dict for {name _} $::spare_touched {
   set wire [[$block findNet $name] getWire]
@@ -513,10 +612,6 @@ dict for {name _} $::spare_touched {
 }
 spare_log "wires destroyed: $destroyed of [dict size $::spare_touched] touched nets"
 global_route -end_incremental -allow_congestion
-
-proc spare_terminals { net } {
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
 
 dict for {name _} $::spare_touched {
   set net [$block findNet $name]
@@ -574,21 +669,6 @@ spare_log "guard, after the route: every touched net routed, no antenna violatio
 spare_check_placement $placed "after the route"
 
 # REPORT
-if { [llength $::spare_created] } {
-  spare_log "nets made: $::spare_created"
-}
-
-set used [dict create]
-foreach change $::spare_changes {
-  set inst_name [lindex $change 0]
-  if { [string match spare_* $inst_name] } {
-    dict set used $inst_name [[[$block findInst $inst_name] getMaster] getName]
-  }
-}
-spare_log "spares used: [dict size $used]"
-dict for {name master} $used {
-  spare_log "  $name $master"
-}
 
 set lengths_after [spare_wire_lengths]
 set total_before 0
