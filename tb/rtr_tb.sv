@@ -379,6 +379,28 @@ module rtr_tb;
       fail($sformatf("RING_TAIL of ring %0d is %h, not the end of a frame whose words were all accepted", dest, data[23:0]));
   endtask
 
+  // A read-only register answers every write SLVERR and keeps its value, with whole strobes and partial ones
+  task automatic read_only_check(logic [12:0] address, string name, logic [31:0] value);
+    logic [3:0] strobes [4] = '{4'hF, 4'hF, 4'b0011, 4'b1100};
+    logic [31:0] patterns [4];
+    logic [31:0] data;
+    logic [1:0] response;
+    real accepted;
+    real answered;
+    bit completed;
+    patterns = '{32'hFFFF_FFFF, ~value, ~value, 32'hFFFF_FFFF};
+    foreach (strobes[i]) begin
+      u_axi.write(address, patterns[i], strobes[i], i % 3, response, accepted, answered, completed);
+      if (!completed || response != 2'b10)
+        fail($sformatf("write of %h with wstrb %b to the read-only %s answered %0d, expected SLVERR", patterns[i],
+                       strobes[i], name, response));
+      u_axi.read(address, data, response, accepted, answered, completed);
+      if (!completed || response != 2'b00 || data !== value)
+        fail($sformatf("read of %s after a write of %h with wstrb %b answered %0d with %h, expected OKAY and %h", name,
+                       patterns[i], strobes[i], response, data, value));
+    end
+  endtask
+
   // TABLE AND RINGS
   // Addresses 40h to 47h route to (address + shift) mod 4, and 7Eh has an invalid entry.
   localparam logic [7:0] NO_ROUTE_ADDRESS = 8'h7E;
@@ -986,8 +1008,8 @@ module rtr_tb;
         fail($sformatf("write of unmapped %h answered %0d, expected SLVERR", unmapped[i], response));
     end
     u_axi.write(REG_ID, 32'h0, 4'hF, 0, response, accepted, answered, completed);
-    if (!completed || response != 2'b00)
-      fail($sformatf("write of the read-only ID answered %0d, expected OKAY", response));
+    if (!completed || response != 2'b10)
+      fail($sformatf("write of the read-only ID answered %0d, expected SLVERR", response));
     u_axi.read(REG_ID | 13'h3, data, response, accepted, answered, completed);
     if (!completed || response != 2'b00 || data != ID_VALUE)
       fail($sformatf("read of ID with address bits 1:0 set answered %0d with %h", response, data));
@@ -1008,11 +1030,29 @@ module rtr_tb;
     if (!completed || response != 2'b10)
       fail($sformatf("table write with wstrb 0011 answered %0d, expected SLVERR", response));
 
-    // Base and size are kept while the ring is enabled
-    reg_write(ring_reg(1, RING_BASE), 32'h0012_3456);
-    reg_write(ring_reg(1, RING_SIZE), 32'h0000_0300);
-    reg_expect(ring_reg(1, RING_BASE), ring_base[1], "RING_BASE written while enabled");
-    reg_expect(ring_reg(1, RING_SIZE), ring_size[1], "RING_SIZE written while enabled");
+    // Read-only registers. A frame into each ring first moves every tail away from its head.
+    for (int dest = 0; dest < 4; dest++)
+      void'(send(dest, 64 + 32 * dest, address_for(dest)));
+    drain();
+    rings_check("before the read-only writes");
+    read_only_check(REG_ID, "ID", ID_VALUE);
+    reg_read(REG_LINK, data);
+    read_only_check(REG_LINK, "LINK", data);
+    for (int dest = 0; dest < 4; dest++)
+      read_only_check(ring_reg(dest, RING_TAIL), $sformatf("RING_TAIL of ring %0d", dest), 32'(tail_offsets[dest][$]));
+
+    // Base and size are kept while the ring is enabled, and their writes are answered OKAY
+    for (int dest = 0; dest < 4; dest++) begin
+      u_axi.write(ring_reg(dest, RING_BASE), 32'h0012_3456, 4'hF, dest % 3, response, accepted, answered, completed);
+      if (!completed || response != 2'b00)
+        fail($sformatf("write of RING_BASE of the enabled ring %0d answered %0d, expected OKAY", dest, response));
+      u_axi.write(ring_reg(dest, RING_SIZE), 32'h0000_0300, 4'hF, (dest + 1) % 3, response, accepted, answered,
+                  completed);
+      if (!completed || response != 2'b00)
+        fail($sformatf("write of RING_SIZE of the enabled ring %0d answered %0d, expected OKAY", dest, response));
+      reg_expect(ring_reg(dest, RING_BASE), ring_base[dest], "RING_BASE written while enabled");
+      reg_expect(ring_reg(dest, RING_SIZE), ring_size[dest], "RING_SIZE written while enabled");
+    end
 
     // A read and a write of CTRL, started together and then with the read one to three cycles later
     same_cycle = 0;

@@ -15,7 +15,7 @@ package rtr_tb_pkg;
   localparam int RING_TAIL  = 'h0C;
   localparam int RING_CTRL  = 'h10;
   localparam int RING_DROPS = 'h14;
-  localparam logic [31:0] ID_VALUE = 32'h5254_5201;
+  localparam logic [31:0] ID_VALUE = 32'h5254_5202;
 
   function automatic logic [12:0] ring_reg(int dest, int offset);
     return 13'('h100 + 'h20 * dest + offset);

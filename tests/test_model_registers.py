@@ -7,13 +7,13 @@ import pytest
 
 from rtr_model import LaneTransmitter, RouterModel
 from rtr_model.framing import EOF, SOF
-from rtr_model.registers import (CTRL, ID, IRQ_ENABLE, IRQ_STATUS, LINK, OKAY, SLVERR, TBL_CMD, counter_address,
-                                 decode_address, ring_address, table_address)
+from rtr_model.registers import (CTRL, ID, IRQ_ENABLE, IRQ_STATUS, LINK, OKAY, RING_FIELDS, SLVERR, TBL_CMD,
+                                 counter_address, decode_address, ring_address, table_address)
 
 
 def test_reset_values():
     model = RouterModel()
-    assert model.axi_read(ID) == (0x52545201, OKAY)
+    assert model.axi_read(ID) == (0x52545202, OKAY)
     for address in [CTRL, IRQ_STATUS, IRQ_ENABLE, TBL_CMD]:
         assert model.axi_read(address) == (0, OKAY)
     assert model.axi_read(LINK) == (0xF, OKAY)
@@ -50,11 +50,11 @@ def test_partial_strobe_changes_nothing(strobe):
 
 def test_read_only_and_table_reads():
     model = RouterModel()
-    assert model.axi_write(ID, 0) == OKAY
-    assert model.axi_read(ID)[0] == 0x52545201
+    assert model.axi_write(ID, 0) == SLVERR
+    assert model.axi_read(ID)[0] == 0x52545202
     assert model.axi_write(table_address(1, 7), 0x8003) == OKAY
     assert model.axi_read(table_address(1, 7)) == (0, OKAY)
-    assert model.axi_write(ring_address(0, "RING_TAIL"), 5) == OKAY
+    assert model.axi_write(ring_address(0, "RING_TAIL"), 5) == SLVERR
     assert model.axi_read(ring_address(0, "RING_TAIL"))[0] == 0
 
 
@@ -63,12 +63,16 @@ def test_address_bits_one_and_zero_ignored(low_bits):
     model = RouterModel()
     assert model.axi_write(CTRL + low_bits, 0x6) == OKAY
     assert model.axi_read(CTRL + low_bits) == (0x6, OKAY)
-    assert model.axi_read(ID + low_bits) == (0x52545201, OKAY)
+    assert model.axi_read(ID + low_bits) == (0x52545202, OKAY)
+    assert model.axi_write(LINK + low_bits, 0x0) == SLVERR
     assert model.axi_write(ring_address(3, "RING_HEAD") + low_bits, 0x40) == OKAY
     assert model.axi_read(ring_address(3, "RING_HEAD"))[0] == 0x40
     assert model.axi_write(table_address(2, 9) + low_bits, 0x8001) == OKAY
     assert model.tables[2].halves[1][9] == 0x8001
     assert model.axi_read(0x0018 + low_bits) == (0, SLVERR)
+
+
+READ_ONLY_ADDRESSES = [ID, LINK] + [ring_address(destination, "RING_TAIL") for destination in range(4)]
 
 
 def test_writes_to_read_only_registers():
@@ -77,11 +81,79 @@ def test_writes_to_read_only_registers():
     model.receive(1, LaneTransmitter().frame(2, 0, bytes(8)))
     model.reset(lanes=[1])
     before = [model.axi_read(address)[0] for address in (ID, LINK, ring_address(0, "RING_TAIL"))]
-    assert before == [0x52545201, 0b1101, 0]
+    assert before == [0x52545202, 0b1101, 0]
     for address in (ID, LINK, ring_address(0, "RING_TAIL")):
-        assert model.axi_write(address, 0xFFFFFFFF) == OKAY
+        assert model.axi_write(address, 0xFFFFFFFF) == SLVERR
     after = [model.axi_read(address)[0] for address in (ID, LINK, ring_address(0, "RING_TAIL"))]
     assert after == before
+
+
+def rings_with_tails():
+    """Every ring enabled, and a frame written to each so that every tail is away from its head."""
+    model = RouterModel()
+    transmitter = LaneTransmitter()
+    model.program_table(0, {destination: destination for destination in range(4)})
+    for destination in range(4):
+        model.program_ring(destination, 0x10000 * (destination + 1), 256, 16 * destination)
+        model.receive(0, transmitter.frame(destination, destination, bytes(8 + 4 * destination)))
+    model.run()
+    return model
+
+
+def test_rings_with_tails():
+    model = rings_with_tails()
+    tails = [model.axi_read(ring_address(destination, "RING_TAIL"))[0] for destination in range(4)]
+    heads = [model.axi_read(ring_address(destination, "RING_HEAD"))[0] for destination in range(4)]
+    assert all(tail != head for tail, head in zip(tails, heads))
+
+
+@pytest.mark.parametrize("strobe", [0xF, 0x3, 0xC, 0x1, 0x0], ids=["F", "3", "C", "1", "0"])
+@pytest.mark.parametrize("address", READ_ONLY_ADDRESSES, ids=["ID", "LINK"] + ["RING_TAIL%d" % d for d in range(4)])
+def test_read_only_write_answered_slverr(address, strobe):
+    model = rings_with_tails()
+
+    # Lane 1's link stays low while its frame waits behind ring 3's cleared enable
+    model.program_table(1, {9: 3})
+    model.axi_write(ring_address(3, "RING_CTRL"), 0)
+    model.receive(1, LaneTransmitter().frame(9, 0, bytes(8)))
+    model.reset(lanes=[1])
+
+    before = model.axi_read(address)
+    assert before[1] == OKAY
+    for data in (0xFFFFFFFF, ~before[0] & 0xFFFFFFFF, 0x0):
+        assert model.axi_write(address, data, strobe) == SLVERR
+        assert model.axi_read(address) == before
+    if address == ID:
+        assert before[0] == 0x52545202
+    if address == LINK:
+        assert before[0] == 0b1101
+
+
+@pytest.mark.parametrize("destination", range(4))
+def test_read_only_write_leaves_other_registers(destination):
+    model = rings_with_tails()
+    addresses = [ring_address(destination, name) for name in RING_FIELDS] + [ID, CTRL, IRQ_ENABLE, TBL_CMD, LINK]
+    before = [model.axi_read(address) for address in addresses]
+    for address in READ_ONLY_ADDRESSES:
+        assert model.axi_write(address, 0x00FFFFFF) == SLVERR
+    assert [model.axi_read(address) for address in addresses] == before
+
+
+@pytest.mark.parametrize("destination", range(4))
+def test_base_and_size_written_while_enabled(destination):
+    model = rings_with_tails()
+    base = model.axi_read(ring_address(destination, "RING_BASE"))[0]
+    size = model.axi_read(ring_address(destination, "RING_SIZE"))[0]
+    assert model.axi_write(ring_address(destination, "RING_BASE"), 0x123456) == OKAY
+    assert model.axi_write(ring_address(destination, "RING_SIZE"), 0x300) == OKAY
+    assert model.axi_read(ring_address(destination, "RING_BASE")) == (base, OKAY)
+    assert model.axi_read(ring_address(destination, "RING_SIZE")) == (size, OKAY)
+
+    assert model.axi_write(ring_address(destination, "RING_CTRL"), 0) == OKAY
+    assert model.axi_write(ring_address(destination, "RING_BASE"), 0x123456) == OKAY
+    assert model.axi_write(ring_address(destination, "RING_SIZE"), 0x300) == OKAY
+    assert model.axi_read(ring_address(destination, "RING_BASE")) == (0x123456, OKAY)
+    assert model.axi_read(ring_address(destination, "RING_SIZE")) == (0x300, OKAY)
 
 
 def test_counters_take_consecutive_pulses():

@@ -1,4 +1,4 @@
-ID_VALUE = 0x52545201
+ID_VALUE = 0x52545202
 
 OKAY = 0
 SLVERR = 2
@@ -17,6 +17,7 @@ TABLE_START = 0x1000
 TABLE_END = 0x1FFF
 
 RING_FIELDS = ("RING_BASE", "RING_SIZE", "RING_HEAD", "RING_TAIL", "RING_CTRL", "RING_DROPS")
+READ_ONLY = ("ID", "LINK", "RING_TAIL")
 COUNTER_NAMES = ("frame_ok", "crc_err", "code_err", "abort", "oversize", "no_route", "lost", "line_err")
 COUNTER_MAX = 0xFFFF
 DISCARD_OUTCOMES = ("crc_err", "code_err", "abort", "oversize", "no_route")

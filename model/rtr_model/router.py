@@ -6,7 +6,7 @@ from .arbiter import OutputArbiter
 from .credits import LANE_CREDITS, CreditAccount
 from .framing import (ABORTED, CRC_ERR, GOOD, HEADER_BYTES, OVERSIZE, CountSet, Frame, FrameEnd, FrameStart,
                       LaneReceiver, LineError, frame_cost, parse_header, unpack_body)
-from .registers import (DISCARD_OUTCOMES, ID_VALUE, OKAY, SLVERR, TBL_CMD, Counters,
+from .registers import (DISCARD_OUTCOMES, ID_VALUE, OKAY, READ_ONLY, SLVERR, TBL_CMD, Counters,
                         InterruptRegisters, decode_address, ring_address, table_address)
 from .ring import RingQueue
 from .route_table import VALID, RouteTable
@@ -301,7 +301,7 @@ class RouterModel:
 
     def _write(self, address, data, strobe):
         register = decode_address(address)
-        if strobe & 0xF != 0xF or register is None:
+        if strobe & 0xF != 0xF or register is None or register[0] in READ_ONLY:
             return SLVERR
         name = register[0]
 
