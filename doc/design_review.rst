@@ -603,3 +603,60 @@ the failed top of release 1.5's first attempt.
        worst setup went from +0.053 to +0.700 ns on the flow's extraction,
        and the top's sign-off setup at the slow corner is +0.467 ns. No unit
        test: the step is judged on the routed top alone.
+
+Register map revision 2
+-----------------------
+
+The change request of release 1.6 (interface specification, AXI4-Lite) and its
+metal-only fix on release 1.5's routed top. Each row's failing case was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Software writes ``ID``, ``LINK`` or a ``RING_TAIL`` and is answered
+       OKAY, so it cannot tell that the write did not take effect.
+     - medium
+     - Such a write is answered SLVERR and strobes nothing (register map
+       revision 2). The RTL change is eco/release_1_6/axi_regs.patch.
+     - bench ``workload`` register checks, whole and partial strobes with a
+       read after each write; they fail on release 1.5's RTL (sign-off fault
+       ``release_1_5_register_block``) and on release 1.5's top netlist at
+       gate level.
+   * - C2
+     - Software cannot tell the fixed block from release 1.5's.
+     - medium
+     - ``ID`` reads 0x5254_5202.
+     - bench ``ID`` reads, failing on release 1.5's RTL and top netlist as
+       above.
+   * - C3
+     - An ordinary ECO route of the fix moves neighbouring wires on every
+       layer, so masks that the fix does not need change.
+     - high
+     - The fix's nets are routed alone on Metal1 to Metal3 with every other
+       net held as special wiring (plan, section Metal-only fixes).
+     - ``signoff`` ``frozen``: every layer from Via3 up, the base layers,
+       placement, pins and clock tree as in release 1.5.
+   * - C4
+     - A touched net whose old wire reaches a held layer loses those shapes
+       when it is routed again. The first mapping took ``spare_c14_nor2_0``,
+       whose tie net has a Via3 to Metal4, and ``frozen`` failed on Via3 and
+       Metal4.
+     - medium
+     - The fix stops before routing when a touched net's wire leaves the
+       fix's layers (FLW-1220), and the mapping takes ``spare_c14_mux2_0``,
+       whose tie net stays on Metal3.
+     - tests/cases/spare_fix_held_layer.tcl on release 1.5's top stops with
+       FLW-1220.
+   * - C5
+     - A spare mapping that is wrong in one term passes every layout check.
+     - high
+     - The fixed top is proved against the resynthesised RTL.
+     - ``signoff`` ``equiv`` (3,022 registers equal). On release 1.5's top the
+       same check names the 33 registers that the change request alters.

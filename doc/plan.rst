@@ -948,6 +948,132 @@ more than the band of 71 rows gives, so the band grows by two rows (7.56 um) to
 73 rows, 37.76% at release 1.4's cells. The die becomes 3,824.64 um by
 1,815.24 um, 6,942,640 um2, within the 7,042,200 um2 goal.
 
+Metal-only fixes
+----------------
+
+Once a level's base layers are made, a change reaches it through the spare
+cells and the lower metals alone. Release 1.6 is the first such change: the
+register block's change request of the interface specification (AXI4-Lite,
+register map revision 2) on release 1.5's routed top, with the partitions as
+released.
+
+Sources
+~~~~~~~
+
+``rtl/`` describes the design as it now is. The top's layout was made from
+release 1.5's register block, so that file stays as it was, in
+``rtl/release_1_5/axi_regs.sv``, and the top's flow reads it in place of
+``rtl/axi_regs.sv`` at the same place in its file list. ``make`` therefore
+rebuilds release 1.5's routed top from the one checkout: its synthesised
+netlist equals release 1.5's but for the source paths in its attributes. The
+change itself is kept apart in ``eco/release_1_6/``:
+
+- ``axi_regs.patch``, the RTL change. ``make rtr_top-fix-synth`` applies it to
+  a copy of the layout's sources, checks that the result equals
+  ``rtl/axi_regs.sv``, and synthesises the copy as the layout's sources were
+  synthesised. This netlist is the fixed top's ``files.synth``: equivalence
+  proves the fixed layout against it, and the RTL check against ``rtl/``.
+- ``fix.tcl``, the metal fix, which ``make rtr_top-fix`` applies to the routed
+  top through ``make rtr_top-spare-eco``.
+
+Derivation
+~~~~~~~~~~
+
+Equivalence of release 1.5's routed top against the resynthesised netlist
+names the registers whose next state differs: ``axi_rdata[0]`` and
+``axi_rdata[1]`` (the ``ID`` value), ``write_error`` (SLVERR), and
+``ring_write`` with the 29 registers that it enables (a ``RING_TAIL`` write no
+longer strobes the ring bus). All 33 follow from two nets of the routed
+netlist. ``u_regs._2151_`` is the write's region term (local, ring, counter or
+table register), which gates the error bit and every write strobe, and its
+local and ring inputs are narrowed to the writable registers. The read data's
+bits 0 and 1 each have one term of the local registers that the ``ID`` read
+(``u_regs._2688_``, ``read_word`` = 0) overrides. For bit 1 that is the term of
+``LINK`` and ``CTRL``: the first mapping put the spare after the bit's whole
+local term, on the path from ``tbl_live[1]`` (a ``clk_core`` register behind
+3.2 ns of hold cells) to ``axi_rdata[1]``, and took that path's setup slack at
+the slow corner to +0.365 ns, the top's worst. The decodes were found by
+evaluating every net of the register block over the 2,048 values of
+``write_word`` or ``read_word``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output to
+   * - ``spare_c14_mux2_0``
+     - ``ID`` or ``LINK`` written
+     - ``u_regs._1074_`` (register 0) on S and A1, ``u_regs._0882_``
+       (register 5) on A0
+     - ``fix_id_or_link``
+   * - ``spare_c16_inv0``
+     - not ``ID`` or ``LINK``
+     - ``fix_id_or_link``
+     - ``fix_writable_local``
+   * - ``spare_c16_ao21_0``
+     - writable local register
+     - ``u_regs._0978_`` (local region), ``fix_writable_local``, B1 tied low
+     - ``fix_local_write``, to ``u_regs._5358_/A_N`` in place of
+       ``u_regs._0978_``
+   * - ``spare_c15_buf4_0``
+     - ``RING_TAIL`` written, driven over 530 um
+     - ``u_regs._0695_`` (register 3)
+     - ``fix_tail_write``
+   * - ``spare_c16_mux2_0``
+     - writable ring register
+     - ``fix_tail_write`` on S, ``u_regs._2149_`` (ring region) on A0, A1 tied
+       low
+     - ``fix_ring_write``, to ``u_regs._5357_/C`` in place of
+       ``u_regs._2149_``
+   * - ``spare_c15_ao21_0``
+     - read data bit 0 without ``ID``'s 1
+     - ``u_regs._3406_`` on A1 and A2, ``u_regs._2688_`` on B1
+     - ``fix_read_bit0``, to ``u_regs._6876_/C`` in place of
+       ``u_regs._3406_``
+   * - ``spare_c15_mux2_0``
+     - read data bit 1 with ``ID``'s 1
+     - ``u_regs._3360_`` (the ``LINK`` and ``CTRL`` term) on A0,
+       ``u_regs._2688_`` on S, A1 tied low
+     - ``fix_read_bit1``, to ``u_regs._6830_/A`` in place of
+       ``u_regs._3360_``
+
+Four nets are cut (``u_regs._0978_``, ``_2149_``, ``_3406_`` and ``_3360_``
+each lose one load to a spare's output), seven are made, and the spares'
+inputs join six existing nets and leave four of their clusters' tie nets. No
+cell is added, removed, moved or resized. The mapping is proved, not trusted:
+sign-off's equivalence compares every register of the fixed top with the
+resynthesised netlist, and the bench runs on the fixed top's netlist.
+
+Routing
+~~~~~~~
+
+The detailed router moves neighbouring wires, the clock trunks among them,
+whatever their status, so an ordinary ECO route changes masks that the fix has
+no need of. The fix's nets are routed in a session of their own
+(flow/common/eco_hold_route.py): the patched database is read from its DEF,
+every other net becomes a special net whose shapes, patches included, are
+special wires, and the touched nets are routed on Metal1 to Metal3. Their wires
+are then copied into the patched database, which keeps every other wire
+exactly. Guards stop the fix if a touched net's old wire reaches a held layer
+(it would be lost with the old wire), if the route leaves a violation or an
+antenna, if a touched net is left open or uses another layer, and if any other
+net's wire differs after the copy. The top's sign-off configuration holds the
+result with ``[frozen]``: base layers, placement, pins, outline, ports and the
+clock tree as released, and every layer from Via3 up unchanged.
+
+The next fix
+~~~~~~~~~~~~
+
+A later change request on the released top follows the same steps: the RTL
+change as a patch in ``eco/`` on the layout's sources, a fix file of
+``spare_connect`` lines with the nets and spares named, ``make rtr_top-fix``
+with the new files, and the sign-off configuration's ``[frozen]`` table against
+the database that was released. The spares that a fix uses are read from its
+report (``spare_eco.rpt``) by the spare table, which holds every other spare to
+its ties.
+
 RTL freeze
 ----------
 
