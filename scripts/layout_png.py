@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 # Runs inside openroad -python: LAYOUT_ODB=file LAYOUT_PNG=file [LAYOUT_UM_PER_PIXEL=1.5] openroad -python -exit this
+# A metal-only fix is marked with LAYOUT_FIX=its results folder: the spares that its report lists as used and the
+# wires of the nets that it routed again (spare_touched.txt). LAYOUT_WINDOW="x0 y0 x1 y1" (um) draws that part alone.
 import os
+import re
+from pathlib import Path
 import struct
 import zlib
 
+import odb
 from openroad import Design, Tech
 
 COLOURS = {
@@ -19,6 +24,8 @@ COLOURS = {
     "port": (200, 0, 160),
     "strap": (190, 150, 190),
     "spare": (0, 0, 0),
+    "used_spare": (230, 0, 230),
+    "rerouted": (255, 120, 0),
 }
 
 
@@ -52,15 +59,20 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     scale = float(os.environ.get("LAYOUT_UM_PER_PIXEL", "1.5")) * dbu
     die = block.getDieArea()
-    width = int(die.dx() / scale) + 1
-    height = int(die.dy() / scale) + 1
+    left, bottom, right, top = die.xMin(), die.yMin(), die.xMax(), die.yMax()
+    if os.environ.get("LAYOUT_WINDOW"):
+        left, bottom, right, top = (int(float(value) * dbu) for value in os.environ["LAYOUT_WINDOW"].split())
+    width = int((right - left) / scale) + 1
+    height = int((top - bottom) / scale) + 1
     pixels = bytearray(COLOURS["background"] * (width * height))
 
     def fill(x0, y0, x1, y1, colour, outline=False):
-        px0 = max(0, int((x0 - die.xMin()) / scale))
-        px1 = min(width - 1, int((x1 - die.xMin()) / scale))
-        py0 = max(0, int((die.yMax() - y1) / scale))
-        py1 = min(height - 1, int((die.yMax() - y0) / scale))
+        if x1 < left or x0 > right or y1 < bottom or y0 > top:
+            return
+        px0 = max(0, int((x0 - left) / scale))
+        px1 = min(width - 1, int((x1 - left) / scale))
+        py0 = max(0, int((top - y1) / scale))
+        py1 = min(height - 1, int((top - y0) / scale))
         for py in range(py0, py1 + 1):
             for px in range(px0, px1 + 1):
                 if outline and px0 < px < px1 and py0 < py < py1:
@@ -130,6 +142,31 @@ def main():
             centre_y = (box.yMin() + box.yMax()) / 2
             fill(centre_x - 2 * scale, centre_y - 2 * scale, centre_x + 2 * scale, centre_y + 2 * scale,
                  COLOURS["port"])
+
+    # METAL-ONLY FIX
+    if os.environ.get("LAYOUT_FIX"):
+        fix = Path(os.environ["LAYOUT_FIX"])
+        report = Path(str(fix).replace("/results/", "/reports/")) / "spare_eco.rpt"
+        lines = report.read_text().splitlines()
+        start = next(index for index, line in enumerate(lines) if re.fullmatch(r"spares used: \d+", line.strip()))
+        used = [line.split()[0] for line in lines[start + 1:start + 1 + int(lines[start].split()[-1])]]
+        for name in (fix / "spare_touched.txt").read_text().split():
+            wire = block.findNet(name).getWire()
+            if wire is None:
+                continue
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            step = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(step):
+                    box = step.shape.getBox()
+                    fill(box.xMin() - scale, box.yMin() - scale, box.xMax() + scale, box.yMax() + scale,
+                         COLOURS["rerouted"])
+        for name in used:
+            box = block.findInst(name).getBBox()
+            fill(box.xMin() - 3 * scale, box.yMin() - 3 * scale, box.xMax() + 3 * scale, box.yMax() + 3 * scale,
+                 COLOURS["used_spare"])
 
     write_png(os.environ["LAYOUT_PNG"], width, height, pixels)
     print(f"layout_png: {os.environ['LAYOUT_PNG']} {width}x{height} pixels")
