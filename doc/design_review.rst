@@ -625,7 +625,7 @@ metal-only fix on release 1.5's routed top. Each row's failing case was run.
      - medium
      - Such a write is answered SLVERR and strobes nothing (register map
        revision 2). The RTL change is eco/release_1_6/axi_regs.patch.
-     - bench ``workload`` register checks, whole and partial strobes with a
+     - bench ``table`` register checks, whole and partial strobes with a
        read after each write; they fail on release 1.5's RTL (sign-off fault
        ``release_1_5_register_block``) and on release 1.5's top netlist at
        gate level.
@@ -633,8 +633,8 @@ metal-only fix on release 1.5's routed top. Each row's failing case was run.
      - Software cannot tell the fixed block from release 1.5's.
      - medium
      - ``ID`` reads 0x5254_5202.
-     - bench ``ID`` reads, failing on release 1.5's RTL and top netlist as
-       above.
+     - the ``ID`` read after reset in every bench run, and bench ``table``,
+       failing on release 1.5's RTL and top netlist as above.
    * - C3
      - An ordinary ECO route of the fix moves neighbouring wires on every
        layer, so masks that the fix does not need change.

@@ -185,7 +185,7 @@ reason = "the slave answers only OKAY (00) and SLVERR (10)"
 [[allow]]
 what = "constant_output"
 names = ["axi_rdata[24]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
-reason = "no readable register is wider than 24 bits, and the ID value 0x52545201 has these bits at 0"
+reason = "no readable register is wider than 24 bits, and the ID value 0x52545202 has these bits at 0 (as 0x52545201 had)"
 
 # DIVIDER
 [[timing.offset]]
