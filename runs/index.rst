@@ -313,6 +313,24 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 431,388 um2 (52.38%); top 388,274 um2 (37.37% of the band)
+   * - release_1_6_trial
+     - the fix of release 1.6 on release 1.5's databases (no record of its own; runs/release_1_6, section The fix, and design review C4)
+     - fix, sign-off of the top by groups
+     - first mapping: frozen failed on Via3 and Metal4, top setup +0.365; second: +0.446 top
+     - 0
+     - +0.088 top shift (fast)
+     - 0
+     - 0 (top)
+     - as release_1_5
+   * - release_1_6
+     - release 1.5's routed levels rebuilt, with release 1.6's metal-only fix on the top, commit a3b579e
+     - every stage, fix, sign-off of both levels, own scripts, hand-off
+     - +0.237 partition, +0.446 top (sign-off); flat +0.446
+     - 0
+     - +0.079 partition func (fast), +0.035 partition shift (slow), +0.088 top shift (fast); flat func hold +0.079, flat shift hold +0.002; 1.03% and 3.57% hold buffers
+     - 0
+     - 0 at both levels
+     - 431,388 um2 (52.38%); top 388,274 um2 (37.37% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
@@ -329,5 +347,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_5); signoff's record check compares later runs'
+(last by run record release_1_6); signoff's record check compares later runs'
 main figures with it.

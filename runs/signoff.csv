@@ -27,11 +27,11 @@ rtr_top,core_area_um2,6.61795e+06
 rtr_top,die_area_um2,6.94264e+06
 rtr_top,excepted_endpoints,2213
 rtr_top,exceptions,18
-rtr_top,hold_slack_ns,0.089471
+rtr_top,hold_slack_ns,0.088041
 rtr_top,max_delays_ns,65
 rtr_top,period_ns,8.333
-rtr_top,power_mw,50.2539
-rtr_top,setup_slack_ns,0.467108
-rtr_top,synth_cells,14167
+rtr_top,power_mw,50.2557
+rtr_top,setup_slack_ns,0.446347
+rtr_top,synth_cells,14179
 rtr_top,timed_endpoints,14928
-rtr_top,wire_length_um,2.24169e+06
+rtr_top,wire_length_um,2.2438e+06
