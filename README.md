@@ -53,7 +53,7 @@ Against release 1.5 (commit c5b9e93, runs/release_1_5):
 | Item | State |
 |---|---|
 | Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5 |
-| Reference model | 194 known-answer tests pass |
+| Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
 | RTL | register map revision 2 (release 1.6); the layout is release 1.5's with a metal-only fix |
 | Testbench | 12 runs, all pass on RTL and both netlists at both levels, fail on release 1.5's register block; root-gate monitor (`make checks-gates`) |
 | Partition | routed, ECO, GDS, spares; sign-off OPEN on mutants alone (25 of 30) |
