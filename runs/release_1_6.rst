@@ -17,7 +17,8 @@ checkout was not touched while it ran. Afterwards, in the same checkout:
 RUN=release_1_6``, ``make handoff RUN=release_1_6``, ``make checks-gates`` and
 ``signoff run ... -j 4 --release`` of each level, each with its own output
 folder. CI (``.ci/run``, clean clone, empty HOME) passed at a3b579e in
-15 min 30 s, beside this run.
+15 min 30 s, beside this run, and at f894fd9, which adds this record, in
+11 min 54 s.
 
 Release 1.6 is release 1.5's routed top with a metal-only fix: register map
 revision 2 of the interface specification (AXI4-Lite). ``ID`` reads
