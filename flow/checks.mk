@@ -8,7 +8,7 @@ CHECKS_THREADS = 4
 # OWN CHECKS ON THE ROUTED LEVELS
 # The timing checks read the netlists and parasitics that signoff writes, so
 # they run after its whole run of each level
-.PHONY: checks-flat-timing checks-clock checks-hold checks-utilization checks-spares
+.PHONY: checks-flat-timing checks-clock checks-hold checks-utilization checks-spares checks-reset-domains
 
 checks-flat-timing:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/flat_timing.py --threads $(CHECKS_THREADS) --out $(CHECKS_OUT)/flat_timing
@@ -24,6 +24,11 @@ checks-clock:
 	  cat $$log; \
 	done; \
 	exit $$status
+
+# Sign-off's crossing check does not judge reset domains, so the strobes that rst_cfg_n clears at any point of a
+# cycle are followed here, on the RTL
+checks-reset-domains:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/reset_domains.py --out $(CHECKS_OUT)/reset_domains
 
 checks-hold:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/hold_buffers.py --out $(CHECKS_OUT)/hold_buffers

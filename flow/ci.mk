@@ -1,14 +1,15 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: model and script tests, the bench, its mutants and coverage at both levels, the
-# partition through global placement with its checks, and the constraints of
-# every level against their limits before routing.
+# partition through global placement with its checks, the constraints of
+# every level against their limits before routing, and the reset domains of the RTL.
 CI_OUT = $(BUILD)/ci
 CI_SIGNOFF = signoff run -j 4
 
 .PHONY: ci ci-tests ci-bench ci-bench-port ci-bench-top ci-port-early ci-top-early
 
 ci:
-	$(MAKE) --no-print-directory -j 5 ci-tests ci-bench-port ci-bench-top ci-port-early ci-top-early checks-gates
+	$(MAKE) --no-print-directory -j 5 ci-tests ci-bench-port ci-bench-top ci-port-early ci-top-early checks-gates \
+	  checks-reset-domains
 
 ci-tests:
 	python3 -m pytest -p no:cacheprovider tests

@@ -196,8 +196,8 @@ module axi_regs (
         w_held <= 1'b0;
       end
 
-      // The response follows two cycles later, once a table entry is in its SRAM
-      // and a ring register or table swap has been taken by clk_core.
+      // The response follows two cycles later, once a ring register or table swap
+      // has been taken by clk_core, on the edge that writes a table entry.
       if (execute) begin
         write_wait <= 2'd1;
       end else if (write_wait == 2'd1) begin

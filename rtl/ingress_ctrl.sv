@@ -43,22 +43,26 @@ module ingress_ctrl
 );
 
   // STAGE 1: FIFO READ AND TABLE ADDRESS
-  // A count set whose count equals E while no entry is in the stages is read and dropped: it cannot change E,
-  // return a block or count lost, since nothing ahead of it can change E before it reaches stage 3. An idle lane
-  // sends only such sets, so the ingress path's gate stays closed while it idles.
+  // A count set is read and dropped while counts are not open, since stage 3 could not trust it, and so is a set
+  // whose count equals E while no entry is in the stages: it cannot change E, return a block or count lost, since
+  // nothing ahead of it can change E before it reaches stage 3. An idle lane sends only such sets, so the ingress
+  // path's gate stays closed while it idles, and while the link is low the sets that the transmitter repeats never
+  // hold the stages busy.
   fifo_entry_t fifo_in;
   fifo_entry_t s1_q;
   logic        s1_valid_q;
   logic        s1_tbl_valid_q;
   logic        stages_empty;
   logic        count_unchanged;
+  logic        count_ignored;
   logic        take;
   logic [4:0]  expected_q;     // E, the transmitter's count as far as the core knows it
 
   assign fifo_in = fifo_entry;
   assign fifo_pop = fifo_valid && !flush;
   assign count_unchanged = fifo_in.kind == ENTRY_COUNT && fifo_in.data[4:0] == expected_q;
-  assign take = fifo_pop && !(count_unchanged && stages_empty);
+  assign count_ignored = fifo_in.kind == ENTRY_COUNT && !counts_open;
+  assign take = fifo_pop && !count_ignored && !(count_unchanged && stages_empty);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

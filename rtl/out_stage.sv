@@ -33,8 +33,10 @@ module out_stage (
 
   // A grant reaches the head of the queue four cycles later, so at full rate four
   // words are owed when the next grant is decided. Room is registered and counts
-  // one grant ahead, which makes five words.
-  localparam int DEPTH = 5;
+  // one grant ahead, which makes five words, and a word held at the port for one
+  // cycle makes six: the queue then still holds the word for the cycle after the
+  // stall, while the grant that room withheld is on its way.
+  localparam int DEPTH = 6;
 
   // QUEUE
   logic [39:0] queue [DEPTH];   // {last, code}

@@ -284,7 +284,16 @@ module rtr_port
     .stat_event(stat_event)
   );
 
-  // Table writes are refused while the clk_cfg side is in reset
+  // TABLE WRITE
+  // rst_cfg_n clears the enable, and the clk_cfg side's reset that refuses table writes, at any point of a clk_cfg
+  // cycle, so one register takes the gated enable and the SRAM's port A sees it change only on clk_cfg edges: a write
+  // that meets the reset is either made or not made. The address and data hold until the next write.
+  logic table_write_q;
+
+  always_ff @(posedge cfg_clk) begin
+    table_write_q <= tbl_wr_en & cfg_rst_n;
+  end
+
   route_table u_table (
     .scan_mode(scan_mode),
     .lookup_clk(ingress_clk),
@@ -293,7 +302,7 @@ module rtr_port
     .route_valid(route_valid),
     .route_dest(route_dest),
     .write_clk(cfg_clk),
-    .write_enable(tbl_wr_en & cfg_rst_n),
+    .write_enable(table_write_q),
     .tbl_live(tbl_live),
     .write_addr(tbl_wr_addr),
     .write_data(tbl_wr_data)

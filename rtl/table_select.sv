@@ -9,17 +9,25 @@ module table_select (
   output logic [3:0] tbl_valid
 );
 
-  // The swap request holds for a whole clk_cfg cycle and acts only in its first clk_core cycle
-  logic [3:0] swap_now;
+  // The swap request holds for a whole clk_cfg cycle and acts only in its first clk_core cycle. rst_cfg_n clears
+  // the request at any point of a cycle, so one register takes it, and the live half and the valid flag follow that
+  // register alone: a swap cut by the reset is then either made whole or not made.
+  logic [3:0] swap_q;
 
-  assign swap_now = swap & {4{cfg_phase}};
+  always_ff @(posedge clk or negedge live_rst_n) begin
+    if (!live_rst_n) begin
+      swap_q <= '0;
+    end else begin
+      swap_q <= swap & {4{cfg_phase}};
+    end
+  end
 
   // The live half survives a reset of one domain alone
   always_ff @(posedge clk or negedge live_rst_n) begin
     if (!live_rst_n) begin
       tbl_live <= '0;
     end else begin
-      tbl_live <= tbl_live ^ swap_now;
+      tbl_live <= tbl_live ^ swap_q;
     end
   end
 
@@ -27,7 +35,7 @@ module table_select (
     if (!core_rst_n) begin
       tbl_valid <= '0;
     end else begin
-      tbl_valid <= tbl_valid | swap_now;
+      tbl_valid <= tbl_valid | swap_q;
     end
   end
 
