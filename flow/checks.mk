@@ -37,20 +37,15 @@ checks-hold:
 checks-utilization:
 	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/utilization.py --band rtr_port:51:53 --out $(CHECKS_OUT)/utilization
 
-# Spare table of each routed level, held to the reach of its own config. The top's is read after its metal-only
-# fix, with the spares that the fix used.
+# Spare table of each routed level, held to the reach of its own config
 checks-spares:
 	@status=0; \
 	for level in rtr_port rtr_top; do \
 	  config=$(CHECKS_ROOT)/flow/$$level/config.mk; \
 	  reach=$$(sed -n 's/^export SPARE_REACH = //p' $$config); \
 	  dense=$$(sed -n 's/^export SPARE_DENSE = //p' $$config); \
-	  variant=eco; used=; \
-	  if [ $$level = rtr_top ]; then \
-	    variant=spare; used="--used $(CHECKS_ROOT)/build/rtr_top/reports/ihp-sg13g2/rtr_top/spare/spare_eco.rpt"; \
-	  fi; \
 	  $(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/spare_table.py \
-	    --layout $(CHECKS_ROOT)/build/$$level/results/ihp-sg13g2/$$level/$$variant/6_final.odb $$used \
+	    --layout $(CHECKS_ROOT)/build/$$level/results/ihp-sg13g2/$$level/eco/6_final.odb \
 	    --reach "$$reach" --dense "$$dense" --out $(CHECKS_OUT)/spares/$$level.json || status=1; \
 	done; \
 	exit $$status

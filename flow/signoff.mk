@@ -1,7 +1,6 @@
 # SIGN-OFF
-# Every level from the sources to GDS, the top's metal-only fix included, the machine's signoff on each, then our own
-# checks on the routed levels. The top's flow reads the partition's views, so it starts in a make of its own once
-# they exist. A failed check does not stop the later ones, and the target fails if any of them did.
+# Every level from the sources to GDS, the machine's signoff on each, then our own checks on the routed levels. The
+# top's flow reads the partition's views, so it starts in a make of its own once they exist. A failed check does not stop the later ones, and the target fails if any of them did.
 SIGNOFF_OUT = $(BUILD)/signoff
 # SIGNOFF_FLAGS="--release --record" for a release: its bars, and the figures into runs/signoff.csv
 SIGNOFF_FLAGS =
@@ -14,10 +13,10 @@ signoff:
 	@status=0; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(SIGNOFF_RUN) signoff/rtr_port.toml --out $(SIGNOFF_OUT)/rtr_port > $(SIGNOFF_OUT)/rtr_port.log 2>&1 & port=$$!; \
-	$(MAKE) --no-print-directory rtr_top-fix || status=1; \
+	$(MAKE) --no-print-directory rtr_top-final-timing || status=1; \
 	wait $$port || status=1; \
 	cat $(SIGNOFF_OUT)/rtr_port.log; \
 	$(SIGNOFF_RUN) signoff/rtr_top.toml --out $(SIGNOFF_OUT)/rtr_top || status=1; \
 	$(MAKE) --no-print-directory -k checks-flat-timing checks-clock checks-hold checks-utilization checks-scan \
-	  checks-reset checks-idle-power checks-spares || status=1; \
+	  checks-reset checks-idle-power checks-spares checks-reset-domains || status=1; \
 	exit $$status

@@ -10,9 +10,8 @@ ROOT = Path(__file__).resolve().parents[1]
 PDK_LIBS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
 SRAMS = ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist")
-# Flow variant of each level's last results: the partition's ECO on its routed database, and the top's metal-only
-# fix on spare cells on top of its own
-VARIANTS = {"rtr_port": "eco", "rtr_top": "spare"}
+# Flow variant of each level's last results, those of its ECO on the routed database
+VARIANTS = {"rtr_port": "eco", "rtr_top": "eco"}
 
 # Corner: standard-cell view, SRAM view. The SRAMs are characterized at -55 C where the cells are at -40 C.
 CORNERS = {

@@ -26,8 +26,6 @@ ORFS_STAGES = {
     "cts_timing": {"cts"},
     "final_timing": {"final"},
     "trial_route": {"grt", "route"},
-    "fix_synth": {"synth"},
-    "fix": {"grt", "route", "final"},
 }
 
 ASSIGNMENT = re.compile(r"^\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=\s*(.*?)\s*$")

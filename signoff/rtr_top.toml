@@ -4,28 +4,15 @@ design = "designs/rtr_top.json"
 related_clocks = [["clk_cfg", "clk_core"]]
 patience = 10
 
-# The top is release 1.5's routed top ($base) with release 1.6's metal-only fix ($results), proved against the
-# resynthesised RTL ($fix)
 [vars]
-results = "build/rtr_top/results/ihp-sg13g2/rtr_top/spare"
-base = "build/rtr_top/results/ihp-sg13g2/rtr_top/eco"
-fix = "build/rtr_top/results/ihp-sg13g2/rtr_top/fix"
+results = "build/rtr_top/results/ihp-sg13g2/rtr_top/eco"
 stage = "6_final"
 port = "build/rtr_port/results/ihp-sg13g2/rtr_port/eco"
 
 [files]
-synth = "$fix/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
 gds = "$results/6_final.gds"
-
-# METAL-ONLY FIX
-# Release 1.6 joins seven spare cells to the register block's nets on Metal1 to Metal3 and their vias; every cell,
-# place, pin and the clock tree stay as released, and so does every layer from Via3 up. The used spares need no
-# except entry, since with these keeps no item names them, and an entry that matches no change fails.
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers", "placement", "pins", "outline", "ports", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[mode]]
 name = "func"
@@ -230,8 +217,7 @@ output_ns = [0.0, 20.0]
 extra_rules = false
 
 # FAULTS
-# The bench must tell the register block of register map revision 2 from release 1.5's, which the layout's sources
-# still hold
+# The bench must tell the register block of register map revision 2 from release 1.5's
 [[fault]]
 name = "release_1_5_register_block"
 patch = "tests/faults/release_1_5_register_block.patch"

@@ -19,17 +19,7 @@ export NUM_CORES = 4
 # SRAMs' Liberty. Only synthesis reads LIB_FILES, since the later stages read
 # the corners' files.
 export SYNTH_HDL_FRONTEND = slang
-# The layout is release 1.5's, whose later changes are metal-only fixes on spare cells (implementation plan,
-# Metal-only fixes): it reads the register block as release 1.5 had it, from rtl/release_1_5, in place of
-# rtl/axi_regs.sv, at the same place in the list. RTR_TOP_RTL_SET = fix reads the patched copy of those sources in
-# RTR_TOP_FIX_RTL, for the resynthesised netlist that the fixed top is proved against (flow/rtr_top/rtr_top.mk).
-RTR_TOP_RTL_SET ?= base
-RTR_TOP_SOURCES = $(filter-out %/rtr_port.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
-ifeq ($(RTR_TOP_RTL_SET),fix)
-export VERILOG_FILES = $(sort $(wildcard $(RTR_TOP_FIX_RTL)/*.sv))
-else
-export VERILOG_FILES = $(patsubst %/rtl/axi_regs.sv,%/rtl/release_1_5/axi_regs.sv,$(RTR_TOP_SOURCES))
-endif
+export VERILOG_FILES = $(filter-out %/rtr_port.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rtr_top.func.sdc
 export BLOCK_SDC = $(SDC_FILE)
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -5,9 +5,7 @@ include $(RTR_TOP_ROOT)/flow/rtr_top/views.mk
 
 RTR_TOP_RESULTS = $(RTR_TOP_BUILD)/results/ihp-sg13g2/rtr_top/base
 RTR_TOP_REPORTS = $(RTR_TOP_BUILD)/reports/ihp-sg13g2/rtr_top/base
-# The layout's sources, release 1.5's register block among them (flow/rtr_top/config.mk), and those of the fix
-RTR_TOP_RTL_FIX = $(filter-out %/rtr_port.sv,$(sort $(wildcard $(RTR_TOP_ROOT)/rtl/*.sv)))
-RTR_TOP_RTL = $(patsubst %/rtl/axi_regs.sv,%/rtl/release_1_5/axi_regs.sv,$(RTR_TOP_RTL_FIX))
+RTR_TOP_RTL = $(filter-out %/rtr_port.sv,$(sort $(wildcard $(RTR_TOP_ROOT)/rtl/*.sv)))
 RTR_TOP_SDC = $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc
 RTR_TOP_VIEW_FILES = $(addprefix $(RTR_TOP_PORT_VIEWS)/,rtr_port.lef rtr_port_typ.lib rtr_port_slow.lib rtr_port_fast.lib)
 
@@ -36,25 +34,6 @@ rtr_top-synth:
 	  $(RTR_TOP_ROOT)/flow/rtr_top/flatten.tcl $(RTR_TOP_VIEW_FILES) --outputs $(RTR_TOP_RESULTS)/1_synth.odb -- \
 	  $(RTR_TOP_ORFS) do-yosys-canonicalize do-yosys run-yosys do-1_synth \
 	  RUN_YOSYS_ARGS="-c $(RTR_TOP_ROOT)/flow/rtr_top/flatten.tcl"
-
-# The resynthesised RTL of a metal-only fix: the layout's sources with the fix's RTL patch applied to a copy,
-# synthesised as they were, in a variant of its own. The patched copy must equal rtl/ as it stands. The fixed top is
-# proved against this netlist (files.synth), and the layout never reads it.
-RTR_TOP_FIX_SYNTH = $(RTR_TOP_BUILD)/results/ihp-sg13g2/rtr_top/fix
-RTR_TOP_FIX_RTL = $(RTR_TOP_BUILD)/fix_rtl
-RTR_TOP_FIX_PATCH = $(RTR_TOP_ROOT)/eco/release_1_6/axi_regs.patch
-.PHONY: rtr_top-fix-synth
-rtr_top-fix-synth:
-	@test -n "$(RTR_TOP_PORT_VIEWS)" || { echo "rtr_top: no partition views, make rtr_top-port-early first"; exit 1; }
-	@$(RTR_TOP_STAGE) fix_synth --files $(RTR_TOP_RTL) $(RTR_TOP_RTL_FIX) $(RTR_TOP_FIX_PATCH) $(RTR_TOP_SDC) \
-	  $(RTR_TOP_ROOT)/flow/rtr_top/views.mk $(RTR_TOP_ROOT)/flow/rtr_top/flatten.tcl $(RTR_TOP_VIEW_FILES) \
-	  --set RTR_TOP_RTL_SET=fix --outputs $(RTR_TOP_FIX_SYNTH)/1_2_yosys.v -- bash -c 'set -e; \
-	  rm -rf $(RTR_TOP_FIX_RTL); mkdir -p $(RTR_TOP_FIX_RTL); cp $(RTR_TOP_RTL) $(RTR_TOP_FIX_RTL)/; \
-	  patch --quiet $(RTR_TOP_FIX_RTL)/axi_regs.sv $(RTR_TOP_FIX_PATCH); \
-	  cmp $(RTR_TOP_FIX_RTL)/axi_regs.sv $(RTR_TOP_ROOT)/rtl/axi_regs.sv || \
-	    { echo "rtr_top: release 1.5 with the fix patch is not rtl/axi_regs.sv"; exit 1; }; \
-	  $(RTR_TOP_ORFS) FLOW_VARIANT=fix RTR_TOP_RTL_SET=fix RTR_TOP_FIX_RTL=$(RTR_TOP_FIX_RTL) \
-	    do-yosys-canonicalize do-yosys run-yosys RUN_YOSYS_ARGS="-c $(RTR_TOP_ROOT)/flow/rtr_top/flatten.tcl"'
 
 rtr_top-floorplan: rtr_top-synth
 	@$(RTR_TOP_STAGE) floorplan --after synth --outputs $(RTR_TOP_RESULTS)/2_floorplan.odb -- \
@@ -174,20 +153,6 @@ rtr_top-final-timing: rtr_top-eco
 	  $(RTR_TOP_ECO_REPORTS)/final_timing_fast.rpt -- bash -c '\
 	  $(RTR_TOP_FINAL_TIMING) CORNERS=slow REPORT=$(RTR_TOP_ECO_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
 	  $(RTR_TOP_FINAL_TIMING) CORNERS=fast REPORT=$(RTR_TOP_ECO_REPORTS)/final_timing_fast.rpt RUN_LOG_NAME_STEM=final_timing_fast'
-
-# RELEASE 1.6
-# The register block's change request as a metal-only fix of release 1.5's routed top (implementation plan,
-# Metal-only fixes): the fix's nets on Metal1 to Metal3, every other wire held
-RTR_TOP_FIX = $(RTR_TOP_ROOT)/eco/release_1_6/fix.tcl
-RTR_TOP_FIX_LAYERS = Metal1 Metal3
-RTR_TOP_SPARE_OUT = $(RTR_TOP_BUILD)/results/ihp-sg13g2/rtr_top/spare
-.PHONY: rtr_top-fix
-rtr_top-fix: rtr_top-final-timing rtr_top-fix-synth
-	@$(RTR_TOP_STAGE) fix --after eco --files $(RTR_TOP_FIX) $(RTR_TOP_ROOT)/flow/common/eco_spare.tcl \
-	  $(RTR_TOP_ROOT)/flow/common/eco_spare.mk $(RTR_TOP_ROOT)/flow/common/eco_hold_route.py \
-	  $(RTR_TOP_ROOT)/scripts/spare_table.py --set "HOLD=$(RTR_TOP_FIX_LAYERS)" \
-	  --outputs $(RTR_TOP_SPARE_OUT)/6_final.odb $(RTR_TOP_SPARE_OUT)/6_final.gds $(RTR_TOP_SPARE_OUT)/6_final.spef -- \
-	  $(MAKE) --no-print-directory -C $(RTR_TOP_ROOT) rtr_top-spare-eco FIX=$(RTR_TOP_FIX) HOLD="$(RTR_TOP_FIX_LAYERS)"
 
 # EARLY PARTITION ABSTRACT
 # Until the partition flow writes its views, the partition's own configuration
