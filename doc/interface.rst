@@ -62,8 +62,8 @@ asserted lengths below are what the block needs with all clocks running.
      - 16 ``rx_clkN`` cycles
      - lane N's decoder and framer and both sides of lane N's receive FIFO
 
-While ``rst_core_n`` is asserted ``clk_cfg`` and ``clk_cfg_out`` stop low.
-The divider is cleared synchronously, from a synchronized copy of the reset,
+``clk_cfg`` and ``clk_cfg_out`` stop low from the third rising edge of
+``clk_core`` after ``rst_core_n`` asserts. The divider is cleared synchronously, from a synchronized copy of the reset,
 so every high and low phase of ``clk_cfg`` lasts at least one ``clk_core``
 period. It restarts within four ``clk_core`` cycles after the reset is
 released. The AXI side is not reset by ``rst_core_n``. A transfer in progress
@@ -92,7 +92,9 @@ and on to the next cycle. The code table binds: a symbol is valid only if it is 
 encoding of one of the 256 data characters or 12 control characters of the
 standard 8b/10b code at one of the two running disparities. A symbol that is
 not is an invalid code. A valid symbol that is not the encoding at the current
-running disparity is a disparity error. Checks of the sub-blocks alone are not
+running disparity is a disparity error. A control character with a disparity
+error is an error and is not acted on (``line_err`` out of frame, ``code_err``
+in a frame). Checks of the sub-blocks alone are not
 enough, since they accept codes such as ``100011 1110``. The running disparity
 is updated per sub-block by the standard rule, valid or not: a sub-block with
 more ones than zeros, or ``000111`` or ``0011``, leaves it positive; one with
@@ -169,7 +171,8 @@ Count set
 Between frames the transmitter sends COUNT, C, ~C, where C is its count of
 credit blocks spent, modulo 32, in bits 4:0 with bits 7:5 zero. A set is taken
 only if all three symbols decode with no error, the second and third bytes are
-complements, and bits 7:5 of C are zero. An idle transmitter sends a count set
+complements, and bits 7:5 of C are zero. A control character in place of C or
+~C ends the set and is then taken as out of frame. An idle transmitter sends a count set
 at least once every 32 cycles. A count set inside a frame is a code error.
 
 Frame outcomes
@@ -214,9 +217,12 @@ frame, its EOF included, is ignored, and the next SOF or count set is taken as
 usual. This keeps the count sets flowing after an error, so a lane whose
 credits were all spent on bad frames recovers. Out of frame only SOF and count
 sets are acted on. Data characters and other control characters are ignored,
-and an invalid code or a disparity error is counted in ``line_err``. That counter counts
-at most one error per four ``rx_clkN`` cycles, so a burst may be counted as
-fewer.
+and an invalid code or a disparity error is counted in ``line_err``. That
+counter counts an ``rx_clkN`` cycle with an error when no error was counted in
+the three ``rx_clkN`` cycles before it, so a burst may be counted as fewer.
+
+A frame cut by ``rst_core_n`` has no outcome, and an outcome in the last 16
+``clk_core`` cycles before the reset may go uncounted.
 
 Credits and the link
 --------------------
@@ -244,13 +250,14 @@ order:
 * For a frame with a good CRC, E then grows by the frame's cost.
 
 ``rx_linkN`` falls as soon as ``rst_core_n`` or ``rx_rst_nN`` is asserted,
-and stays low while either side of lane N's receive FIFO is being flushed,
-until lane N's FIFO is empty and no frame of lane N is held in any crosspoint,
-and for 8 more ``clk_core`` cycles so that the rx side is out of reset before
-the transmitter sends. It rises on ``clk_core``. While it is low the credit
-count and E are cleared. Count sets are ignored for 63 ``clk_core`` cycles
-after ``rx_linkN`` rises, since a set sent before the transmitter saw the link
-carries its old count; frame COUNT bytes are used at once. A lane whose frames wait behind a disabled ring keeps ``rx_linkN`` low after
+and stays low while either side of lane N's receive FIFO is being flushed. It
+rises on the first ``clk_core`` edge at which lane N's FIFO is empty, no frame
+of lane N is held in any crosspoint and 8 cycles have passed since the flush
+ended, so that the rx side is out of reset before the transmitter sends. While
+it is low the credit count and E are cleared. Count sets are ignored while
+``rx_linkN`` is low and for 63 ``clk_core`` cycles after it rises, since a set
+sent before the transmitter saw the link carries its old count; frame COUNT
+bytes are used at once. A lane whose frames wait behind a disabled ring keeps ``rx_linkN`` low after
 its own reset until software enables the ring and the frames leave. When the
 transmitter sees ``rx_linkN`` low it
 ends any frame with ABORT, and when it sees it high again it starts from 16
@@ -404,15 +411,16 @@ Each output's arbiter chooses among the four crosspoints of its destination,
 one per lane. It holds its choice for a whole frame and moves to the next
 frame with no idle cycle. ``CTRL.arb_rr[D]`` = 0 gives fixed priority, lowest
 lane first; 1 gives round robin, starting after the lane granted last (lane 3
-after ``rst_core_n``, so lane 0 comes first). A change of the mode bit takes
-effect at the next frame boundary.
+after ``rst_core_n``, so lane 0 comes first). The arbiter chooses a frame when
+it grants the frame's first word. A change of the mode bit takes effect at the
+next frame boundary.
 
 Latency
 ~~~~~~~
 
 A header word leaving the receive FIFO is written into its crosspoint within 5
 ``clk_core`` cycles. A grant reaches the memory port within 7 cycles when
-``memD_ready`` is high.
+``memD_ready`` is high. Other latencies are not specified.
 
 Ring queues
 ~~~~~~~~~~~
@@ -428,10 +436,14 @@ port has accepted. Every word before ``RING_TAIL`` is in memory.
 Setting ``RING_CTRL.enable`` from 0 to 1 sets the write pointer and
 ``RING_TAIL`` to ``RING_HEAD``. While a ring is disabled its output takes no
 new frame. Clearing the enable, by a write or by either reset, drops the
-rest of the frame in progress: its words that have no address yet are read
-from the crosspoint and discarded, and ``RING_DROPS`` counts the frame. Words
-that already have an address are still written. ``RING_TAIL`` never covers a
-dropped frame. ``RING_DROPS`` saturates at 0xFFFF and does not count a frame
+rest of every frame that the output has started and whose words do not all
+have an address yet (at most four frames): their words that have no address
+yet are read from the crosspoint and discarded, and ``RING_DROPS`` counts each.
+Words that already have an address are still written. After the response of a
+write that clears the enable, the output writes at most the one word already
+at its port. A frame whose every word has its address when the enable clears
+is not dropped: ``RING_TAIL`` covers it once its last word is accepted.
+``RING_TAIL`` never covers a dropped frame. ``RING_DROPS`` saturates at 0xFFFF and does not count a frame
 lost to a reset.
 
 ``RING_BASE``, ``RING_SIZE``, ``RING_HEAD`` and ``RING_DROPS`` are software
@@ -474,15 +486,17 @@ live half; AXI writes go to the other (shadow) half. An entry is:
 live, and the table becomes valid. The swap takes effect in ``clk_core``
 before the write response. A lookup uses the half that is live in the cycle
 the lookup address is registered, so frames whose header leaves the FIFO
-after the response use the new half. A table write's response is sent only
-after the SRAM write, and the AXI slave takes one write at a time, so a swap
-never meets a table write in flight. A lookup and a table write never touch
-the same half.
+after the response use the new half. A table write's response rises on the
+``clk_cfg`` edge that writes the entry into the SRAM, and the AXI slave takes
+one write at a time, so a swap never meets a table write in flight. A lookup
+and a table write never touch the same half. A swap or a table write that
+meets an ``rst_cfg_n`` assertion takes effect whole or not at all.
 
 ``rst_core_n`` alone clears ``tbl_valid`` only: the live half is kept, so a
 table rewrite in progress stays in the shadow half, and frames end as
 ``no_route`` until the next swap. The live half select is set to 0 only when
-``rst_core_n`` and ``rst_cfg_n`` are asserted together.
+``rst_core_n`` and ``rst_cfg_n`` are asserted together for at least one
+``clk_core`` cycle.
 
 AXI4-Lite
 ---------
@@ -565,9 +579,10 @@ accepted in the same cycle, the read returns the value before the write.
      - table
      - W
      - partition ``addr[11:10]``, entry ``addr[9:2]``, ``wdata[15:0]``; reads
-       return zero
+       return zero with OKAY
 
-Address bits 1:0 are ignored. A write to a read-only register (``ID``,
+Address bits 1:0 are ignored. Bits not listed read as zero, and writes to
+them are ignored. A write to a read-only register (``ID``,
 ``LINK`` or a ring's ``RING_TAIL``) changes nothing and is answered SLVERR.
 Every other write keeps its response, so a write of ``RING_BASE`` or
 ``RING_SIZE`` while the ring is enabled is still answered OKAY and ignored.
