@@ -229,7 +229,8 @@ def check(args, work):
             print(f"{result['test']}: {line}")
 
     # COUNT SETS
-    # How many count sets each run read, and how many of them were dropped at the read as equal to E
+    # How many count sets each run read, and how many of them were dropped at the read, as equal to E or while
+    # counts were not open
     for result in results:
         if result["counts"]:
             sets = sum(value[0] for value in result["counts"].values())

@@ -88,12 +88,14 @@ module root_gate_probe #(
 endmodule
 
 // COUNT SETS
-// A count set equal to the trusted count E, read while no entry is in the ingress stages, is dropped at the FIFO
-// read. Checked at every root edge: E still equals a dropped set's count three root edges after its read, when the
-// set would have reached stage 3, unless the link is down (then no count is trusted); each event output is high for
-// one root cycle at a time, since a pulse that a gate leaves standing is counted again by the top. Checked at every
-// edge of the ingress clock: after an edge with the link down, E is zero and no block is returned. Reported: how
-// many count sets were read and how many of them dropped (design review C1 and C2).
+// A count set read while counts are not open is dropped at the FIFO read, and so is a set equal to the trusted
+// count E read while no entry is in the ingress stages. Checked at every root edge: no set read while counts are
+// not open enters the stages; E still equals the count of a set dropped while counts were open three root edges
+// after its read, when the set would have reached stage 3, unless the link is down (then no count is trusted);
+// each event output is high for one root cycle at a time, since a pulse that a gate leaves standing is counted
+// again by the top. Checked at every edge of the ingress clock: after an edge with the link down, E is zero and no
+// block is returned. Reported: how many count sets were read and how many of them dropped (design review C1 and
+// C2).
 module count_set_probe #(
   parameter string NAME = ""
 ) (
@@ -102,6 +104,7 @@ module count_set_probe #(
   input logic       rst_n,
   input logic       read_count,
   input logic       taken,
+  input logic       counts_open,
   input logic [4:0] count,
   input logic       link_up,
   input logic [4:0] expected,
@@ -130,11 +133,15 @@ module count_set_probe #(
       reported++;
       fail($sformatf("%s: event output %b high on two root edges in a row", NAME, stat_event & events_before));
     end
+    if (rst_n && read_count && taken && !counts_open && reported < 3) begin
+      reported++;
+      fail($sformatf("%s: a count set of %0d read while counts are not open entered the stages", NAME, count));
+    end
     events_before = stat_event;
     dropped_count[3] = dropped_count[2];
     dropped_count[2] = dropped_count[1];
     dropped_count[1] = count;
-    dropped = {dropped[2:1], read_count && !taken};
+    dropped = {dropped[2:1], read_count && !taken && counts_open};
     if (read_count) begin
       reads++;
       if (!taken)
@@ -179,6 +186,7 @@ endmodule
     .read_count(tb.dut.u_port``N.fifo_pop && \
                 tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] == rtr_pkg::ENTRY_COUNT), \
     .taken(tb.dut.u_port``N.u_ingress.take), \
+    .counts_open(tb.dut.u_port``N.counts_open), \
     .count(tb.dut.u_port``N.fifo_entry[4:0]), \
     .link_up(tb.dut.u_port``N.rx_link), \
     .expected(tb.dut.u_port``N.u_ingress.expected_q), \
@@ -199,10 +207,11 @@ endmodule
 
 // Partition core gate: a FIFO entry waits, the ingress path is busy, a line error comes, a crosspoint is
 // written, granted or drives a word, or a reset or flush is on. Ingress gate (below the core gate): a FIFO entry is
-// read that is not a count set equal to E with the stages empty, an entry is in one of the three stages, an open
-// frame is flushed, an event, a line error or returned blocks wait, E is to be cleared, or the core reset is on. The
-// terms are read from the registers themselves, not from the enables that the RTL makes of them. Lane gate: the
-// decoder holds anything but two idle characters, the framer writes the FIFO, or the rx side is in reset.
+// read that is neither a count set read while counts are not open nor a count set equal to E with the stages
+// empty, an entry is in one of the three stages, an open frame is flushed, an event, a line error or returned
+// blocks wait, E is to be cleared, or the core reset is on. The terms are read from the registers themselves, not
+// from the enables that the RTL makes of them. Lane gate: the decoder holds anything but two idle characters, the
+// framer writes the FIFO, or the rx side is in reset.
 `define PORT_DEMANDS(N) \
   logic [7:0] core_demand``N; \
   logic [7:0] ingress_demand``N; \
@@ -213,8 +222,9 @@ endmodule
   assign ingress_demand``N = {1'b0, \
                               tb.dut.u_port``N.fifo_valid && !tb.dut.u_port``N.flush && \
                                 !(tb.dut.u_port``N.fifo_entry[rtr_pkg::ENTRY_WIDTH-1 -: 2] == rtr_pkg::ENTRY_COUNT && \
-                                  tb.dut.u_port``N.fifo_entry[4:0] == tb.dut.u_port``N.u_ingress.expected_q && \
-                                  stages_empty``N), \
+                                  (!tb.dut.u_port``N.counts_open || \
+                                   (tb.dut.u_port``N.fifo_entry[4:0] == tb.dut.u_port``N.u_ingress.expected_q && \
+                                    stages_empty``N))), \
                               !stages_empty``N, \
                               tb.dut.u_port``N.flush && tb.dut.u_port``N.u_ingress.frame_active_q, \
                               tb.dut.u_port``N.u_ingress.pending_q != '0 || tb.dut.u_port``N.u_ingress.gap_q != '0, \

@@ -56,6 +56,8 @@ module lane_tx
   int          since_count = 0;
   int          gap_left = -1;
   int          plain_idles = 0;
+  logic [4:0]  held_count = '0;
+  int          held_idles = 0;
 
   function automatic logic [4:0] gray_to_binary(logic [4:0] gray);
     logic [4:0] binary;
@@ -175,6 +177,20 @@ module lane_tx
   // PLANNING
   function automatic void push_idle();
     logic [7:0] count_byte;
+    if (!link_up && held_count_gap[LANE] >= 0) begin
+      if (held_idles > 0) begin
+        queue.push_back(control_char(K28_5));
+        held_idles--;
+      end else begin
+        count_byte = 8'(held_count);
+        queue.push_back(control_char(K28_1));
+        queue.push_back(data_char(count_byte));
+        queue.push_back(data_char(~count_byte));
+        held_idles = held_count_gap[LANE];
+        count_sets_sent[LANE]++;
+      end
+      return;
+    end
     if (since_count >= COUNT_INTERVAL && plain_idles == 0) begin
       count_byte = link_up ? 8'(spent & 31) : 8'h00;
       queue.push_back(control_char(K28_1));
@@ -293,6 +309,8 @@ module lane_tx
         fail($sformatf("lane %0d: rx_credit is %0d, not zero, when the link rises", LANE, binary));
     end else if (!link_sync && link_up) begin
       link_up = 0;
+      held_count = 5'(spent);
+      held_idles = 0;
       spent = 0;
       returned = 0;
       queue.delete();

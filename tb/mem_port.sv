@@ -30,6 +30,7 @@ module mem_port
   real         header_at = 0.0;
   int          last_lane = -1;
   int          idle_reported = 0;
+  int          stall_phase = 0;
 
   initial
     mem_ready = 1'b0;
@@ -223,9 +224,11 @@ module mem_port
     if (reset_cycles > 1 && mem_valid)
       fail($sformatf("output %0d: mem%0d_valid is high while rst_core_n is asserted", DEST, DEST));
 
+    stall_phase = (stall_phase + 1) % ready_period[DEST];
     case (ready_mode[DEST])
       0:       ready = 1;
       1:       ready = $urandom_range(0, 99) < ready_percent[DEST];
+      3:       ready = stall_phase != 0;
       default: ready = 0;
     endcase
     valid_before = mem_valid;
@@ -247,6 +250,12 @@ module mem_port
         idle_reported++;
         fail($sformatf("output %0d: idle cycle while %s", DEST, in_frame ? "a frame is in progress" : "a committed frame waits"));
       end
+    end
+
+    if (stall_window[DEST] && rst_core_n) begin
+      window_ready[DEST] += int'(ready);
+      window_words[DEST] += int'(fire);
+      window_idle[DEST] += int'(ready && !mem_valid);
     end
 
     held_valid = mem_valid;

@@ -778,9 +778,15 @@ module rtr_tb;
   endtask
 
   // WORKLOAD
-  // Blocks return only when a frame's last word is read, so a frame shorter than about 400 bytes ahead of a long
-  // one leaves the lane waiting for credits. The workload keeps to long frames.
+  // The workload measures three mixes: the long frames below, lengths uniform over 8 to 512 bytes, and bursts of
+  // one 512-byte frame and sixteen 8-byte frames. Blocks return only when a frame's last word is read, so short
+  // frames behind a long one can leave the lane waiting for credits.
   localparam int WORKLOAD_LENGTHS [16] = '{512, 480, 500, 511, 448, 512, 400, 509, 512, 464, 512, 430, 505, 512, 490, 512};
+  localparam int MIXED_FRAMES = 40;
+  localparam int BURST_GROUPS = 12;
+  localparam int BURST_SHORT_FRAMES = 16;
+  localparam logic [23:0] WORKLOAD_RING_SIZE = 24'h2_0000;
+  bit rings_following = 0;
 
   task automatic rotating_traffic(int rounds, int fixed_length = 0);
     for (int lane = 0; lane < 4; lane++)
@@ -793,18 +799,88 @@ module rtr_tb;
       end
   endtask
 
-  task automatic test_workload();
-    setup();
+  // Software that moves every ring's head up to its tail every few microseconds
+  task automatic rings_follow();
+    while (rings_following) begin
+      rings_consume();
+      for (int step = 0; step < 8 && rings_following; step++)
+        #500;
+    end
+  endtask
+
+  task automatic workload_start();
     counters_clear();
-    for (int dest = 0; dest < 4; dest++)
-      ring_strict[dest] = 1;
-    rotating_traffic(24);
-    drain();
+    credit_waits = '{default: 0};
+  endtask
+
+  task automatic workload_finish(string name, output real rate);
+    rings_following = 1;
+    fork
+      rings_follow();
+      begin
+        drain();
+        rings_following = 0;
+      end
+    join
+    rate = lane_mbps();
     for (int lane = 0; lane < 4; lane++)
-      $display("lane %0d ran at %.1f Mb/s and waited %0d symbols for credits", lane, lane_rate(lane), credit_waits[lane]);
-    $display("FIGURE lane_mbps %.1f", lane_mbps());
-    counters_check("workload");
-    rings_check("workload");
+      $display("%s: lane %0d ran at %.1f Mb/s and waited %0d symbols for credits", name, lane, lane_rate(lane),
+               credit_waits[lane]);
+    counters_check(name);
+    rings_check(name);
+  endtask
+
+  task automatic test_workload();
+    real long_rate;
+    real mixed_rate;
+    real burst_rate;
+    real lowest;
+    setup();
+    for (int dest = 0; dest < 4; dest++) begin
+      ring_program(dest, ring_base_of(dest), WORKLOAD_RING_SIZE, 24'h0);
+      ring_strict[dest] = 1;
+    end
+
+    // Long frames, each round into a permutation of the outputs
+    workload_start();
+    rotating_traffic(24);
+    workload_finish("long", long_rate);
+
+    // Uniform lengths, each lane into its own output, measured from the third frame
+    workload_start();
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < MIXED_FRAMES + 3; i++) begin
+        frame item;
+        item = send(lane, $urandom_range(8, 512), address_for(lane));
+        item.measured = i >= 2 && i < MIXED_FRAMES + 2;
+      end
+    workload_finish("mixed", mixed_rate);
+
+    // Bursts, each lane into its own output, measured from the second burst
+    workload_start();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int group = 0; group <= BURST_GROUPS; group++) begin
+        frame item;
+        item = send(lane, 512, address_for(lane));
+        item.measured = group > 0;
+        for (int i = 0; i < BURST_SHORT_FRAMES; i++) begin
+          item = send(lane, 8, address_for(lane));
+          item.measured = group > 0;
+        end
+      end
+      void'(send(lane, 512, address_for(lane)));
+    end
+    workload_finish("burst", burst_rate);
+
+    lowest = long_rate;
+    if (mixed_rate < lowest)
+      lowest = mixed_rate;
+    if (burst_rate < lowest)
+      lowest = burst_rate;
+    $display("FIGURE lane_mbps_long %.1f", long_rate);
+    $display("FIGURE lane_mbps_mixed %.1f", mixed_rate);
+    $display("FIGURE lane_mbps_burst %.1f", burst_rate);
+    $display("FIGURE lane_mbps %.1f", lowest);
   endtask
 
   // IDLE
@@ -824,7 +900,12 @@ module rtr_tb;
     reg_expect(REG_LINK, 32'hF, "LINK in idle");
   endtask
 
-  // UNIFORM, SINGLE-DESTINATION AND 16-BYTE TRAFFIC
+  // UNIFORM, SINGLE-DESTINATION, 16-BYTE AND STALLED TRAFFIC
+  localparam int STALL_PERIODS [6] = '{40, 20, 10, 8, 5, 3};
+  localparam int STALL_WINDOW_CYCLES = 2000;
+  localparam int STALL_FRAMES = 6;
+  localparam logic [23:0] STALL_RING_SIZE = 24'h2_0000;
+
   task automatic test_traffic();
     setup();
     for (int dest = 0; dest < 4; dest++)
@@ -864,6 +945,37 @@ module rtr_tb;
     rotating_traffic(120, 16);
     drain();
     $display("FIGURE short_mbps %.1f", lane_mbps());
+
+    // One-cycle stalls on output 0, which every lane feeds with 506-byte frames so that committed frames always
+    // wait. A stall may hold a word back, but no ready cycle may pass without one.
+    ring_program(0, ring_base_of(0), STALL_RING_SIZE, 24'h0);
+    foreach (STALL_PERIODS[k]) begin
+      ready_period[0] = STALL_PERIODS[k];
+      ready_mode[0] = 3;
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < STALL_FRAMES; i++)
+          void'(send(lane, 506, address_for(0)));
+      #4000;
+      window_ready[0] = 0;
+      window_words[0] = 0;
+      window_idle[0] = 0;
+      stall_window[0] = 1;
+      repeat (STALL_WINDOW_CYCLES)
+        @(posedge clk_core);
+      stall_window[0] = 0;
+      $display("output 0 with mem0_ready low one cycle in %0d: %0d words in %0d ready cycles (%.3f), %0d ready cycles idle",
+               STALL_PERIODS[k], window_words[0], window_ready[0], real'(window_words[0]) / window_ready[0],
+               window_idle[0]);
+      if (!frame_waiting(0, $realtime))
+        fail($sformatf("stalls one cycle in %0d: no committed frame waits for output 0 at the end of the window",
+                       STALL_PERIODS[k]));
+      if (window_idle[0] != 0)
+        fail($sformatf("output 0 with mem0_ready low one cycle in %0d: %0d ready cycles without a word while frames wait",
+                       STALL_PERIODS[k], window_idle[0]));
+      rings_consume();
+    end
+    ready_mode[0] = 0;
+    drain();
     rings_check("traffic");
   endtask
 
@@ -1424,7 +1536,7 @@ module rtr_tb;
   endtask
 
   // rx_rst_n of each lane alone, timed from a credit step and from the end of a frame, with a frame sent in
-  // the first cycle after it.
+  // the first cycle after it, and with the transmitter repeating count sets of its old count while the link is low.
   task automatic test_reset_lane();
     setup();
     for (int iteration = 0; iteration < 12; iteration++) begin
@@ -1485,9 +1597,101 @@ module rtr_tb;
         fail($sformatf("lane %0d: frame %0d, sent with the link low after the lane reset, was not delivered", lane,
                        item.serial));
     end
+
+    // Each lane with every gap between its held count sets, and held counts of 1 to 3
+    for (int round = 0; round < 4; round++)
+      fork
+        held_count_reset(0, round % 4, 1 + round % 3);
+        held_count_reset(1, (round + 1) % 4, 1 + (round + 1) % 3);
+        held_count_reset(2, (round + 2) % 4, 1 + (round + 2) % 3);
+        held_count_reset(3, (round + 3) % 4, 1 + (round + 3) % 3);
+      join
+    drain();
     for (int lane = 0; lane < 4; lane++)
       if (lane_available[lane] != 16)
         fail($sformatf("lane %0d holds %0d credits at the end, not 16", lane, lane_available[lane]));
+  endtask
+
+  task automatic lane_link_wait(int lane, real limit = 8000.0);
+    real start;
+    start = $realtime;
+    while (!(rx_link[lane] === 1'b1 && lane_link_seen[lane]) && $realtime - start < limit)
+      #20;
+    if (!lane_link_seen[lane])
+      fail($sformatf("lane %0d: the link did not come up", lane));
+  endtask
+
+  task automatic lane_jobs_wait(int lane, real limit = 20000.0);
+    real start;
+    start = $realtime;
+    while ((jobs[lane].size() > 0 || lane_busy[lane]) && $realtime - start < limit)
+      #20;
+  endtask
+
+  // LANE RESET WITH HELD COUNTS
+  // Once it sees the link low the transmitter repeats count sets with the count it held, a few IDLEs apart.
+  // Those sets are ignored until the count window opens, so they must not hold the link low. After the release
+  // the link waits for the reset and flush synchronizers, an empty FIFO, 8 settle cycles and its own register,
+  // some 15 clk_core cycles; 40 leaves margin for the sets still in the FIFO.
+  localparam int HELD_RISE_CYCLES = 40;
+  localparam int HELD_RISE_LIMIT = 2000;
+
+  task automatic held_count_reset(int lane, int held_gap, int count);
+    frame sent [$];
+    real start;
+    int cycles;
+    bit delivered;
+
+    // A fresh link, bad frames worth the count, and the count set that returns them
+    lane_reset(lane);
+    lane_link_wait(lane);
+    if (count > 1 && lane % 2 == 1) begin
+      for (int i = 0; i < count; i++)
+        void'(send(lane, $urandom_range(8, 64), address_for(lane), INJ_CRC, i));
+    end else begin
+      void'(send(lane, $urandom_range(64 * count - 56, 64 * count), address_for(lane), INJ_CRC, 3 * lane));
+    end
+    wait_full(lane);
+    lane_jobs_wait(lane);
+
+    // Lane reset with the count held
+    held_count_gap[lane] = held_gap;
+    lane_reset(lane);
+    cycles = 0;
+    while (rx_link[lane] !== 1'b1 && cycles < HELD_RISE_LIMIT) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (rx_link[lane] !== 1'b1)
+      fail($sformatf("lane %0d: rx_link stays low %0d clk_core cycles after the lane reset, with held count %0d sent %0d IDLEs apart",
+                     lane, cycles, count, held_gap));
+    else if (cycles > HELD_RISE_CYCLES)
+      fail($sformatf("lane %0d: rx_link rose %0d clk_core cycles after the lane reset, over %0d, with held count %0d sent %0d IDLEs apart",
+                     lane, cycles, HELD_RISE_CYCLES, count, held_gap));
+    else
+      $display("lane %0d: rx_link rose %0d clk_core cycles after the lane reset, with held count %0d sent %0d IDLEs apart",
+               lane, cycles, count, held_gap);
+    held_count_gap[lane] = -1;
+
+    // The lane works again
+    lane_link_wait(lane);
+    for (int i = 0; i < 3; i++)
+      sent.push_back(send(lane, random_length(), address_for($urandom_range(0, 3))));
+    lane_jobs_wait(lane);
+    start = $realtime;
+    do begin
+      #50;
+      delivered = 1;
+      foreach (sent[i])
+        delivered &= sent[i].delivered;
+    end while (!(delivered && lane_available[lane] == 16) && $realtime - start < 20000.0);
+    foreach (sent[i])
+      if (!sent[i].delivered)
+        fail($sformatf("lane %0d: frame %0d, sent after the lane reset with held counts, was not delivered", lane,
+                       sent[i].serial));
+    if (lane_available[lane] != 16)
+      fail($sformatf("lane %0d holds %0d credits after the lane reset with held counts, not 16", lane,
+                     lane_available[lane]));
   endtask
 
   task automatic lane_release(int lane, real delay);

@@ -181,6 +181,9 @@ package rtr_tb_pkg;
   bit scan_phase = 0;                          // scan_mode high, so the resets are bypassed
   bit idle_window = 0;                         // every lane sends idle characters and count sets alone
   int count_sets_sent [4] = '{default: 0};
+  // While the transmitter sees its link low it repeats count sets with the count it held when the link fell,
+  // this many IDLE characters apart; -1 sends idle characters and zero counts as usual.
+  int held_count_gap [4] = '{default: -1};
   int serial_next = 1;
 
   function automatic void fail(string text);
@@ -411,8 +414,13 @@ package rtr_tb_pkg;
   bit          output_in_frame [4] = '{default: 0};     // a header is written and the frame's last word is not
   bit          ring_strict [4] = '{default: 0};         // every idle cycle counts as a fault
   int          idle_faults [4] = '{default: 0};
-  int          ready_mode [4] = '{default: 0};          // 0 always, 1 random, 2 low
+  int          ready_mode [4] = '{default: 0};          // 0 always, 1 random, 2 low, 3 low one cycle a period
   int          ready_percent [4] = '{50, 50, 50, 50};
+  int          ready_period [4] = '{default: 8};
+  bit          stall_window [4] = '{default: 0};        // ready cycles, words and idle ready cycles are counted
+  int          window_ready [4] = '{default: 0};
+  int          window_words [4] = '{default: 0};
+  int          window_idle [4] = '{default: 0};
   real         link_fell_at [4] = '{default: 0.0};
   real         link_rose_at [4] = '{default: 0.0};
   real         commit_time = 400.0;      // ns from EOF by which a good frame is surely committed
