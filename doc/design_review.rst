@@ -232,13 +232,18 @@ Findings from the model and the RTL
        rises.
      - bench ``reset_lane``
    * - M6
-     - Mixed frame sizes: a large frame, a small one and another large one
-       stall the transmitter for about 1 us, because a frame's blocks return
-       only after its last word is read.
-     - low
-     - None. The stated throughput is for uniform traffic, which runs at full
-       rate.
-     - bench ``traffic`` reports its figure
+     - Mixed frame sizes: short frames behind a long one hold the lane's
+       other blocks, a whole 64-byte block and credit each, until the long
+       frame has been read out, and the next long frame waits for credits.
+       Requirement 4 holds for every legal mix of lengths.
+     - high
+     - None in this architecture: it needs more crosspoint capacity or
+       frames packed within blocks. The lane throughput goal is missed and
+       listed in signoff/pending (long frames 6,400.0 Mb/s, uniform 8 to 512
+       bytes 6,344.4, one 512-byte and sixteen 8-byte frames 5,051.3; the
+       goal is 6,399).
+     - bench ``workload`` measures the three mixes, each lane into its own
+       output, and gives the lowest as ``lane_mbps``
    * - M8
      - The partition flow placed each input's antenna diode at the diode's
        own unset location, so detailed placement put every one in the core's
@@ -660,3 +665,76 @@ metal-only fix on release 1.5's routed top. Each row's failing case was run.
      - The fixed top is proved against the resynthesised RTL.
      - ``signoff`` ``equiv`` (3,022 registers equal). On release 1.5's top the
        same check names the 33 registers that the change request alters.
+
+Faults at the ports of release 1.7
+----------------------------------
+
+Three faults were found with input that the specification allows, after
+release 1.6. Each row's test or check was run on the RTL before and after its
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - After a lane reset the transmitter keeps its count C (1 to 3) while
+       ``rx_linkN`` is low and repeats count sets 0 to 3 IDLEs apart. E is
+       cleared while the link is low, so each set differs from E and is taken
+       into the ingress stages, which never drain, and the link never rises.
+     - high
+     - A count set read while counts are not open is dropped at the FIFO
+       read. Stage 3 could never trust it, so the count window is unchanged.
+     - bench ``reset_lane`` (each lane with gaps of 0 to 3 IDLEs and held
+       counts of 1 to 3: the link rises within 40 ``clk_core`` cycles, 13 to
+       15 seen, and the lane then delivers frames and holds 16 credits); on
+       the RTL before the fix the link stays low for 2,000 cycles. The gate
+       monitor takes these sets as needing no ingress edge.
+   * - P2
+     - ``memD_ready`` low for one cycle in every 8 to 40 while committed
+       frames wait: seven cycles later the output has a ready cycle with no
+       word, since the five-word queue covered only the grant-to-port latency
+       and the registered room, and the arbiter skipped the grant that the
+       stall withheld.
+     - medium
+     - The output queue holds six words.
+     - bench ``traffic`` (output 0 fed by every lane with 506-byte frames,
+       one stall in every 40, 20, 10, 8, 5 and 3 cycles: no idle ready cycle
+       in 2,000); on the RTL before the fix each isolated stall costs one.
+   * - P3
+     - ``rst_cfg_n`` clears ``tbl_swap`` at any point of a cycle, and
+       ``tbl_live`` and ``tbl_valid`` sample it through separate paths, so
+       they can settle apart (valid with the old half live). ``rst_cfg_n``
+       keeps both, so frames follow the wrong half until the next swap.
+     - high
+     - One ``clk_core`` register takes the swap request, and both follow it
+       alone.
+     - scripts/reset_domains.py (``make checks-reset-domains``, in CI):
+       ``tbl_swap[N]`` reaches ``tbl_live[N]`` and ``tbl_valid[N]`` on the
+       RTL before the fix. Sign-off's crossing check follows a reset only to
+       its synchronizers and does not judge reset domains, and a zero-delay
+       simulation cannot show the race.
+   * - P4
+     - A table write that meets an ``rst_cfg_n`` assertion: the strobe and
+       the partition's ``cfg_rst_n`` gate the table SRAM's port A enable,
+       and both fall at any point of a ``clk_cfg`` cycle, so the entry being
+       written can be torn. The table is state that ``rst_cfg_n`` keeps.
+     - medium
+     - One ``clk_cfg`` register takes the gated enable ahead of port A.
+     - scripts/reset_domains.py: ``tbl_wr_en[N]`` and each partition's
+       ``u_cfg_reset.released`` reach ``A_MEN`` and ``A_WEN`` on the RTL
+       before the fix.
+
+The reset-domain check follows ``rst_cfg_n`` alone. Run by hand for
+``rst_core_n``, it names only crosspoint SRAM writes and AXI read-data
+registers, whose contents ``rst_core_n`` does not keep as state (it empties
+the crosspoints, and a read returns one value), so it has no rule for that
+reset and is not in CI for it. Run for ``rx_rst_n0``, it names only
+``rx_link0`` into the AXI read data. Neither run is part of CI or of ``make
+signoff``.
+

@@ -951,33 +951,34 @@ more than the band of 71 rows gives, so the band grows by two rows (7.56 um) to
 Metal-only fixes
 ----------------
 
-Once a level's base layers are made, a change reaches it through the spare
-cells and the lower metals alone. Release 1.6 is the first such change: the
-register block's change request of the interface specification (AXI4-Lite,
-register map revision 2) on release 1.5's routed top, with the partitions as
-released.
+Once a level's base layers are made, a change can reach it through the spare
+cells and the lower metals alone. Release 1.6 was such a change: the register
+block's change request of the interface specification (AXI4-Lite, register map
+revision 2) on release 1.5's routed top, with the partitions as released. Its
+fix is kept in ``eco/release_1_6/`` and runs at commit e24d0e1, where ``make
+signoff`` rebuilds release 1.5's routed top from release 1.5's register block
+and applies it. Release 1.7 changes registers at both levels (a deeper output
+queue, a swap register and a table write register), which no metal fix can
+add, so both levels are laid out again from ``rtl/`` and no target of the
+present flow reads ``eco/``.
 
-Sources
-~~~~~~~
+Release 1.6's sources
+~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` describes the design as it now is. The top's layout was made from
-release 1.5's register block, so that file stays as it was, in
-``rtl/release_1_5/axi_regs.sv``, and the top's flow reads it in place of
-``rtl/axi_regs.sv`` at the same place in its file list. ``make`` therefore
-rebuilds release 1.5's routed top from the one checkout: its synthesised
-netlist equals release 1.5's but for the source paths in its attributes. The
-change itself is kept apart in ``eco/release_1_6/``:
+At commit e24d0e1 the top's flow read release 1.5's register block in place of
+``rtl/axi_regs.sv``, so that ``make`` rebuilt release 1.5's routed top from the
+one checkout, and kept the change apart in ``eco/release_1_6/``:
 
-- ``axi_regs.patch``, the RTL change. ``make rtr_top-fix-synth`` applies it to
-  a copy of the layout's sources, checks that the result equals
-  ``rtl/axi_regs.sv``, and synthesises the copy as the layout's sources were
-  synthesised. This netlist is the fixed top's ``files.synth``: equivalence
-  proves the fixed layout against it, and the RTL check against ``rtl/``.
-- ``fix.tcl``, the metal fix, which ``make rtr_top-fix`` applies to the routed
+- ``axi_regs.patch``, the RTL change. ``make rtr_top-fix-synth`` applied it to
+  a copy of the layout's sources, checked that the result equalled
+  ``rtl/axi_regs.sv``, and synthesised the copy as the layout's sources were
+  synthesised. This netlist was the fixed top's ``files.synth``: equivalence
+  proved the fixed layout against it, and the RTL check against ``rtl/``.
+- ``fix.tcl``, the metal fix, which ``make rtr_top-fix`` applied to the routed
   top through ``make rtr_top-spare-eco``.
 
-Derivation
-~~~~~~~~~~
+Release 1.6's derivation
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Equivalence of release 1.5's routed top against the resynthesised netlist
 names the registers whose next state differs: ``axi_rdata[0]`` and
@@ -1046,8 +1047,8 @@ cell is added, removed, moved or resized. The mapping is proved, not trusted:
 sign-off's equivalence compares every register of the fixed top with the
 resynthesised netlist, and the bench runs on the fixed top's netlist.
 
-Routing
-~~~~~~~
+Routing a fix
+~~~~~~~~~~~~~
 
 The detailed router moves neighbouring wires, the clock trunks among them,
 whatever their status, so an ordinary ECO route changes masks that the fix has
@@ -1059,20 +1060,23 @@ are then copied into the patched database, which keeps every other wire
 exactly. Guards stop the fix if a touched net's old wire reaches a held layer
 (it would be lost with the old wire), if the route leaves a violation or an
 antenna, if a touched net is left open or uses another layer, and if any other
-net's wire differs after the copy. The top's sign-off configuration holds the
-result with ``[frozen]``: base layers, placement, pins, outline, ports and the
-clock tree as released, and every layer from Via3 up unchanged.
+net's wire differs after the copy. Release 1.6's sign-off configuration held
+the result with ``[frozen]``: base layers, placement, pins, outline, ports and
+the clock tree as released, and every layer from Via3 up unchanged.
 
 The next fix
 ~~~~~~~~~~~~
 
-A later change request on the released top follows the same steps: the RTL
-change as a patch in ``eco/`` on the layout's sources, a fix file of
-``spare_connect`` lines with the nets and spares named, ``make rtr_top-fix``
-with the new files, and the sign-off configuration's ``[frozen]`` table against
-the database that was released. The spares that a fix uses are read from its
-report (``spare_eco.rpt``) by the spare table, which holds every other spare to
-its ties.
+A metal-only fix on release 1.7's routed top follows release 1.6's steps: the
+RTL change as a patch in ``eco/`` on the layout's sources, the patched copy
+synthesised as ``files.synth``, a fix file of ``spare_connect`` lines with the
+nets and spares named, ``make rtr_top-spare-eco FIX=file HOLD="Metal1
+Metal3"``, and the sign-off configuration's ``[frozen]`` table against the
+database that was released. The targets that chained these steps for release
+1.6 (``rtr_top-fix-synth`` and ``rtr_top-fix``, at commit e24d0e1) name its
+files and are not in the present flow. The spares that a fix uses are read
+from its report (``spare_eco.rpt``) by the spare table, which holds every
+other spare to its ties.
 
 RTL freeze
 ----------
@@ -1083,7 +1087,11 @@ reset (design review M10) and the framer's fixed byte-lane index (M11). A
 later RTL change needs a reason from a report, a review or a failing test.
 After release 1.3 the ingress path drops unchanged count sets at the FIFO
 read, for the idle breakdown (see "Power and clock gating"), with a
-design-review round of its own.
+design-review round of its own. Release 1.7 mends three faults at the ports that
+legal input showed (design review P1 to P4): count sets read while counts are
+not open are dropped at the FIFO read, the output queue holds six words, and
+a table swap and a table write each pass one register of the sampling clock,
+so that an ``rst_cfg_n`` assertion cannot tear them.
 
 Verification and sign-off
 -------------------------
