@@ -131,6 +131,11 @@ PORT_ECO_GUARD = ECO_GUARD_SLACK=1.0
 # input delay of 0.18 ns in place of the constraints' 0.3 ns, a margin of 0.2 ns (flow/rtr_port/eco_hold.tcl)
 PORT_SHIFT_HOLD_MARGIN = 0.08
 PORT_SHIFT_INPUT_HOLD = rx_sym* scan_clk 0.18
+# Functional hold at the fast corner is repaired once more on the extraction of the ECO's routed database, as at the
+# top. The ECO's own repair times an early sink's new delay cell before it is routed: in release 1.7 it left the SRAM
+# data inputs behind g_xp[0]'s A_CLK cell at +0.101 ns, and the routed database read -0.017 ns in the flow's final
+# report and -0.037 ns in sign-off.
+PORT_FUNC_HOLD_MARGIN = 0.1
 PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 .PHONY: rtr_port-eco rtr_port-eco-timing
@@ -138,8 +143,9 @@ rtr_port-eco: rtr_port-final
 	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/rtr_port/eco_extract.tcl \
 	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
 	  flow/rtr_port/eco_free_tree.tcl flow/rtr_port/eco_early.tcl \
-	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
+	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc constraints/rtr_port.func.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
 	  PORT_SHIFT_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) 'PORT_SHIFT_INPUT_HOLD=$(PORT_SHIFT_INPUT_HOLD)' \
+	  PORT_FUNC_HOLD_MARGIN=$(PORT_FUNC_HOLD_MARGIN) \
 	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
 	  bash -c 'set -e; rm -rf $(PORT_ECO_RESULTS); mkdir -p $(PORT_ECO_RESULTS); \
 	  for f in $(PORT_ECO_COPIES); do cp $(PORT_RESULTS)/$$f $(PORT_ECO_RESULTS)/; done; \
@@ -152,6 +158,10 @@ rtr_port-eco: rtr_port-final
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_shift \
 	    ECO_HOLD_SDC=$(CURDIR)/constraints/rtr_port.shift.sdc ECO_HOLD_LABEL=eco_shift ECO_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) \
 	    "ECO_HOLD_INPUT_DELAY=$(PORT_SHIFT_INPUT_HOLD)" ECO_HOLD_GUARD=$(PORT_ECO_RESULTS)/eco_guard.txt; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_fast; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_fast \
+	    ECO_HOLD_SDC=$(CURDIR)/constraints/rtr_port.func.sdc ECO_HOLD_LABEL=eco_hold_fast \
+	    ECO_HOLD_MARGIN=$(PORT_FUNC_HOLD_MARGIN) CORNERS=fast ECO_HOLD_GUARD=$(PORT_ECO_RESULTS)/eco_guard.txt; \
 	  cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc; \
 	  $(PORT_ECO_ORFS) do-6_report do-gds; rm -f $(PORT_ECO_RESULTS)/eco_in.*'
 
