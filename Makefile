@@ -136,13 +136,18 @@ PORT_SHIFT_INPUT_HOLD = rx_sym* scan_clk 0.18
 # data inputs behind g_xp[0]'s A_CLK cell at +0.101 ns, and the routed database read -0.017 ns in the flow's final
 # report and -0.037 ns in sign-off.
 PORT_FUNC_HOLD_MARGIN = 0.1
+# Load repair on the ECO's own extraction, as at the top (flow/rtr_top/eco_load.tcl): every driver loaded past 80% of
+# its limit at the slow corner takes the next drive strength. In release 1.7 sign-off read the partition's _20157_,
+# a sg13g2_inv_1 on the inverted commit_tag[2], at 325.7 fF against its 300 fF limit, where this extraction reads
+# 292.9 fF and the ECO's repair had left it.
+PORT_LOAD_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.txt
 
 .PHONY: rtr_port-eco rtr_port-eco-timing
 rtr_port-eco: rtr_port-final
 	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/rtr_port/eco_extract.tcl \
 	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
-	  flow/rtr_port/eco_free_tree.tcl flow/rtr_port/eco_early.tcl \
+	  flow/rtr_port/eco_free_tree.tcl flow/rtr_port/eco_early.tcl flow/rtr_top/eco_load.tcl \
 	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc constraints/rtr_port.func.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \
 	  PORT_SHIFT_HOLD_MARGIN=$(PORT_SHIFT_HOLD_MARGIN) 'PORT_SHIFT_INPUT_HOLD=$(PORT_SHIFT_INPUT_HOLD)' \
 	  PORT_FUNC_HOLD_MARGIN=$(PORT_FUNC_HOLD_MARGIN) \
@@ -152,6 +157,9 @@ rtr_port-eco: rtr_port-final
 	  for ext in odb sdc spef; do cp $(PORT_RESULTS)/6_final.$$ext $(PORT_ECO_RESULTS)/eco_in.$$ext; done; \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) $(PORT_ECO_SCHEDULE); \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract_load; \
+	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_top/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
+	    ECO_LOAD_SDC=$(CURDIR)/constraints/rtr_port.func.sdc CORNERS=slow ECO_LOAD_LIBERTY=$(PORT_LOAD_LIBERTY); \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract; \
 	  $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_guard.tcl RUN_LOG_NAME_STEM=eco_guard CORNERS=slow \
 	    $(PORT_ECO_GUARD) ECO_GUARD_FILE=$(PORT_ECO_RESULTS)/eco_guard.txt; \
