@@ -331,11 +331,30 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 431,388 um2 (52.38%); top 388,274 um2 (37.37% of the band)
+   * - release_1_7_trials, first run
+     - rtr_port from the mended RTL, commit 616d7bd (clean clone, stopped after the partition; runs/release_1_7_trials)
+     - partition to ECO and views, its sign-off's timing checks
+     - +0.204 partition (sign-off)
+     - 0
+     - **-0.037** partition func (fast), 5 endpoints at g_xp[0]'s SRAM data inputs; +0.078 partition shift (fast)
+     - 0
+     - 0 (partition)
+     - not recorded
+   * - release_1_7_trials, second run
+     - rtr_port and rtr_top from the mended RTL, commit b93712c (clean clone, ended by the session while the top was in detailed routing)
+     - partition to GDS and its sign-off; top to detailed routing
+     - +0.205 partition (sign-off); top +0.32 at global route (flow)
+     - 0
+     - +0.043 partition func (fast), +0.077 partition shift (fast); partition electrical **1 pin over** (325.7 fF against 300), mended on a copy by a8318a1
+     - 0 (partition and top global route)
+     - 0 (partition)
+     - 431,636.7 um2 partition
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
-lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 6,400,
-``uniform_mbps`` 6,335.6, ``single_mbps`` 4,614.2, ``short_mbps`` 6,400,
-``delayed_mbps`` 5,386.9.
+lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,
+the lowest of ``lane_mbps_long`` 6,400, ``lane_mbps_mixed`` 6,344.4 and
+``lane_mbps_burst`` 5,051.3; ``uniform_mbps`` 6,335.6, ``single_mbps``
+4,614.2, ``short_mbps`` 6,400, ``delayed_mbps`` 5,386.9.
 
 The partition's own measurement scripts were run on the first clock-tree
 database (``4_cts.odb`` of the 810 x 1,295 um outline): utilization 81.4%,

@@ -13,60 +13,85 @@ a top (`rtr_top`).
 
 ![Routed top with its four partitions and spare clusters, release 1.6: the fix's used spares in magenta, its rerouted wires in orange](runs/release_1_6_top.png)
 
-## Status: release 1.6
+## Status: release 1.6, with release 1.7's mends in the RTL
 
-Release 1.6 is commit a3b579e: one `make signoff SIGNOFF_FLAGS=--record`
-from an empty build folder on a clean clone, whose checkout did not change
-while it ran (runs/release_1_6). It is release 1.5's routed top with a
-metal-only fix of the register block, register map revision 2 of the
-interface specification: `ID` reads 0x5254_5202, and a write to `ID`, `LINK`
-or a ring's `RING_TAIL` is answered SLVERR and changes nothing. The design is
-**not signed off**:
+The last complete release is 1.6, commit a3b579e: one `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone
+(runs/release_1_6). It is release 1.5's routed top with a metal-only fix of the
+register block, register map revision 2 of the interface specification. Its
+layout flow runs at commit e24d0e1. The design is **not signed off**:
 
 ```
 SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
 SIGNOFF OPEN rtr_top (not signed off): 30 passed; open: levels; not applicable: lock, rebuilt, record
 ```
 
-What is open, with its figure and cause in signoff/pending: the partition's
-mutants, 25 of 30 caught against 26. None of the five survivors shows at the
-ports under traffic and clocks that the specification allows (the same five
-since release 1.0). The top's levels check follows the partition's verdict.
+Since then `rtl/` mends three faults at the ports (design review P1 to P4),
+each with a test or check that fails before its mend:
 
-Against release 1.5 (commit c5b9e93, runs/release_1_5):
+- **Lane reset.** A count set read while counts are not open is dropped at
+  the receive FIFO's read, so `rx_linkN` rises 13 to 15 `clk_core` cycles
+  after a lane reset whatever count sets the transmitter repeats (bench
+  `reset_lane`).
+- **Memory stall.** The output queue holds six words, so every ready cycle
+  carries a word while frames wait, with one stall in every 3 to 40 cycles
+  (bench `traffic`).
+- **Table state.** A swap and a table write each pass one register of the
+  sampling clock, so an `rst_cfg_n` assertion leaves them made or not made.
+  Sign-off's crossing check does not judge reset domains, so
+  scripts/reset_domains.py (`make checks-reset-domains`, in CI) stands in: it
+  fails on release 1.6's RTL and passes on this one.
 
-- **Metal-only fix.** Seven spares beside the register block, joined to its
-  nets on Metal1 to Metal3 (eco/release_1_6/fix.tcl, 25 pin changes). No
-  cell was added, removed, moved or resized; base layers, placement, pins,
-  clock tree and every layer from Via3 up are as in release 1.5 (sign-off
-  `frozen`, 20 nets rerouted). The fix's nets are routed alone with every
-  other net held (flow/common/eco_hold_route.py), and the fixed top is
-  proved against the resynthesised RTL (equivalence, 3,022 registers).
-- **Same base.** Release 1.5's routed top and partition were rebuilt from
-  this checkout byte for byte (their DEF and netlists), the top from release
-  1.5's register block in `rtl/release_1_5/`.
-- **Margins.** The fix's Metal3 wires couple to the register block's
-  `clk_cfg` tree: the top's setup fell from +0.467 to +0.446 ns, and flat
-  shift-mode hold at `u_regs.ar_held` from +0.028 to +0.002 ns (sign-off
-  +0.178 ns). Both pass.
+Release 1.7 lays both levels out again from `rtl/`; no target of this checkout
+reads release 1.6's fix (eco/release_1_6/). Its layout is not complete
+(runs/release_1_7_trials):
+
+- The partition is routed from the mended RTL. Its sign-off of commit b93712c
+  passes every check but two: mutants (below) and electrical, where one
+  driver, `_20157_` (`sg13g2_inv_1`), takes 325.7 fF at the slow corner against
+  its 300 fF limit. Commit a8318a1 gives the partition ECO the load step that
+  the top's ECO has; on a copy of that partition it made the driver a
+  `sg13g2_inv_2`, and sign-off's parasitics, electrical and slack checks then
+  pass (setup +0.205 ns, hold +0.043 ns).
+- The top reached detailed routing on that partition's views, with no
+  overflow and +0.32 ns of worst setup slack at global route (flow). It has no
+  sign-off from the mended RTL yet.
+- A full `make signoff` at or after a8318a1 is the next run.
+
+Open, with figure and cause in signoff/pending:
+
+- **Lane throughput.** Requirement 4 holds for every legal mix of frame
+  lengths, and the bench's workload now measures three: long frames
+  6,400.0 Mb/s, lengths uniform over 8 to 512 bytes 6,344.4 Mb/s, and one
+  512-byte frame followed by sixteen 8-byte frames 5,051.3 Mb/s (the same on
+  release 1.6's RTL). The lowest is `lane_mbps`, against the goal of 6,399. A
+  frame's blocks return only after its last word is read and each short frame
+  takes a whole block and credit, so short frames behind a long one hold the
+  lane's other blocks until the long frame is read out. Meeting it needs more
+  crosspoint capacity or frames packed within blocks, a change of the
+  architecture's buffers, so it is listed as a miss.
+- **Partition mutants.** 25 of 30 caught against 26. None of the five
+  survivors shows at the ports under traffic and clocks that the specification
+  allows (the same five since release 1.0). The top's levels check follows the
+  partition's verdict.
 
 | Item | State |
 |---|---|
-| Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5 |
+| Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5, port faults P1 to P4 |
 | Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
-| RTL | register map revision 2 (release 1.6); the layout is release 1.5's with a metal-only fix |
-| Testbench | 12 runs, all pass on RTL and both netlists at both levels, fail on release 1.5's register block; root-gate monitor (`make checks-gates`) |
-| Partition | routed, ECO, GDS, spares; sign-off OPEN on mutants alone (25 of 30) |
-| Top | release 1.5's routed top with release 1.6's metal-only fix; sign-off OPEN on levels alone (follows the partition) |
+| RTL | register map revision 2, and the port faults P1 to P4 mended; release 1.6's layout is release 1.5's with a metal-only fix |
+| Testbench | 12 runs, all pass on the RTL at both levels, and on both netlists in release 1.6; `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor (`make checks-gates`) |
+| Partition | release 1.6: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); mended RTL: routed, sign-off FAIL on one driver's load, mended at a8318a1 on a copy |
+| Top | release 1.6: release 1.5's routed top with a metal-only fix, sign-off OPEN on levels alone; mended RTL: detailed routing reached, no sign-off yet |
 | Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
 
 ## Targets and results
 
-All figures are from runs/release_1_6.
+Layout figures are release 1.6's (runs/release_1_6), of its RTL. Bench figures and the reset-domain check are this checkout's.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Lane throughput (`lane_mbps`) | at least 6,399 | 6,400 (bench `workload`) |
+| Lane throughput (`lane_mbps`), lowest of three mixes | at least 6,399 | **5,051.3** (bench `workload`: long 6,400.0, uniform 8 to 512 bytes 6,344.4, one 512-byte and sixteen 8-byte frames 5,051.3) |
 | Setup, partition, sign-off | 0 | +0.237 ns func (slow), +17.151 ns shift |
 | Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.035 ns shift (slow) |
 | Setup, top, sign-off | 0 | +0.446 ns func (slow), +0.840 ns shift (slow) |
@@ -84,48 +109,46 @@ All figures are from runs/release_1_6.
 | Top utilization | 38% (plan) | 37.37% of the band |
 | Spare cells | at most 2% of standard-cell area | partition 1.04%, top 1.45% |
 | Hold-buffer area | under 10% | 1.03% partition, 3.57% top |
-| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.29% top with partitions (6.282 of 61.030 mW) |
+| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.29% top with partitions (6.282 of 61.030 mW), on release 1.6's long-frame workload |
 | Workload power, mW, against release 1.5 | at most +2% (12.760 / 62.251) | 12.510 / 61.030 |
 | Static IR drop | 1.5% per level | partition 0.034%, top 0.228% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
 | Root gates (`make checks-gates`) | monitor passes | passes on the release's checkout and in CI |
+| Reset domains of `rst_cfg_n` (`make checks-reset-domains`) | no torn strobe | passes (595 register bits); fails on release 1.6's RTL |
 
 Releases 1.5 (commit c5b9e93), 1.4 (276c454), 1.3 (5fdd5a2), 1.2 (70c9c43), 1.1
 (e3a5b1e) and 1.0 (c506813) are recorded in runs/release_1_5 to runs/release_1_0.
 
 ## Metal-only fixes
 
-The top's base layers are those of release 1.5, and later changes reach it
-through its spare cells and the lower metals alone (plan, "Metal-only fixes").
-`rtl/` holds the design as it now is; the top's layout flow reads release 1.5's
-register block from `rtl/release_1_5/`, so `make` rebuilds release 1.5's
-routed top from this checkout, and `eco/release_1_6/` holds release 1.6's RTL
-patch and fix file. The next fix follows the same steps:
+A later change can reach a routed top through its spare cells and the lower
+metals alone (plan, "Metal-only fixes"). Release 1.6 was made that way, and its
+RTL patch and fix file stay in `eco/release_1_6/`; they run at commit e24d0e1,
+where `make signoff` rebuilds release 1.5's routed top and applies them. The
+mends of release 1.7 add registers at both levels, so its levels are laid out
+again from `rtl/`. A fix of a later released top follows release 1.6's steps:
 
 1. Change `rtl/`, the specification, the model and the bench, and put the RTL
-   change as a patch on the layout's sources in `eco/`; `make
-   rtr_top-fix-synth` checks that the patched copy equals `rtl/` and
-   synthesises it.
+   change as a patch on the layout's sources in `eco/`; synthesise the patched
+   copy as the fixed top's `files.synth`.
 2. `signoff run signoff/rtr_top.toml --only equiv` of the released top
    against that netlist lists the registers whose next state differs
    (`equiv/points.txt`); trace their cones in the routed netlist.
 3. Write the fix as `spare_connect CELL PIN NET` lines on the free spares
-   nearest to the change (the integration guide lists them by cluster), after
-   release 1.6's lines, so that one make applies both to release 1.5's
-   routed top.
-4. `make rtr_top-fix` (or `make rtr_top-spare-eco FIX=file HOLD="Metal1
-   Metal3"` by hand) routes only the fix's nets, on Metal1 to Metal3, and
-   stops if a touched net's old wire reaches a held layer. The top's sign-off
-   holds the result to the released database with `[frozen]`.
+   nearest to the change (the integration guide lists them by cluster).
+4. `make rtr_top-spare-eco FIX=file HOLD="Metal1 Metal3"` routes only the
+   fix's nets, on Metal1 to Metal3, and stops if a touched net's old wire
+   reaches a held layer. Hold the result to the released database with a
+   `[frozen]` table in the top's sign-off configuration.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/release_1_5/` the register block that the top's layout was made from |
-| `eco/` | metal-only fixes: each release's RTL patch and fix file |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | metal-only fixes: release 1.6's RTL patch and fix file, which run at commit e24d0e1 |
 | `tb/` | self-checking testbench of `rtr_top` |
 | `model/` | Python reference model |
 | `constraints/` | SDC per level and mode, and the skew schedule |
@@ -152,17 +175,19 @@ make ci
 
 runs the model tests and the own scripts' tests, `signoff run ... --only
 lock,design,bench,mutants,coverage` at both levels, the root-gate monitor
-over every bench run (`make checks-gates`), the partition flow through global placement
+over every bench run (`make checks-gates`), the reset-domain check of the RTL
+(`make checks-reset-domains`), the partition flow through global placement
 with its checks, the top's placement with its spare check, and `signoff run --early` on every level. `make signoff`
 rebuilds every level from a clean checkout and runs the full sign-off and the
 own scripts (flat timing across the hierarchy, clock insertion and skew
 against the skew schedule, hold-buffer area, utilization, scan shift through
-every chain, the four-state reset simulation and idle power); it takes hours
-and runs outside CI.
+every chain, the four-state reset simulation, idle power and the reset domains
+of `rst_cfg_n`); it takes hours and runs outside CI.
 
 The RTL was frozen after design review M10 and M11. The root clock gates
 changed it since, for the reason the idle-power report gives (plan, "Power and
 clock gating"), after a review of the changed plan (design review G1 to G7),
 and so did the dropped count sets, for the idle breakdown of release 1.3,
-after a review of their own (D1 to D12); any further change needs such a
+after a review of their own (D1 to D12), and the mends of release 1.7, each
+with a test that fails before it (P1 to P4); any further change needs such a
 reason too.
