@@ -162,6 +162,98 @@ module count_set_probe #(
     $display("COUNTS %s %0d count sets read, %0d of them dropped", NAME, reads, drops);
 endmodule
 
+// LANE GATE CLOSED
+// The implementation plan (Power and clock gating, the table of root gates) has the lane gate open while the
+// decoder delivers a symbol pair that is not two idle characters, the framer is in a frame or count set, the
+// framer's FIFO entry is written, or the rx side is in reset; in shift mode scan_en holds it open as well. On any
+// other rx clock edge the gate passes no edge. A delivered symbol is one with sym_valid high; an idle character
+// is K28.5 with no code or disparity error. The terms are read from the registers themselves, sampled at the
+// root edge, and the gated clock is looked at 0.05 ns after it, as the root gates' own probes do.
+module lane_gate_probe #(
+  parameter string NAME = ""
+) (
+  input logic            root_clk,
+  input logic            gated_clk,
+  input logic            rst_n,             // the framer's reset
+  input logic            test_enable,
+  input logic            sym_valid,
+  input logic [1:0]      sym_k,
+  input logic [1:0][7:0] sym_byte,
+  input logic [1:0]      sym_code_error,
+  input logic [1:0]      sym_disp_error,
+  input logic            in_frame,
+  input logic [1:0]      set_state,
+  input logic            entry_valid
+);
+  import rtr_tb_pkg::*;
+
+  localparam int REPORTS = 5;
+
+  int passed_closed = 0;        // edges passed on which the gate is to be closed
+  int closed_edges = 0;         // edges on which the gate is to be closed
+  int open_edges = 0;           // edges on which the gate is to be open
+  int unknown_edges = 0;        // edges with an unknown term or gated clock, not judged
+  int before_reset = 0;         // edges before the rx reset was first seen asserted, not judged
+  int reported = 0;
+  bit reset_seen = 0;
+
+  always @(posedge root_clk) begin
+    logic            wanted;
+    logic            valid;
+    logic [1:0]      k;
+    logic [1:0][7:0] bytes;
+    logic [1:0]      code_error;
+    logic [1:0]      disp_error;
+    logic            frame;
+    logic [1:0]      set;
+    logic            entry;
+    logic            reset_n;
+    bit              judged;
+    valid = sym_valid;
+    k = sym_k;
+    bytes = sym_byte;
+    code_error = sym_code_error;
+    disp_error = sym_disp_error;
+    frame = in_frame;
+    set = set_state;
+    entry = entry_valid;
+    reset_n = rst_n;
+    wanted = test_enable || !reset_n || frame || set != 2'd0 || entry ||
+             (valid && !(k == 2'b11 && bytes == {K28_5, K28_5} && code_error == 2'b00 && disp_error == 2'b00));
+    // Until the rx reset has been asserted once, the registers and the gate's latch hold their start values,
+    // random or unknown, which no term describes. The power-on reset asserts it before the first bench phase.
+    if (reset_n === 1'b0)
+      reset_seen = 1;
+    judged = reset_seen;
+    #0.05;
+    if (!judged) begin
+      before_reset++;
+    end else if (wanted === 1'b1) begin
+      open_edges++;
+    end else if (wanted === 1'b0 && (gated_clk === 1'b0 || gated_clk === 1'b1)) begin
+      closed_edges++;
+      if (gated_clk === 1'b1) begin
+        passed_closed++;
+        if (reported < REPORTS) begin
+          reported++;
+          fail($sformatf("%s: passed an rx clock edge on which it is to be closed (sym_valid %b, sym_k %b, sym_byte %h, code errors %b, disparity errors %b, in_frame %b, set_state %0d, entry_valid %b)",
+                         NAME, valid, k, bytes, code_error, disp_error, frame, set, entry));
+        end
+      end
+    end else begin
+      // An unknown term or gated clock says nothing of the gate: in a four-state simulation, a register that
+      // no reset has reached yet
+      unknown_edges++;
+    end
+  end
+
+  // Called at the end of the run
+  function automatic void summary();
+    $display("LANE CLOSED %s passed %0d of %0d edges on which it is to be closed, expected 0 (%0d edges open, %0d unknown, %0d before the rx reset)",
+             NAME, passed_closed, closed_edges, open_edges, unknown_edges, before_reset);
+  endfunction
+endmodule
+
 // PARTITION PROBES
 `define PORT_GATES(N) \
   root_gate_probe #(.NAME($sformatf("u_port%0d.u_core_gate", N))) u_core_gate``N ( \
@@ -179,6 +271,19 @@ endmodule
     .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
     .demand(|lane_demand``N), \
     .demand_bits(lane_demand``N)); \
+  lane_gate_probe #(.NAME($sformatf("u_port%0d.u_lane_gate", N))) u_lane_closed``N ( \
+    .root_clk(tb.dut.u_port``N.lane_clk), \
+    .gated_clk(tb.dut.u_port``N.gated_lane_clk), \
+    .rst_n(tb.dut.u_port``N.lane_rx_rst_n), \
+    .test_enable(tb.dut.u_port``N.scan_en), \
+    .sym_valid(tb.dut.u_port``N.sym_valid), \
+    .sym_k(tb.dut.u_port``N.sym_k), \
+    .sym_byte(tb.dut.u_port``N.sym_byte), \
+    .sym_code_error(tb.dut.u_port``N.sym_code_error), \
+    .sym_disp_error(tb.dut.u_port``N.sym_disp_error), \
+    .in_frame(tb.dut.u_port``N.u_framer.in_frame_q), \
+    .set_state(tb.dut.u_port``N.u_framer.set_state_q), \
+    .entry_valid(tb.dut.u_port``N.entry_valid)); \
   count_set_probe #(.NAME($sformatf("u_port%0d.u_ingress", N))) u_count_sets``N ( \
     .root_clk(tb.dut.u_port``N.core_clk), \
     .ingress_clk(tb.dut.u_port``N.ingress_clk), \
@@ -255,6 +360,13 @@ module gate_monitor;
   `PORT_GATES(1)
   `PORT_GATES(2)
   `PORT_GATES(3)
+
+  final begin
+    u_lane_closed0.summary();
+    u_lane_closed1.summary();
+    u_lane_closed2.summary();
+    u_lane_closed3.summary();
+  end
 
   // OUTPUTS
   // An output's gate: a lane requests it, a word of it leaves a partition or waits at the memory port, its ring
