@@ -738,3 +738,42 @@ reset and is not in CI for it. Run for ``rx_rst_n0``, it names only
 ``rx_link0`` into the AXI read data. Neither run is part of CI or of ``make
 signoff``.
 
+A gate that stays open
+----------------------
+
+The bench judges the block at its ports alone (sign-off's design check refuses
+a bench that reads inside the design), so a change that only keeps a clock gate
+open passes it. The gate monitor reads inside the design and had checked only
+that each root gate opens when its group must act.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Sign-off's mutant with ``sym_valid`` stuck at 1 in the framer's idle
+       term opens the lane gate on the two rx clock edges after each rx reset
+       release, when the decoder delivers no symbol, and changes no register
+       or port. It survived every release. The plan's row for the lane gate
+       read "the decoder's output holds anything but an idle character",
+       which that mutant also meets.
+     - low
+     - No RTL change: the RTL closes the gate as the plan intends. The plan's
+       row now says that the gate opens for a delivered symbol pair that is
+       not two idle characters, a frame or count set, a FIFO entry written,
+       or the reset.
+     - Gate monitor (``make checks-gates``, in CI), the lane-gate closing
+       check: on the RTL the lane gates pass none of the 374,544 edges on
+       which they are to be closed in the 12 runs (runs/release_1_7); with
+       that mutant applied by hand to a copy it fails every run tried (all
+       12 in the monitor alone; ``idle`` and ``reset_lane`` through
+       scripts/gate_check.py, 26 edges a port in ``reset_lane``), and so it
+       does with the top's surviving mutant that holds a count-set state bit
+       at 1 in the same enable. Sign-off's own proof leaves the mutant a
+       survivor (the pending row of the partition's mutants).
+

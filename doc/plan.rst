@@ -474,8 +474,9 @@ that everything below a closed gate, wires and buffers included, stops:
      - ``u_lane_gate`` (``rx_clk``)
      - the framer's frame and count-set assembly, the FIFO write pointer and
        entries
-     - the decoder's output holds anything but an idle character, the framer
-       is in a frame or count set, or the reset
+     - the decoder delivers a symbol pair that is not two idle characters
+       (with ``sym_valid`` low it delivers none), the framer is in a frame or
+       count set or writes a FIFO entry, or the reset
    * - ``rtr_top``
      - ``g_dest[d].u_dest_gate`` (``clk_core``), one per output
      - the arbiter, merge, encoder, output stage and ring queue of output d

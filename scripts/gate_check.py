@@ -17,6 +17,9 @@ ERRORS_SHOWN = 3
 
 GATE_LINE = re.compile(r"^GATE (\S+) open (\d+) of (\d+) root cycles \((\S+)%\)$")
 COUNTS_LINE = re.compile(r"^COUNTS (\S+) (\d+) count sets read, (\d+) of them dropped$")
+CLOSED_LINE = re.compile(r"^LANE CLOSED (\S+) passed (\d+) of (\d+) edges on which it is to be closed, expected 0 "
+                         r"\((\d+) edges open, (\d+) unknown, (\d+) before the rx reset\)$")
+PARTITIONS = 4
 IDLE_LINE = re.compile(r"^IDLE (\S+) open (\d+) of (\d+) cycles \((\S+)%\) in (\d+) bursts, (\d+) count sets$")
 ERROR_LINE = re.compile(r"\bERROR\b|^%Error")
 
@@ -111,7 +114,7 @@ def simulate(test, plusargs, work, timeout):
     folder = work / test
     folder.mkdir(parents=True, exist_ok=True)
     log = folder / "sim.log"
-    result = {"test": test, "seconds": None, "gates": {}, "idle": [], "counts": {}, "problems": []}
+    result = {"test": test, "seconds": None, "gates": {}, "idle": [], "counts": {}, "closed": {}, "problems": []}
     try:
         result["seconds"] = run([str(work / "obj" / TOP)] + plusargs, log, timeout, cwd=folder)
     except CheckError as error:
@@ -144,6 +147,15 @@ def judge(result, text, log):
                 problems.append(f"{test}: line not understood in {log}: {line}")
                 continue
             result["counts"][found.group(1)] = (int(found.group(2)), int(found.group(3)))
+        elif line.startswith("LANE CLOSED "):
+            found = CLOSED_LINE.match(line)
+            if not found:
+                problems.append(f"{test}: line not understood in {log}: {line}")
+                continue
+            passed, closed = int(found.group(2)), int(found.group(3))
+            result["closed"][found.group(1)] = (passed, closed)
+            if passed:
+                problems.append(f"{test}: {found.group(1)} passed {passed} of {closed} edges on which it is to be closed")
         elif line.startswith("IDLE "):
             found = IDLE_LINE.match(line)
             if not found:
@@ -165,6 +177,12 @@ def judge(result, text, log):
         problems.append(f"{test}: the monitor reported no gate, see {log}")
     if not result["counts"]:
         problems.append(f"{test}: the monitor reported no count stages, see {log}")
+    # Each partition's lane gate is judged on its closed edges too, and a run that judged none shows nothing
+    if len(result["closed"]) != PARTITIONS:
+        problems.append(f"{test}: the monitor reported {len(result['closed'])} lane-gate closing counts, not {PARTITIONS}, "
+                        f"see {log}")
+    elif not any(closed for _, closed in result["closed"].values()):
+        problems.append(f"{test}: no lane gate had an edge on which it is to be closed, see {log}")
     if test == "idle" and not result["idle"]:
         problems.append(f"idle: the monitor judged no idle window, see {log}")
 
@@ -236,6 +254,14 @@ def check(args, work):
             sets = sum(value[0] for value in result["counts"].values())
             dropped = sum(value[1] for value in result["counts"].values())
             print(f"{result['test']}: COUNTS {sets} count sets read, {dropped} dropped")
+
+    # LANE GATES CLOSED
+    # Edges that a lane gate passed while none of its open-while terms held, of those on which it is to be closed
+    for result in results:
+        if result["closed"]:
+            passed = sum(value[0] for value in result["closed"].values())
+            closed = sum(value[1] for value in result["closed"].values())
+            print(f"{result['test']}: LANE CLOSED {passed} of {closed} closed edges passed")
     return problems
 
 
