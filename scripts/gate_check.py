@@ -13,7 +13,7 @@ TOP = "gate_monitor"
 MONITOR = ROOT / "tb" / "gate_monitor.sv"
 REQUIRED_RUNS = ["idle", "workload", "traffic", "ring", "reset_mix"]
 LARGE_SOURCE = 4_000_000
-ERRORS_SHOWN = 3
+ERRORS_SHOWN = 8
 
 GATE_LINE = re.compile(r"^GATE (\S+) open (\d+) of (\d+) root cycles \((\S+)%\)$")
 COUNTS_LINE = re.compile(r"^COUNTS (\S+) (\d+) count sets read, (\d+) of them dropped$")

@@ -187,7 +187,9 @@ module lane_gate_probe #(
 );
   import rtr_tb_pkg::*;
 
-  localparam int REPORTS = 5;
+  // One report a port: the bench ends a run after 20 errors, and four lane gates that open too often must not
+  // end it before its other checks; the summary counts every edge passed while closed
+  localparam int REPORTS = 1;
 
   int passed_closed = 0;        // edges passed on which the gate is to be closed
   int closed_edges = 0;         // edges on which the gate is to be closed
