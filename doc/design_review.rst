@@ -769,7 +769,7 @@ that each root gate opens when its group must act.
        or the reset.
      - Gate monitor (``make checks-gates``, in CI), the lane-gate closing
        check: on the RTL the lane gates pass none of the 374,544 edges on
-       which they are to be closed in the 12 runs (runs/release_1_7); with
+       which they are to be closed in the 12 runs (runs/release_1_7_trials); with
        that mutant applied by hand to a copy it fails every run tried (all
        12 in the monitor alone; ``idle`` and ``reset_lane`` through
        scripts/gate_check.py, 26 edges a port in ``reset_lane``), and so it

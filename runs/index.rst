@@ -349,6 +349,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0 (partition and top global route)
      - 0 (partition)
      - 431,636.7 um2 partition
+   * - release_1_7_trials, third run
+     - rtr_port and rtr_top from the mended RTL, commit e8118a8 (clean clone, ended with the session while the top was in its ECO)
+     - partition to GDS, its sign-off (OPEN on mutants alone) and own scripts; top routed
+     - +0.205 partition (sign-off); top -0.98 before its ECO (flow, recovery)
+     - 0
+     - +0.043 partition func (fast), +0.078 partition shift (fast); partition electrical 19 of 19
+     - 0 (partition and top)
+     - 0 (partition)
+     - 431,627.6 um2 partition
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,

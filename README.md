@@ -44,19 +44,18 @@ each with a test or check that fails before its mend:
 
 Release 1.7 lays both levels out again from `rtl/`; no target of this checkout
 reads release 1.6's fix (eco/release_1_6/). Its layout is not complete
-(runs/release_1_7_trials):
+(runs/release_1_7_trials, third run, a clean `make signoff` of commit e8118a8):
 
-- The partition is routed from the mended RTL. Its sign-off of commit b93712c
-  passes every check but two: mutants (below) and electrical, where one
-  driver, `_20157_` (`sg13g2_inv_1`), takes 325.7 fF at the slow corner against
-  its 300 fF limit. Commit a8318a1 gives the partition ECO the load step that
-  the top's ECO has; on a copy of that partition it made the driver a
-  `sg13g2_inv_2`, and sign-off's parasitics, electrical and slack checks then
-  pass (setup +0.205 ns, hold +0.043 ns).
-- The top reached detailed routing on that partition's views, with no
-  overflow and +0.32 ns of worst setup slack at global route (flow). It has no
-  sign-off from the mended RTL yet.
-- A full `make signoff` at or after a8318a1 is the next run.
+- The partition is routed from the mended RTL and passes every sign-off check
+  but its mutants (`SIGNOFF OPEN`, as in release 1.6): setup +0.205 ns, hold
+  +0.043 ns, every electrical item, DRC and LVS. Its ECO's load step made the
+  one driver that had been over its capacitance limit a `sg13g2_inv_2`.
+- The top is routed on that partition's views, with no overflow and no DRC
+  violation, and was in its ECO when the run ended. Before the ECO the flow
+  reads -0.98 ns at the slow corner, on the recovery path from `u_cfg_alive`
+  to output 0's queue through eight `sg13g2_buf_1`. The top has no sign-off
+  from the mended RTL yet; its ECO, sign-off, the own scripts and the
+  hand-off are the next run.
 
 Open, with figure and cause in signoff/pending:
 
@@ -70,24 +69,29 @@ Open, with figure and cause in signoff/pending:
   lane's other blocks until the long frame is read out. Meeting it needs more
   crosspoint capacity or frames packed within blocks, a change of the
   architecture's buffers, so it is listed as a miss.
-- **Partition mutants.** 25 of 30 caught against 26. None of the five
-  survivors shows at the ports under traffic and clocks that the specification
-  allows (the same five since release 1.0). The top's levels check follows the
-  partition's verdict.
+- **Partition mutants.** 25 of 30 caught against 26, the same five
+  survivors since release 1.0. One of them only keeps the lane clock gate
+  open on two edges after a lane reset; sign-off's proof, which by its help
+  replaces such a power-saving enable by a new draw, reports it unequal, so
+  its row's reason is a `tool:` one, and the gate monitor's lane-gate closing
+  check (`make checks-gates`, in CI) stands in and fails on that mutant. None
+  of the other four shows at the ports under traffic and clocks that the
+  specification allows. The top's levels check follows the partition's
+  verdict.
 
 | Item | State |
 |---|---|
-| Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5, port faults P1 to P4 |
+| Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5, port faults P1 to P4, lane gate V1 |
 | Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
 | RTL | register map revision 2, and the port faults P1 to P4 mended; release 1.6's layout is release 1.5's with a metal-only fix |
-| Testbench | 12 runs, all pass on the RTL at both levels, and on both netlists in release 1.6; `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor (`make checks-gates`) |
-| Partition | release 1.6: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); mended RTL: routed, sign-off FAIL on one driver's load, mended at a8318a1 on a copy |
-| Top | release 1.6: release 1.5's routed top with a metal-only fix, sign-off OPEN on levels alone; mended RTL: detailed routing reached, no sign-off yet |
+| Testbench | 12 runs, all pass on the RTL at both levels, on both netlists in release 1.6 and on the mended partition's (runs/release_1_7_trials); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
+| Partition | release 1.6: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); mended RTL: the same, sign-off OPEN on mutants alone |
+| Top | release 1.6: release 1.5's routed top with a metal-only fix, sign-off OPEN on levels alone; mended RTL: routed, ECO not complete, no sign-off yet |
 | Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
 
 ## Targets and results
 
-Layout figures are release 1.6's (runs/release_1_6), of its RTL. Bench figures and the reset-domain check are this checkout's.
+Layout figures are release 1.6's (runs/release_1_6), of its RTL; the mended partition's are in runs/release_1_7_trials (third run). Bench figures and the reset-domain check are this checkout's.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -115,7 +119,7 @@ Layout figures are release 1.6's (runs/release_1_6), of its RTL. Bench figures a
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
-| Root gates (`make checks-gates`) | monitor passes | passes on the release's checkout and in CI |
+| Root gates (`make checks-gates`) | monitor passes, no lane gate passes a closed edge | passes in CI; lane gates 0 of 374,544 closed edges passed (runs/release_1_7_trials) |
 | Reset domains of `rst_cfg_n` (`make checks-reset-domains`) | no torn strobe | passes (595 register bits); fails on release 1.6's RTL |
 
 Releases 1.5 (commit c5b9e93), 1.4 (276c454), 1.3 (5fdd5a2), 1.2 (70c9c43), 1.1
@@ -166,6 +170,12 @@ The project needs the installed `signoff` command (the sign-off; only
 (`$FLOW_HOME`), Yosys with read_slang, OpenSTA, Verilator, Icarus Verilog,
 KLayout, Magic, Netgen, Python 3 with pytest, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
+
+One item of sign-off is open for the command itself: its mutant check keeps as
+a survivor a mutant of the framer's idle term that changes only the lane clock
+gate's enable, which its help says its proof replaces (signoff/pending,
+`rtr_port:mutants`, a `tool:` reason). The gate monitor's lane-gate closing
+check (`make checks-gates`) stands in for it.
 
 ## Test command
 
