@@ -383,8 +383,12 @@ violations on its own extraction before its repair
 The path's launch is late by its clock: ``u_cfg_alive`` is a register of the
 free group ``clock_group_0``, whose branch runs through three balance delay
 cells (1.48 ns) to match the gated branches, and that step's free-tree
-changes rework that branch first. Whether the ECO takes the path out was not
-seen, since the run was ended in that step.
+changes rework that branch first. After them and the top tree's balance the
+step's timing repair began at +0.303 ns worst setup slack and ended at
++0.626 ns (14 cells resized, 2 pin swaps; 5 endpoints left inside the top
+ECO's 0.7 ns setup margin, worst ``scan_out[4]``), on the ECO's own
+extraction. The step was in its detailed routing when the run ended, so no
+routed figure of the top's ECO exists.
 
 Open
 ----

@@ -53,9 +53,11 @@ reads release 1.6's fix (eco/release_1_6/). Its layout is not complete
 - The top is routed on that partition's views, with no overflow and no DRC
   violation, and was in its ECO when the run ended. Before the ECO the flow
   reads -0.98 ns at the slow corner, on the recovery path from `u_cfg_alive`
-  to output 0's queue through eight `sg13g2_buf_1`. The top has no sign-off
-  from the mended RTL yet; its ECO, sign-off, the own scripts and the
-  hand-off are the next run.
+  to output 0's queue through eight `sg13g2_buf_1`, whose launch clock
+  passes three balance delay cells; the ECO's tree steps and repair took the
+  worst setup to +0.626 ns ahead of its routing, where the run ended. The top
+  has no sign-off from the mended RTL yet; its ECO, sign-off, the own scripts
+  and the hand-off are the next run.
 
 Open, with figure and cause in signoff/pending:
 
