@@ -439,10 +439,11 @@ new frame. Clearing the enable, by a write or by either reset, drops the
 rest of every frame that the output has started and whose words do not all
 have an address yet (at most four frames): their words that have no address
 yet are read from the crosspoint and discarded, and ``RING_DROPS`` counts each.
-Words that already have an address are still written. After the response of a
+Words that already have an address are still written, except under
+``rst_core_n``. After the response of a
 write that clears the enable, the output writes at most the one word already
-at its port. A frame whose every word has its address when the enable clears
-is not dropped: ``RING_TAIL`` covers it once its last word is accepted.
+at its port. A frame whose every word has its address when a write clears the
+enable is not dropped: ``RING_TAIL`` covers it once its last word is accepted.
 ``RING_TAIL`` never covers a dropped frame. ``RING_DROPS`` saturates at 0xFFFF and does not count a frame
 lost to a reset.
 
