@@ -21,6 +21,7 @@ ORFS_STAGES = {
     "final": {"final"},
     "abstract": {"final", "generate_abstract"},
     "eco": {"grt", "route", "final"},
+    "eco_supplies": {"final"},
     "eco_timing": {"final"},
     "place_timing": {"place"},
     "cts_timing": {"cts"},

@@ -77,6 +77,13 @@ reason = "the partition's view carries both modes' arcs, so its pins count in cl
 
 [[crossing]]
 scheme = "other"
+from = ["u_regs.tbl_wr_en"]
+to = ["u_port*.tbl_wr_en"]
+modes = ["func"]
+reason = "the partition's view carries both modes' arcs, so its pin counts in clk_cfg's master clk_core and in scan_clk; in func the top's clk_cfg register drives it and the partition's own root mux passes clk_cfg to the one register that takes it (table_write_q), which scan_clk does not reach, so the path is synchronous in clk_cfg and timed there"
+
+[[crossing]]
+scheme = "other"
 from = ["u_port*.stat_event"]
 to = ["u_event_capture.gather", "u_event_capture.pending", "u_event_capture.pending_second", "u_event_gate.u_cell.GATE"]
 modes = ["func"]

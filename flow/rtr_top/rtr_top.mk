@@ -26,7 +26,7 @@ RTR_TOP_STAGE = python3 $(RTR_TOP_ROOT)/scripts/flow_stamp.py --block rtr_top --
 
 # STAGES
 .PHONY: rtr_top-synth rtr_top-floorplan rtr_top-place rtr_top-timing rtr_top-congestion rtr_top-cts rtr_top-route
-.PHONY: rtr_top-final rtr_top-eco rtr_top-final-timing
+.PHONY: rtr_top-final rtr_top-eco rtr_top-eco-supplies rtr_top-final-timing
 
 rtr_top-synth:
 	@test -n "$(RTR_TOP_PORT_VIEWS)" || { echo "rtr_top: no partition views, make rtr_top-port-early first"; exit 1; }
@@ -144,11 +144,17 @@ rtr_top-eco: rtr_top-final
 	  cp $(RTR_TOP_ECO_RESULTS)/6_1_fill.sdc $(RTR_TOP_ECO_RESULTS)/6_final.sdc; \
 	  $(RTR_TOP_ECO_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_ECO_RESULTS)/eco_in.*'
 
+# Supply pins of cells that the ECO added under dont_touch (flow/rtr_top/eco_supplies.tcl), on the ECO's database
+rtr_top-eco-supplies: rtr_top-eco
+	@$(RTR_TOP_STAGE) eco_supplies --after eco --files $(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl \
+	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb -- \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl RUN_LOG_NAME_STEM=eco_supplies
+
 # Routed paths at each corner on the ECO's extraction, with the partition's view of that corner
 RTR_TOP_FINAL_TIMING = $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
   ODB=$(RTR_TOP_ECO_RESULTS)/6_final.odb SPEF=$(RTR_TOP_ECO_RESULTS)/6_final.spef
-rtr_top-final-timing: rtr_top-eco
-	@$(RTR_TOP_STAGE) final_timing --after eco --files $(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
+rtr_top-final-timing: rtr_top-eco-supplies
+	@$(RTR_TOP_STAGE) final_timing --after eco_supplies --files $(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
 	  $(RTR_TOP_ROOT)/flow/common/timing.tcl --outputs $(RTR_TOP_ECO_REPORTS)/final_timing_slow.rpt \
 	  $(RTR_TOP_ECO_REPORTS)/final_timing_fast.rpt -- bash -c '\
 	  $(RTR_TOP_FINAL_TIMING) CORNERS=slow REPORT=$(RTR_TOP_ECO_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
