@@ -1127,7 +1127,10 @@ functional ECO on its own extraction (flow/rtr_top/eco_load.tcl): every
 driver that this extraction loads past 80% of its Liberty limit takes the
 next drive strength, since sign-off's slow corner reads a long band wire
 about 12% heavier (308.6 fF against 275.7 fF on ``slice_read_data[26]``,
-over the 300 fF limit of an ``and2_1``).
+over the 300 fF limit of an ``and2_1``). Last, a supplies stage
+(flow/rtr_top/eco_supplies.tcl) joins every supply pin left on no net: the
+top-tree step's buffers take their tap's dont_touch before the route's
+``global_connect``, which passes over such cells (runs/release_1_7).
 
 Timing views. The top reads each partition through its timing view, written
 by ``write_timing_model`` in a session of its own for each corner and mode
