@@ -4,7 +4,8 @@
 # ECO with its VDD and VSS pins on no net while its rails touch the rows (sign-off's grid check, pins). This step
 # joins every supply pin that is on no net through the database's own global connections, with the cell's
 # dont_touch lifted for the call and set again, and fails if any stays open. It changes no wire and no placement,
-# so the GDS and the parasitics of the ECO stand.
+# so the ECO's parasitics stand; it writes the database and its DEF, and the stage streams the GDS again from that
+# DEF, so that the GDS is not older than the database it is read with.
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 
@@ -42,6 +43,5 @@ puts "eco_supplies: supply pins on no net: [llength $open] before, $left after, 
 if { $left > 0 } {
   utl::error FLW 981 "eco supplies: $left supply pins still on no net"
 }
-if { [llength $open] > 0 } {
-  write_db $::env(RESULTS_DIR)/6_final.odb
-}
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def

@@ -147,8 +147,9 @@ rtr_top-eco: rtr_top-final
 # Supply pins of cells that the ECO added under dont_touch (flow/rtr_top/eco_supplies.tcl), on the ECO's database
 rtr_top-eco-supplies: rtr_top-eco
 	@$(RTR_TOP_STAGE) eco_supplies --after eco --files $(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl \
-	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb -- \
-	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl RUN_LOG_NAME_STEM=eco_supplies
+	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds -- bash -c 'set -e; \
+	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl RUN_LOG_NAME_STEM=eco_supplies; \
+	  $(RTR_TOP_ECO_ORFS) do-gds'
 
 # Routed paths at each corner on the ECO's extraction, with the partition's view of that corner
 RTR_TOP_FINAL_TIMING = $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/timing.tcl \
