@@ -358,6 +358,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0 (partition and top)
      - 0 (partition)
      - 431,627.6 um2 partition
+   * - release_1_7
+     - rtr_port and rtr_top laid out again from the mended RTL: the third run's clone, the top's ECO and supplies stage at commits 3dda9d6 to 331a834
+     - every stage, sign-off of both levels (OPEN: partition mutants; top levels and goals), own scripts; no hand-off (the start that streams the GDS after the supplies stage was lost with its machine)
+     - +0.205 partition, +0.514 top (sign-off); flat +0.122
+     - 0
+     - +0.043 partition func (fast), +0.078 partition shift (fast), +0.097 top func (fast), +0.123 top shift (fast); flat func hold +0.043, flat shift hold +0.045; 1.26% and 4.48% hold buffers
+     - 0
+     - 0 at both levels
+     - 431,627.6 um2 (52.41%); top 413,516.3 um2 (39.80% of the band)
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,
@@ -375,5 +384,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_6); signoff's record check compares later runs'
+(last by run record release_1_6; release 1.7's rows were lost with its clone); signoff's record check compares later runs'
 main figures with it.

@@ -11,23 +11,15 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions and spare clusters, release 1.6: the fix's used spares in magenta, its rerouted wires in orange](runs/release_1_6_top.png)
+![Routed top with its four partitions and spare clusters, release 1.7](runs/release_1_7_top.png)
 
-## Status: release 1.6, with release 1.7's mends in the RTL
+## Status: release 1.7
 
-The last complete release is 1.6, commit a3b579e: one `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder on a clean clone
-(runs/release_1_6). It is release 1.5's routed top with a metal-only fix of the
-register block, register map revision 2 of the interface specification. Its
-layout flow runs at commit e24d0e1. The design is **not signed off**:
-
-```
-SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-SIGNOFF OPEN rtr_top (not signed off): 30 passed; open: levels; not applicable: lock, rebuilt, record
-```
-
-Since then `rtl/` mends three faults at the ports (design review P1 to P4),
-each with a test or check that fails before its mend:
+Release 1.7 is `make signoff SIGNOFF_FLAGS=--record` on one clone of main
+from an empty build folder (runs/release_1_7); its sign-offs and own scripts
+ran at commit 331a834. It lays both levels out again from `rtl/`, which mends
+three faults at the ports (design review P1 to P4), each with a test or check
+that fails before its mend:
 
 - **Lane reset.** A count set read while counts are not open is dropped at
   the receive FIFO's read, so `rx_linkN` rises 13 to 15 `clk_core` cycles
@@ -42,22 +34,21 @@ each with a test or check that fails before its mend:
   scripts/reset_domains.py (`make checks-reset-domains`, in CI) stands in: it
   fails on release 1.6's RTL and passes on this one.
 
-Release 1.7 lays both levels out again from `rtl/`; no target of this checkout
-reads release 1.6's fix (eco/release_1_6/). Its layout is not complete
-(runs/release_1_7_trials, third run, a clean `make signoff` of commit e8118a8):
+Release 1.6's metal-only fix is not part of it; its files stay in
+`eco/release_1_6/` and run at commit e24d0e1. The design is **not signed
+off**:
 
-- The partition is routed from the mended RTL and passes every sign-off check
-  but its mutants (`SIGNOFF OPEN`, as in release 1.6): setup +0.205 ns, hold
-  +0.043 ns, every electrical item, DRC and LVS. Its ECO's load step made the
-  one driver that had been over its capacitance limit a `sg13g2_inv_2`.
-- The top is routed on that partition's views, with no overflow and no DRC
-  violation, and was in its ECO when the run ended. Before the ECO the flow
-  reads -0.98 ns at the slow corner, on the recovery path from `u_cfg_alive`
-  to output 0's queue through eight `sg13g2_buf_1`, whose launch clock
-  passes three balance delay cells; the ECO's tree steps and repair took the
-  worst setup to +0.626 ns ahead of its routing, where the run ended. The top
-  has no sign-off from the mended RTL yet; its ECO, sign-off, the own scripts
-  and the hand-off are the next run.
+```
+SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN rtr_top (not signed off): 28 passed; open: levels, goals; not applicable: lock, frozen, rebuilt, record
+```
+
+Every other sign-off check passes at both levels, DRC, LVS, slack at every
+corner and mode, electrical and IR drop among them, and so does every own
+script: flat timing across the hierarchy, clock insertion, skew and
+schedule, hold-buffer area, utilization, scan shift through every chain, the
+four-state reset simulation, idle power, spares and the reset domains of
+`rst_cfg_n`.
 
 Open, with figure and cause in signoff/pending:
 
@@ -80,52 +71,57 @@ Open, with figure and cause in signoff/pending:
   of the other four shows at the ports under traffic and clocks that the
   specification allows. The top's levels check follows the partition's
   verdict.
+- **Hand-off.** Release 1.7's was not made. The supplies stage, which joins
+  two supply pins that the top's ECO left on no net, first left the GDS
+  older than the database, so `make handoff` refused it; the stage now
+  streams the GDS again (commit 800430a), but that run was lost with its
+  machine before the top's sign-off on the new GDS and the hand-off ended.
 
 | Item | State |
 |---|---|
 | Specification, plan, design review | written (doc/); release 1.4 review S1 to S3, change request C1 to C5, port faults P1 to P4, lane gate V1 |
 | Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
-| RTL | register map revision 2, and the port faults P1 to P4 mended; release 1.6's layout is release 1.5's with a metal-only fix |
-| Testbench | 12 runs, all pass on the RTL at both levels, on both netlists in release 1.6 and on the mended partition's (runs/release_1_7_trials); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
-| Partition | release 1.6: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); mended RTL: the same, sign-off OPEN on mutants alone |
-| Top | release 1.6: release 1.5's routed top with a metal-only fix, sign-off OPEN on levels alone; mended RTL: routed, ECO not complete, no sign-off yet |
-| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst) |
+| RTL | register map revision 2, and the port faults P1 to P4 mended |
+| Testbench | 12 runs, all pass on the RTL and on both netlists at both levels (release 1.7); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
+| Partition | release 1.7: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30) |
+| Top | release 1.7: routed, ECO with the supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput) |
+| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); release 1.7's was not made (runs/release_1_7) |
 
 ## Targets and results
 
-Layout figures are release 1.6's (runs/release_1_6), of its RTL; the mended partition's are in runs/release_1_7_trials (third run). Bench figures and the reset-domain check are this checkout's.
+Figures are release 1.7's (runs/release_1_7).
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`), lowest of three mixes | at least 6,399 | **5,051.3** (bench `workload`: long 6,400.0, uniform 8 to 512 bytes 6,344.4, one 512-byte and sixteen 8-byte frames 5,051.3) |
-| Setup, partition, sign-off | 0 | +0.237 ns func (slow), +17.151 ns shift |
-| Hold, partition, sign-off | 0 | +0.079 ns func (fast), +0.035 ns shift (slow) |
-| Setup, top, sign-off | 0 | +0.446 ns func (slow), +0.840 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.108 ns func (fast), +0.088 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.446 ns (slow), func hold +0.079 ns (fast), shift setup +15.25 ns, shift hold +0.002 ns (slow) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.301 ns (slow); mean 3.873 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.407 ns (slow), 0.261 ns (typical), 0.196 ns (fast), flat; partition alone 0.401 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.255 ns |
-| Scheduled sinks against plan | 0.15 ns | 0.078 ns (slow), 0.068 ns (typical), 0.050 ns (fast), flat; partition alone 0.073 ns |
-| Port-register skew (sign-off) | 0.5 ns | passes at both levels; partition 0.388 ns, top 0.096 ns |
-| Clock slew (sign-off, typical) | 150 ps | partition 105.1 ps, top 112.8 ps |
-| Partition utilization | 52% within a point | 52.38%; 431,388 um2 of cells, spares included |
+| Setup, partition, sign-off | 0 | +0.205 ns func (slow), +16.944 ns shift (slow) |
+| Hold, partition, sign-off | 0 | +0.043 ns func (fast), +0.078 ns shift (fast) |
+| Setup, top, sign-off | 0 | +0.514 ns func (slow), +0.954 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.097 ns func (fast), +0.123 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.122 ns (slow, a scan input's path), func hold +0.043 ns (fast), shift setup +14.74 ns (slow), shift hold +0.045 ns (fast) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.838 ns (slow); mean 4.399 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.431 ns (slow), 0.353 ns (typical), 0.301 ns (fast), flat; partition alone 0.396 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.177 ns (slow) |
+| Scheduled sinks against plan | 0.15 ns | 0.089 ns (slow), 0.074 ns (typical), 0.058 ns (fast), flat; partition alone 0.066 ns |
+| Port-register skew (sign-off) | 0.5 ns (1.2 ns for scan_clk) | passes at both levels; clk_core partition 0.388 ns, top 0.105 ns (slow); scan_clk partition 1.168 ns, top 0.237 ns (slow) |
+| Clock slew (sign-off, typical) | 150 ps | partition 61.1 ps, top 108.5 ps |
+| Partition utilization | 52% within a point | 52.41%; 431,627.6 um2 of cells, spares included |
 | Partition aspect | 1.6:1 within 0.3% | 922.56 x 1,474.20 um, 1.598:1 (-0.13%) |
 | Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,942,640 um2 |
-| Top utilization | 38% (plan) | 37.37% of the band |
-| Spare cells | at most 2% of standard-cell area | partition 1.04%, top 1.45% |
-| Hold-buffer area | under 10% | 1.03% partition, 3.57% top |
-| Idle power against full load | 16% (project target 15%) | 9.12% partition (1.141 of 12.510 mW), 10.29% top with partitions (6.282 of 61.030 mW), on release 1.6's long-frame workload |
-| Workload power, mW, against release 1.5 | at most +2% (12.760 / 62.251) | 12.510 / 61.030 |
-| Static IR drop | 1.5% per level | partition 0.034%, top 0.228% |
+| Top utilization | 38% (plan) | 39.80% of the band, 1.8 points above the plan's figure (37.37% in release 1.6; the growth was not broken down) |
+| Spare cells | at most 2% of standard-cell area | partition 1.00% (322 cells, 23 clusters), top 1.31% (406 cells, 29 clusters); every spare free |
+| Hold-buffer area | under 10% | 1.26% partition, 4.48% top |
+| Idle power against full load | 16% (project target 15%) | 9.24% partition (1.168 of 12.640 mW), 10.50% top with partitions (6.495 of 61.850 mW), on the bench's `workload` run |
+| Workload power, mW, against release 1.5 | at most +2% (12.760 / 62.251) | 12.640 / 61.850 |
+| Static IR drop | 1.5% per level | partition 0.027%, top 0.224% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
-| Root gates (`make checks-gates`) | monitor passes, no lane gate passes a closed edge | passes in CI; lane gates 0 of 374,544 closed edges passed (runs/release_1_7_trials) |
+| Root gates (`make checks-gates`) | monitor passes, no lane gate passes a closed edge | passes in CI; lane gates 0 of 374,544 closed edges passed over the 12 runs (runs/release_1_7) |
 | Reset domains of `rst_cfg_n` (`make checks-reset-domains`) | no torn strobe | passes (595 register bits); fails on release 1.6's RTL |
 
-Releases 1.5 (commit c5b9e93), 1.4 (276c454), 1.3 (5fdd5a2), 1.2 (70c9c43), 1.1
-(e3a5b1e) and 1.0 (c506813) are recorded in runs/release_1_5 to runs/release_1_0.
+Releases 1.6 (commit a3b579e), 1.5 (c5b9e93), 1.4 (276c454), 1.3 (5fdd5a2), 1.2 (70c9c43), 1.1
+(e3a5b1e) and 1.0 (c506813) are recorded in runs/release_1_6 to runs/release_1_0.
 
 ## Metal-only fixes
 
