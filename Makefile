@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+# The kit's root, where the machine's environment does not give it
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 BUILD = $(CURDIR)/build
 PYTHON = python3
 
