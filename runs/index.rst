@@ -367,6 +367,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 at both levels
      - 431,627.6 um2 (52.41%); top 413,516.3 um2 (39.80% of the band)
+   * - release_1_7, partition rebuilt
+     - rtr_port alone from an empty build folder on a new machine, commit 800430a (runs/release_1_7)
+     - partition to ECO and views, sign-off twice (the second with --record)
+     - +0.205 partition (sign-off), every figure as in release_1_7
+     - 0
+     - +0.043 partition func (fast), +0.078 partition shift (fast)
+     - 0
+     - 0 (partition)
+     - 431,627.6 um2 partition
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,
@@ -384,5 +393,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(last by run record release_1_6; release 1.7's rows were lost with its clone); signoff's record check compares later runs'
+(the partition's rows last by run record release_1_7, in its rebuild on a new machine; the top's by release_1_6, since release 1.7's were lost with its clone); signoff's record check compares later runs'
 main figures with it.

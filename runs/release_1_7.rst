@@ -51,9 +51,10 @@ sign-off there read the GDS that the ECO had streamed before the supplies
 stage, and the database after it; the supplies stage moves no cell and
 changes no wire. ``make doc-integration RUN=release_1_7`` and ``make
 doc-schedule RUN=release_1_7`` wrote doc/integration.rst and
-doc/skew_schedule.rst after the third start. runs/signoff.csv still holds
-release 1.6's figures: the rows that ``--record`` wrote in the third start
-were in the lost clone. The release bars (``--release``) were not run:
+doc/skew_schedule.rst after the third start. The rows that ``--record``
+wrote into runs/signoff.csv in the third start were in the lost clone; the
+partition's rows there are those of the rebuild below, and the top's are
+still release 1.6's. The release bars (``--release``) were not run:
 nothing may be open there, and the items below stay open.
 
 Stages (seconds, from the runs' logs): partition synthesis 28, floorplan 14,
@@ -64,6 +65,39 @@ GDS streamed again). 8 threads for
 the partition's flow and each sign-off, 4 for the top's flow. On this
 machine's cores (Xeon at 2.0 GHz) the stages took 2.1 to 3.6 times as long as
 release 1.5's, and the top's ECO 2.8 times release 1.6's (3,860 s).
+
+The partition rebuilt on a new machine
+--------------------------------------
+
+A new clone of main at commit 800430a, on the machine that replaced the lost
+one, with an empty HOME and an empty build folder, 2026-12-28 20:29 UTC to
+00:01 UTC the next day: ``make rtr_port-eco-timing rtr_port-abstract``
+(8,645 s, exit status 0), then ``signoff run -j 8 signoff/rtr_port.toml`` (2,035 s) and
+``signoff run -j 8 --record signoff/rtr_port.toml`` (2,143 s), each with its
+own output folder. Every stage's report and every sign-off figure is the
+same as the third start's: the ECO's lines above (``eco: before
+setup_worst_ns 0.106``, ``after 0.348``, ``eco_load: after 0.333 / 0.040``,
+``eco_shift: after 0.052``, ``eco_hold_fast: after 0.102``), and sign-off's
+
+.. code-block:: text
+
+   setup_slack_func  slow 0.204626  typ 0.702575  fast 0.894195
+   hold_slack_func   slow 0.173827  typ 0.160313  fast 0.043172
+   setup_slack_shift slow 16.943588
+   hold_slack_shift  slow 0.323945  typ 0.168919  fast 0.077532
+   cell_area_um2 431627.616  wire_length_um 1347966.455  power_mw 10.129
+   ir_drop_pct 0.027  clock_slew_ps 61.14  port_skew_ns 1.168
+   SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The first of the two sign-offs, without ``--record``, failed its record check
+(``SIGNOFF FAIL``, 27 passed; failed: record), since runs/signoff.csv then
+held release 1.6's partition figures: ``bench_lane_mbps`` 5,051.3 against
+6,400 (the bench's burst mix, new since release 1.6), excepted endpoints
+190 against 154 and wire length 1.348e+06 against 1.3214e+06 um. The second
+wrote the partition's rows, and the top's were left as they were. The
+partition's stages took 2,391 s to route and 4,800 s for the ECO. The top
+was not laid out again: its flow takes about 4.4 hours after the
+partition's.
 
 The mends
 ---------
@@ -373,4 +407,4 @@ Open
   third start on the GDS's date, and the fourth start, which streams the GDS
   after the supplies stage, was lost before it, with the top's sign-off on
   that GDS. Both are the next run's.
-- runs/signoff.csv holds release 1.6's figures (above).
+- runs/signoff.csv holds release 1.6's figures for the top (above).

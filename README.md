@@ -50,6 +50,9 @@ schedule, hold-buffer area, utilization, scan shift through every chain, the
 four-state reset simulation, idle power, spares and the reset domains of
 `rst_cfg_n`.
 
+The partition alone was laid out and signed off again from an empty build
+folder on a new machine, with every figure the same (runs/release_1_7).
+
 Open, with figure and cause in signoff/pending:
 
 - **Lane throughput.** Requirement 4 holds for every legal mix of frame
