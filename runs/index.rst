@@ -359,8 +359,8 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0 (partition)
      - 431,627.6 um2 partition
    * - release_1_7
-     - rtr_port and rtr_top laid out again from the mended RTL: the third run's clone, the top's ECO and supplies stage at commits 3dda9d6 to 331a834
-     - every stage, sign-off of both levels (OPEN: partition mutants; top levels and goals), own scripts; no hand-off (the start that streams the GDS after the supplies stage was lost with its machine)
+     - rtr_port and rtr_top from the mended RTL: make signoff --record of main at commit 9a56a06 (the partition as rebuilt at 800430a, the top from synthesis), then make handoff
+     - every stage, sign-off of both levels (OPEN: partition mutants; top levels and goals), own scripts, hand-off; figures as in the third start on the lost machine
      - +0.205 partition, +0.514 top (sign-off); flat +0.122
      - 0
      - +0.043 partition func (fast), +0.078 partition shift (fast), +0.097 top func (fast), +0.123 top shift (fast); flat func hold +0.043, flat shift hold +0.045; 1.26% and 4.48% hold buffers
@@ -393,5 +393,5 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(the partition's rows last by run record release_1_7, in its rebuild on a new machine; the top's by release_1_6, since release 1.7's were lost with its clone); signoff's record check compares later runs'
+(both levels' rows last by run record release_1_7, at commit 9a56a06); signoff's record check compares later runs'
 main figures with it.

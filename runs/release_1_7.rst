@@ -15,56 +15,57 @@ of it; its files stay in eco/release_1_6/ and run at commit e24d0e1.
 How it ran
 ----------
 
-One clone of main, in a folder of its own, with an empty HOME and, at its
-start, an empty build folder. ``make signoff SIGNOFF_FLAGS=--record`` was
-started three times in it, and the top's last stage and sign-off once more;
-each start redid only the stages whose inputs' content had changed
-(scripts/flow_stamp.py), so the layouts are those of one pass through the
-flow:
+Release 1.7 is ``make signoff SIGNOFF_FLAGS=--record`` of main at commit
+**9a56a06**, then ``make handoff RUN=release_1_7``, in one clone with an
+empty HOME, 2026-12-29 from 01:29:44 UTC; ``make signoff`` ended with exit
+status 0 at 07:08:17 UTC (20,313 s). The clone's build folder held the
+partition as its rebuild at commit 800430a had left it, from an empty build
+folder on this machine (below). The commits from 800430a to 9a56a06 change
+CI, the kit's default root (which the run's environment sets to the same
+folder) and documents, and no input of a flow stage, so
+scripts/flow_stamp.py found each of the partition's stages up to date. The
+top had no build folder and was laid out from synthesis. The partition's
+sign-off ran beside the top's flow, then the top's sign-off and the own
+scripts; ``make doc-integration``, ``make doc-schedule`` and the hand-off
+followed in the same clone.
 
-1. 2026-12-28 03:33:13 UTC, commit e8118a8, empty build folder: every stage of
-   the partition, its sign-off, and the top through its final stage. The
-   checkout was brought to 7c7a2fc at 05:07:39 and to f71b3de at 08:01:28,
-   while the partition was in its ECO and later; no input of any flow stage
-   changed between these commits (runs/release_1_7_trials, third run). The
-   run was stopped in the first step of the top's ECO.
-2. 15:01:38 UTC, the checkout at commit 3dda9d6, which changes no flow input:
-   every stage through the top's final was up to date, so the top's ECO ran
-   from its start (10,922 s), then both sign-offs. The top's failed two
-   checks (below), and the run was stopped at 18:17, in the top's sign-off.
-3. 18:17:21 to 19:55:57 UTC, the checkout at commit 331a834, which adds the
-   top's ``eco_supplies`` stage and the crossing entry below: that stage
-   (15.5 s), the top's final timing, both sign-offs and the own scripts, exit
-   status 0. ``make doc-integration``, ``make doc-schedule`` and ``make
-   checks-gates`` then passed; ``make handoff RUN=release_1_7`` failed, since
-   the supplies stage had left the top's GDS older than its database.
-4. 20:06:18 UTC, the checkout at commit **800430a**, whose supplies stage
-   also writes the DEF and streams the GDS again from it: ``make
-   rtr_top-final-timing`` ran that stage (38.5 s with the GDS) and the top's
-   final timing (57.6 s), exit status 0. The top's sign-off on the new GDS
-   (``signoff run -j 8 --record signoff/rtr_top.toml``) had started when the
-   machine was shut down; its verdict, ``make handoff RUN=release_1_7``, the
-   clone's build folder and the run's logs were lost with the machine.
+Stages (seconds, from the runs' logs): partition synthesis 29, floorplan 15,
+global placement 113, placement 48, clock tree 274, routing 2,391, final 127,
+ECO 4,800, views 748 (the rebuild at 800430a); top synthesis 31, floorplan
+24, placement 318, clock tree 815, routing 2,986, final 178, ECO 11,925,
+supplies 23 (with the GDS streamed again). 8 threads for the partition's flow and each sign-off, 4 for
+the top's flow, on this machine's cores (Xeon at 2.0 GHz).
 
-Every sign-off figure and own script below is of the third start. The top's
-sign-off there read the GDS that the ECO had streamed before the supplies
-stage, and the database after it; the supplies stage moves no cell and
-changes no wire. ``make doc-integration RUN=release_1_7`` and ``make
-doc-schedule RUN=release_1_7`` wrote doc/integration.rst and
-doc/skew_schedule.rst after the third start. The rows that ``--record``
-wrote into runs/signoff.csv in the third start were in the lost clone; the
-partition's rows there are those of the rebuild below, and the top's are
-still release 1.6's. The release bars (``--release``) were not run:
-nothing may be open there, and the items below stay open.
+Earlier starts
+~~~~~~~~~~~~~~
 
-Stages (seconds, from the runs' logs): partition synthesis 28, floorplan 14,
-global placement 88, placement 42, clock tree 327, routing 2,029, final 102,
-ECO 5,221, views 706; top synthesis 32, floorplan 27, placement 297, clock
-tree 892, routing 3,491, final 185, ECO 10,922, supplies 16 (39 with the
-GDS streamed again). 8 threads for
-the partition's flow and each sign-off, 4 for the top's flow. On this
-machine's cores (Xeon at 2.0 GHz) the stages took 2.1 to 3.6 times as long as
-release 1.5's, and the top's ECO 2.8 times release 1.6's (3,860 s).
+The same make was started four times before, in a clone on the machine that
+this one replaced, from an empty build folder at commit e8118a8; each start
+redid only the stages whose inputs' content had changed:
+
+1. 2026-12-28 03:33 UTC, commit e8118a8: the partition, its sign-off, and the
+   top through its final stage; stopped in the top's ECO.
+2. 15:01 UTC, commit 3dda9d6: the top's ECO (10,922 s) and both sign-offs.
+   The top's failed two checks (grid and crossings, below), mended at
+   331a834.
+3. 18:17 UTC, commit 331a834: the top's new supplies stage, both sign-offs
+   and the own scripts, exit status 0; ``make handoff RUN=release_1_7``
+   failed, since the supplies stage had left the top's GDS older than its
+   database.
+4. 20:06 UTC, commit 800430a, whose supplies stage also writes the DEF and
+   streams the GDS again: the supplies stage and the top's final timing
+   passed, and the machine was shut down during the top's sign-off. The
+   clone's build folder and logs were lost with it.
+
+Every stage report of the top, every figure and verdict of both
+sign-offs and of the own scripts, both layout pictures and the generated
+tables of doc/integration.rst and doc/skew_schedule.rst in this run are the
+same as the third start's. The top's sign-off in this run reads the GDS that
+the supplies stage streams. ``make handoff RUN=release_1_7`` passed in
+272 s (``PASS: views and MANIFEST.txt in build/handoff``): the stand-alone
+SDC of both levels and modes time every port within 0.000 ps of the
+original at slow, typical and fast (limit 5 ps). ``--record`` wrote both
+levels' rows of runs/signoff.csv; the top's replace release 1.6's.
 
 The partition rebuilt on a new machine
 --------------------------------------
@@ -75,7 +76,7 @@ one, with an empty HOME and an empty build folder, 2026-12-28 20:29 UTC to
 (8,645 s, exit status 0), then ``signoff run -j 8 signoff/rtr_port.toml`` (2,035 s) and
 ``signoff run -j 8 --record signoff/rtr_port.toml`` (2,143 s), each with its
 own output folder. Every stage's report and every sign-off figure is the
-same as the third start's: the ECO's lines above (``eco: before
+same as the first start's: the ECO's lines below (``eco: before
 setup_worst_ns 0.106``, ``after 0.348``, ``eco_load: after 0.333 / 0.040``,
 ``eco_shift: after 0.052``, ``eco_hold_fast: after 0.102``), and sign-off's
 
@@ -94,10 +95,8 @@ The first of the two sign-offs, without ``--record``, failed its record check
 held release 1.6's partition figures: ``bench_lane_mbps`` 5,051.3 against
 6,400 (the bench's burst mix, new since release 1.6), excepted endpoints
 190 against 154 and wire length 1.348e+06 against 1.3214e+06 um. The second
-wrote the partition's rows, and the top's were left as they were. The
-partition's stages took 2,391 s to route and 4,800 s for the ECO. The top
-was not laid out again: its flow takes about 4.4 hours after the
-partition's.
+wrote the partition's rows. The release run above signs off this
+partition again.
 
 The mends
 ---------
@@ -204,7 +203,7 @@ at commit 331a834:
 Sign-off verdicts
 -----------------
 
-Sign-off version 1.6d, third start, both levels.
+Sign-off version 1.6d, this run, both levels.
 
 .. code-block:: text
 
@@ -274,9 +273,8 @@ there, and the three open items above stay open.
      - 86.7% / 95.0%
      - 83.3% / 75.0% and 86.7% / 95.0%
 
-The partition's figures are those of the first start's sign-off of the same
-database (runs/release_1_7_trials, third run), and its DRC took 2,143 s of
-this one.
+The partition's figures are those of every sign-off of its database, in
+this run and in the rebuild (above) as in the first start.
 
 The partition's mutants
 -----------------------
@@ -300,7 +298,7 @@ ports under the traffic and clocks that the specification allows
 Own scripts
 -----------
 
-Run by ``make signoff`` after the top's sign-off, third start, each with its
+Run by ``make signoff`` after the top's sign-off, this run, each with its
 own output folder, but for ``make checks-gates``.
 
 .. list-table::
@@ -362,7 +360,8 @@ own output folder, but for ``make checks-gates``.
        release 1.6: it fails on that RTL)
    * - ``make checks-gates``
      - PASS
-     - after the run, in the same checkout: the root gates' monitor over
+     - third start, in the same checkout (``make signoff`` does not run it;
+       CI does, and it passed there on this commit): the root gates' monitor over
        the 12 bench runs, and the lane gates 0 of 374,544 closed edges
        passed
 
@@ -403,8 +402,3 @@ Open
   after it.
 - The top's flat func setup, +0.122 ns, on a scan input's path through the
   shift-mode hold cells.
-- Release 1.7's hand-off: ``make handoff RUN=release_1_7`` failed in the
-  third start on the GDS's date, and the fourth start, which streams the GDS
-  after the supplies stage, was lost before it, with the top's sign-off on
-  that GDS. Both are the next run's.
-- runs/signoff.csv holds release 1.6's figures for the top (above).

@@ -21,20 +21,23 @@ rtr_port,synth_cells,16953
 rtr_port,timed_endpoints,15897
 rtr_port,wire_length_um,1.34797e+06
 rtr_top,bench_delayed_mbps,5386.9
-rtr_top,bench_lane_mbps,6400
+rtr_top,bench_lane_mbps,5051.3
+rtr_top,bench_lane_mbps_burst,5051.3
+rtr_top,bench_lane_mbps_long,6400
+rtr_top,bench_lane_mbps_mixed,6344.4
 rtr_top,bench_short_mbps,6400
 rtr_top,bench_single_mbps,4614.2
 rtr_top,bench_uniform_mbps,6335.6
-rtr_top,cell_area_um2,388274
+rtr_top,cell_area_um2,413516
 rtr_top,core_area_um2,6.61795e+06
 rtr_top,die_area_um2,6.94264e+06
-rtr_top,excepted_endpoints,2213
+rtr_top,excepted_endpoints,2181
 rtr_top,exceptions,18
-rtr_top,hold_slack_ns,0.088041
+rtr_top,hold_slack_ns,0.09725
 rtr_top,max_delays_ns,65
 rtr_top,period_ns,8.333
-rtr_top,power_mw,50.2557
-rtr_top,setup_slack_ns,0.446347
-rtr_top,synth_cells,14179
-rtr_top,timed_endpoints,14928
-rtr_top,wire_length_um,2.2438e+06
+rtr_top,power_mw,49.7432
+rtr_top,setup_slack_ns,0.513539
+rtr_top,synth_cells,15147
+rtr_top,timed_endpoints,15576
+rtr_top,wire_length_um,2.30173e+06

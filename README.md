@@ -15,9 +15,9 @@ a top (`rtr_top`).
 
 ## Status: release 1.7
 
-Release 1.7 is `make signoff SIGNOFF_FLAGS=--record` on one clone of main
-from an empty build folder (runs/release_1_7); its sign-offs and own scripts
-ran at commit 331a834. It lays both levels out again from `rtl/`, which mends
+Release 1.7 is `make signoff SIGNOFF_FLAGS=--record` of main at commit
+9a56a06 through both levels, then `make handoff RUN=release_1_7`
+(runs/release_1_7). It lays both levels out again from `rtl/`, which mends
 three faults at the ports (design review P1 to P4), each with a test or check
 that fails before its mend:
 
@@ -50,9 +50,6 @@ schedule, hold-buffer area, utilization, scan shift through every chain, the
 four-state reset simulation, idle power, spares and the reset domains of
 `rst_cfg_n`.
 
-The partition alone was laid out and signed off again from an empty build
-folder on a new machine, with every figure the same (runs/release_1_7).
-
 Open, with figure and cause in signoff/pending:
 
 - **Lane throughput.** Requirement 4 holds for every legal mix of frame
@@ -74,11 +71,6 @@ Open, with figure and cause in signoff/pending:
   of the other four shows at the ports under traffic and clocks that the
   specification allows. The top's levels check follows the partition's
   verdict.
-- **Hand-off.** Release 1.7's was not made. The supplies stage, which joins
-  two supply pins that the top's ECO left on no net, first left the GDS
-  older than the database, so `make handoff` refused it; the stage now
-  streams the GDS again (commit 800430a), but that run was lost with its
-  machine before the top's sign-off on the new GDS and the hand-off ended.
 
 | Item | State |
 |---|---|
@@ -88,7 +80,7 @@ Open, with figure and cause in signoff/pending:
 | Testbench | 12 runs, all pass on the RTL and on both netlists at both levels (release 1.7); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
 | Partition | release 1.7: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30) |
 | Top | release 1.7: routed, ECO with the supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput) |
-| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); release 1.7's was not made (runs/release_1_7) |
+| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); release 1.7's from its run's databases (runs/release_1_7) |
 
 ## Targets and results
 
