@@ -148,7 +148,7 @@ PORT_ECO_COPIES = 1_2_yosys.v 1_synth.sdc mem.json clock_period.txt scan_chains.
 
 .PHONY: rtr_port-eco rtr_port-eco-timing
 rtr_port-eco: rtr_port-final
-	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/rtr_port/eco_extract.tcl \
+	@$(PORT_STAGE) eco --after final --files flow/rtr_port/eco.tcl flow/rtr_port/eco_route.tcl flow/common/diodes.tcl flow/rtr_port/eco_extract.tcl \
 	  flow/rtr_port/eco_hold.tcl flow/rtr_port/eco_schedule.tcl flow/rtr_port/eco_guard.tcl flow/common/clock_schedule.tcl \
 	  flow/rtr_port/eco_free_tree.tcl flow/rtr_port/eco_early.tcl flow/rtr_top/eco_load.tcl \
 	  $(PORT_SCHEDULE) constraints/rtr_port.shift.sdc constraints/rtr_port.func.sdc --set $(PORT_ECO_MARGIN) $(PORT_ECO_SCHEDULE) $(PORT_ECO_GUARD) \

@@ -49,3 +49,25 @@ checks-spares:
 	    --reach "$$reach" --dense "$$dense" --out $(CHECKS_OUT)/spares/$$level.json || status=1; \
 	done; \
 	exit $$status
+
+# ANTENNA RULE WITH EACH DIODE COUNTED FROM ITS OWN JOIN
+# The kit's antenna deck takes a net as protected on every layer once any diffusion joins it, and sign-off's antenna
+# check does not see the metal and gates inside the SRAMs and the partitions. scripts/antenna_strict.py runs a copy
+# of the kit's deck on each level's GDS in which a diode or driver protects only from the metal that joins it, against
+# the kit's ratio of 200. A run takes about half an hour on the partition; the two levels run side by side under -j.
+ANTENNA_THREADS = 4
+ANTENNA_GDS_rtr_port = $(CHECKS_ROOT)/build/rtr_port/results/ihp-sg13g2/rtr_port/eco/6_final.gds
+ANTENNA_GDS_rtr_top = $(CHECKS_ROOT)/build/rtr_top/results/ihp-sg13g2/rtr_top/eco/6_final.gds
+.PHONY: checks-antenna checks-antenna-rtr_port checks-antenna-rtr_top checks-wide-space
+checks-antenna: checks-antenna-rtr_port checks-antenna-rtr_top
+checks-antenna-rtr_port checks-antenna-rtr_top: checks-antenna-%:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/antenna_strict.py --gds $(ANTENNA_GDS_$*) --topcell $* \
+	  --threads $(ANTENNA_THREADS) --out $(CHECKS_OUT)/antenna/$*
+
+# TOPMETAL2 SPACE BESIDE A WIDE LINE
+# The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50.0 um) as its
+# deck writes it reports nothing where the two lines' shapes overlap their own wide part, which they always do, so
+# scripts/wide_space.py measures it on the top's GDS. Only the top has TopMetal2.
+checks-wide-space:
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/scripts/wide_space.py --gds $(ANTENNA_GDS_rtr_top) --topcell rtr_top \
+	  --out $(CHECKS_OUT)/wide_space/rtr_top.json

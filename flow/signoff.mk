@@ -1,6 +1,8 @@
 # SIGN-OFF
 # Every level from the sources to GDS, the machine's signoff on each, then our own checks on the routed levels. The
 # top's flow reads the partition's views, so it starts in a make of its own once they exist. A failed check does not stop the later ones, and the target fails if any of them did.
+# The antenna check with each diode counted from its own join and the TopMetal2 wide-line space cover kit rules that
+# sign-off does not show (flow/checks.mk); the two levels' antenna runs go side by side on 4 threads each.
 SIGNOFF_OUT = $(BUILD)/signoff
 # SIGNOFF_FLAGS="--release --record" for a release: its bars, and the figures into runs/signoff.csv
 SIGNOFF_FLAGS =
@@ -18,5 +20,6 @@ signoff:
 	cat $(SIGNOFF_OUT)/rtr_port.log; \
 	$(SIGNOFF_RUN) signoff/rtr_top.toml --out $(SIGNOFF_OUT)/rtr_top || status=1; \
 	$(MAKE) --no-print-directory -k checks-flat-timing checks-clock checks-hold checks-utilization checks-scan \
-	  checks-reset checks-idle-power checks-spares checks-reset-domains || status=1; \
+	  checks-reset checks-idle-power checks-spares checks-reset-domains checks-wide-space || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 checks-antenna || status=1; \
 	exit $$status

@@ -3,6 +3,8 @@
 # a net round the SRAM row as the full global route does, and stopped there (GRT-0232). It is given the congestion
 # allowance, and the detailed router, which routes Metal5 over the SRAMs where the global router sees no room,
 # completes those nets.
+# The repair takes the margin of flow/common/diodes.tcl as well.
+source $::env(COMMON_FLOW)/diodes.tcl
 rename ::repair_antennas ::repair_antennas_stock
 proc ::repair_antennas { args } {
   if { "-allow_congestion" ni $args } {

@@ -1,9 +1,14 @@
 # ECO ROUTING
 # Cells that the edits added or resized are legalised with every other placed cell LOCKED, the wires of each net with a
 # pin on a moved or new cell are destroyed, and the incremental global route and the detailed router route them again.
-# The caller has removed the fillers and started the incremental global route before its edits.
+# The caller has removed the fillers and started the incremental global route before its edits. A net that the edits
+# split gets its antenna diodes again first (diodes.tcl).
+source [file join [file dirname [info script]] .. common diodes.tcl]
+
 proc eco_route { before label } {
   set block [ord::get_db_block]
+  lassign [add_antenna_diodes] sram_diodes input_diodes
+  eco_log "antenna diodes added: $sram_diodes beside SRAM inputs, $input_diodes beside other edge pins"
 
   # LEGALISE ONLY WHAT CHANGED
   set changed {}
@@ -73,9 +78,9 @@ proc eco_route { before label } {
   # DETAILED ROUTE AND ANTENNAS
   set drt_args [list -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -verbose 1 -droute_end_iter 64]
   detailed_route {*}$drt_args
+  # The repair runs at least once, since its margin takes nets that check_antennas passes (diodes.tcl)
   set round 0
-  while { [check_antennas] && $round < 3 } {
-    repair_antennas -allow_congestion
+  while { $round < 3 && [repair_antennas -allow_congestion] } {
     global_connect
     detailed_route {*}$drt_args
     incr round

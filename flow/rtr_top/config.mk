@@ -108,6 +108,8 @@ export POST_CTS_TCL = $(BLOCK_FLOW)/cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW)/antennas.tcl
+# The antenna repair after detailed routing takes the margin of flow/common/diodes.tcl, as at global route
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/diodes.tcl
 
 # Decap cells are left out of the fill after routing, where they break
 # the kit's rules

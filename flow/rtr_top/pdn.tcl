@@ -27,9 +27,11 @@ foreach inst $partitions {
 # TopMetal2 carries the supply across the whole die, partitions included, from
 # a ring whose north and south sides are the feed. TopMetal1 straps bring it
 # down to the rows of the band. Stripe offsets give the centre of the first
-# stripe, counted from the core's lower left corner.
+# stripe, counted from the core's lower left corner. The ring's two 10 um
+# sides stand 5 um apart, the kit's space beside a TopMetal2 line wider than
+# 5 um over a run of more than 50 um (TM2.bR).
 define_pdn_grid -name {top} -voltage_domains {CORE}
-add_pdn_ring -grid {top} -layers {TopMetal2 TopMetal1} -widths {10.0} -spacings {4.0} \
+add_pdn_ring -grid {top} -layers {TopMetal2 TopMetal1} -widths {10.0} -spacings {5.0} \
   -core_offsets {2.0}
 add_pdn_stripe -grid {top} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 # TopMetal1 straps come twelve to a partition pitch, placed so that each

@@ -112,7 +112,7 @@ RTR_TOP_ECO_COPIES = 1_2_yosys.v 1_2_yosys_units.txt 1_synth.sdc mem.json clock_
 
 rtr_top-eco: rtr_top-final
 	@$(RTR_TOP_STAGE) eco --after final --files $(RTR_TOP_ROOT)/flow/rtr_port/eco.tcl \
-	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl \
+	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/common/diodes.tcl $(RTR_TOP_ROOT)/flow/rtr_port/eco_extract.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_hold.tcl $(RTR_TOP_ROOT)/flow/rtr_top/eco_load.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_chains.tcl \
 	  $(RTR_TOP_ROOT)/flow/rtr_top/eco_tree.tcl $(RTR_TOP_ROOT)/flow/common/clock_schedule.tcl \
