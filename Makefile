@@ -176,10 +176,28 @@ rtr_port-eco: rtr_port-final
 	  cp $(PORT_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_final.sdc; \
 	  $(PORT_ECO_ORFS) do-6_report do-gds; rm -f $(PORT_ECO_RESULTS)/eco_in.*'
 
+# Antennas measured on the ECO's GDS (scripts/antenna_strict.py), and each standard cell with a gate over the limit
+# given a diode beside it on each input (flow/rtr_port/eco_antenna.tcl); the final report and GDS are then written
+# again. The stage changes the ECO variant's results in place, so the stages after it follow this one.
+PORT_ANTENNA_GATES = $(PORT_ECO_RESULTS)/antenna_gates.txt
+.PHONY: rtr_port-eco-antenna
+rtr_port-eco-antenna: rtr_port-eco
+	@$(PORT_STAGE) eco_antenna --after eco --files flow/rtr_port/eco_antenna.tcl flow/rtr_port/eco_route.tcl \
+	  flow/common/diodes.tcl scripts/antenna_strict.py \
+	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
+	  bash -c 'set -e; \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(PORT_ECO_RESULTS)/6_final.gds --topcell rtr_port \
+	    --threads $(NUM_CORES) --out $(PORT_ECO_REPORTS)/antenna_eco --gates $(PORT_ANTENNA_GATES) || test $$? -eq 1; \
+	  if [ -s $(PORT_ANTENNA_GATES) ]; then \
+	    $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
+	      ECO_ANTENNA_GATES=$(PORT_ANTENNA_GATES); \
+	    $(PORT_ECO_ORFS) do-6_report do-gds; \
+	  fi'
+
 PORT_ECO_TIMING = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) \
   ODB=$(PORT_ECO_RESULTS)/6_final.odb SPEF=$(PORT_ECO_RESULTS)/6_final.spef
-rtr_port-eco-timing: rtr_port-eco
-	@$(PORT_STAGE) eco_timing --after eco --files flow/common/timing.tcl flow/common/clock_schedule.tcl \
+rtr_port-eco-timing: rtr_port-eco-antenna
+	@$(PORT_STAGE) eco_timing --after eco_antenna --files flow/common/timing.tcl flow/common/clock_schedule.tcl \
 	  $(PORT_SDC) $(PORT_SCHEDULE) --outputs $(PORT_ECO_REPORTS)/final_timing_slow.rpt \
 	  $(PORT_ECO_REPORTS)/final_timing_typ.rpt $(PORT_ECO_REPORTS)/final_timing_fast.rpt -- bash -c '\
 	  $(PORT_ECO_TIMING) CORNERS=slow REPORT=$(PORT_ECO_REPORTS)/final_timing_slow.rpt RUN_LOG_NAME_STEM=final_timing_slow && \
@@ -195,8 +213,8 @@ rtr_port-eco-timing: rtr_port-eco
 # every output's clock arcs moved to the earliest path, which the top's hold repair reads.
 PORT_ABSTRACT = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/abstract.tcl \
   ABSTRACT_ODB=6_final.odb ABSTRACT_SPEF=6_final.spef
-rtr_port-abstract: rtr_port-eco
-	@$(PORT_STAGE) abstract --after eco --files flow/rtr_port/abstract.tcl flow/rtr_port/view_checks.tcl \
+rtr_port-abstract: rtr_port-eco-antenna
+	@$(PORT_STAGE) abstract --after eco_antenna --files flow/rtr_port/abstract.tcl flow/rtr_port/view_checks.tcl \
 	  flow/common/clock_schedule.tcl constraints/rtr_port.shift.sdc scripts/merge_liberty.py scripts/view_checks.py \
 	  scripts/hold_view.py --outputs $(PORT_ECO_RESULTS)/rtr_port.lef \
 	  $(foreach corner,slow typ fast,$(addprefix $(PORT_ECO_RESULTS)/rtr_port_,$(corner).lib func_$(corner).lib \

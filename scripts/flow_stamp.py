@@ -22,6 +22,7 @@ ORFS_STAGES = {
     "abstract": {"final", "generate_abstract"},
     "eco": {"grt", "route", "final"},
     "eco_supplies": {"final"},
+    "eco_antenna": {"final"},
     "eco_timing": {"final"},
     "place_timing": {"place"},
     "cts_timing": {"cts"},
