@@ -178,21 +178,25 @@ rtr_port-eco: rtr_port-final
 
 # Antennas measured on the ECO's GDS (scripts/antenna_strict.py), and each standard cell with a gate over the limit
 # given a diode beside it on each input (flow/rtr_port/eco_antenna.tcl); the final report and GDS are then written
-# again. The stage changes the ECO variant's results in place, so the stages after it follow this one.
+# again. The stage keeps the ECO's own database and GDS (eco_antenna_in.*) and starts from them each time it runs, so
+# it gives the same result however often it runs; the ECO stage empties the folder. The stages after it follow it.
 PORT_ANTENNA_GATES = $(PORT_ECO_RESULTS)/antenna_gates.txt
 .PHONY: rtr_port-eco-antenna
 rtr_port-eco-antenna: rtr_port-eco
 	@$(PORT_STAGE) eco_antenna --after eco --files flow/rtr_port/eco_antenna.tcl flow/rtr_port/eco_route.tcl \
 	  flow/common/diodes.tcl scripts/antenna_strict.py \
 	  --outputs $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.gds $(PORT_ECO_RESULTS)/6_final.spef -- \
-	  bash -c 'set -e; \
-	  $(PYTHON) scripts/antenna_strict.py --gds $(PORT_ECO_RESULTS)/6_final.gds --topcell rtr_port \
+	  bash -c 'set -e; cd $(PORT_ECO_RESULTS); \
+	  if [ -f eco_antenna_in.odb ]; then cp eco_antenna_in.odb 6_1_fill.odb; \
+	  else cp 6_1_fill.odb eco_antenna_in.odb; cp 6_final.gds eco_antenna_in.gds; fi; \
+	  cd $(CURDIR); \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(PORT_ECO_RESULTS)/eco_antenna_in.gds --topcell rtr_port \
 	    --threads $(NUM_CORES) --out $(PORT_ECO_REPORTS)/antenna_eco --gates $(PORT_ANTENNA_GATES) || test $$? -eq 1; \
 	  if [ -s $(PORT_ANTENNA_GATES) ]; then \
 	    $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rtr_port/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
 	      ECO_ANTENNA_GATES=$(PORT_ANTENNA_GATES); \
-	    $(PORT_ECO_ORFS) do-6_report do-gds; \
-	  fi'
+	  fi; \
+	  $(PORT_ECO_ORFS) do-6_report do-gds'
 
 PORT_ECO_TIMING = $(PORT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl SKEW_SCHEDULE=$(CURDIR)/$(PORT_SCHEDULE) \
   ODB=$(PORT_ECO_RESULTS)/6_final.odb SPEF=$(PORT_ECO_RESULTS)/6_final.spef

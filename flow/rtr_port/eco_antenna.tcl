@@ -41,11 +41,12 @@ foreach gate $gates {
   lassign $gate x0 y0 x1 y1
   set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2.0}]]
   set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2.0}]]
+  # The holder is a cell of the ECO's database: a diode placed here stands on its cell until the legaliser moves it
   set holder NULL
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if { [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]
-         && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
+         && [dict exists $before [$inst getName]] && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
       set holder $inst
       break
     }
