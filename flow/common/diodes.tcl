@@ -13,15 +13,16 @@
 # earlier diode on one side of the new cell only. New diodes are placed on their pin and left to the caller's
 # legaliser. In an ECO, where every other cell is locked, the nearest free site beside a crosspoint's address pins
 # was 30 to 35 um away, and a reach of 30 um added a diode to the same five nets in each of the ECO's routes; the
-# antenna check of that run found none of those nets over the limit.
+# antenna check of that run found none of those nets over the limit (run record antenna_66, first run).
 
 set ::diode_reach 50.0
 
 # ANTENNA REPAIR MARGIN
-# check_antennas reads a routed net's metal from the database, a little under what the GDS holds: a hold cell's input
-# on the partition's g_xp[0].u_xp.u_sram.a_wdata[2] read 198.1 against 200 on Metal3, where the GDS measured 202.0
-# (scripts/antenna_strict.py, run record rtr_port_antenna_66). Every antenna repair that sources this file therefore
-# takes nets within 10% of the limit as well.
+# Every antenna repair that sources this file keeps a margin of 10% on the technology LEF's ratios. In OpenROAD 26Q2
+# the margin acts on the partial ratios alone (checkPAR), which the kit bounds for its vias (20); the cumulative metal
+# ratio, which bounds every metal layer here, is held to its limit as it stands. A net that check_antennas reads just
+# under that limit can be over it in the GDS (199.0 against 202.9 on g_xp[0].u_xp.u_sram.a_wdata[2] in run record
+# antenna_66, second run), so the partition's GDS is measured and mended after its ECO (flow/rtr_port/eco_antenna.tcl).
 set ::antenna_ratio_margin 10
 if { [info commands ::repair_antennas_unmargined] eq "" } {
   rename ::repair_antennas ::repair_antennas_unmargined
