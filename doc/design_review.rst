@@ -250,8 +250,8 @@ Findings from the model and the RTL
        south-west corner. Each input net ran there: ``xp_gnt`` carried
        0.26 pF at the pin and the grant loop lost about 0.4 ns.
      - high
-     - The diode's place is taken from the net's first cell before the diode
-       joins the net.
+     - Each diode is placed at the pin that it protects before it joins the
+       net (flow/common/diodes.tcl).
      - partition run record on the 930 um outline (final): the grant loop
        passes and ``xp_gnt`` meets its budget; the read-gate path below is the
        only setup miss
@@ -777,3 +777,58 @@ that each root gate opens when its group must act.
        at 1 in the same enable. Sign-off's own proof leaves the mutant a
        survivor (the pending row of the partition's mutants).
 
+
+Layout faults of release 1.7
+----------------------------
+
+Two faults in release 1.7's GDS break the kit's rules while sign-off passes
+them. Each row names the check that measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Antenna: three partition nets into the table SRAM (``B_ADDR[7]``
+       and ``B_ADDR[4]`` on Metal3, ``A_DIN[2]`` on Metal4) carry more metal
+       over gate area than the technology LEF's 200 once the SRAM's own wire
+       and gates are counted and a driver or diode counts only from the
+       metal that joins it. check_antennas sees no metal or gate inside a
+       macro, and the kit's antenna deck takes a net as protected on every
+       layer once any diffusion joins it.
+     - high
+     - A diode beside every SRAM input that no tie cell drives, beside every
+       cell input that an input of the level drives, and at the top beside
+       every partition input and every cell input that a partition output
+       drives; each ECO route adds those that its repairs left without one
+       within 50 um (flow/common/diodes.tcl). After the partition's ECO its
+       GDS is measured, and each standard cell with a gate over the limit
+       takes a diode beside it (flow/rtr_port/eco_antenna.tcl).
+     - scripts/antenna_strict.py (``make checks-antenna``), which fails on a
+       gate with a long Metal1 wire alone and with a diode joined only
+       through Metal2 (tests/test_scripts_antenna.py). Run record
+       antenna_66: the first run's ECO left one cell input at 202.0; the
+       third run, with the ECO antenna stage, passes with no gate over the
+       limit. Release 1.7's own GDS was not measured here. The top has not
+       been laid out again.
+   * - L2
+     - ``rtr_top:drc:rule/TM2.bR``: the supply ring's two 10 um TopMetal2
+       sides stood 4 um apart along the whole die, against 5 um beside a
+       line wider than 5 um over more than 50 um; two markers, at
+       (1912.32, 16.24) and (1912.32, 1801.94). The kit's deck writes the
+       rule as a separation between TopMetal2 and its own wide part and
+       reports nothing for such a pair.
+     - medium
+     - The ring's sides stand 5 um apart (flow/rtr_top/pdn.tcl).
+     - scripts/wide_space.py (``make checks-wide-space``): on the
+       TopMetal2 of the top's floorplan with the sides 4 um apart it reports
+       exactly the two markers above, and none with them 5 um apart
+       (run record antenna_66), and none on a trial top's final GDS;
+       tests/test_scripts_wide_space.py
+       shows the kit's rule passing a failing pair. The top has not been
+       laid out again with the fix.

@@ -750,6 +750,30 @@ Static IR drop is limited to 3% per rail, split into 1.5% for the partition and
 1.5% for the top, since the drops of the two levels add. The partition is fed,
 in its own run, at the points where the top's TopMetal2 crosses its TopMetal1.
 
+The top's supply ring has 10 um sides on TopMetal2 (north and south) and
+TopMetal1 (east and west), 5 um apart, the kit's space beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um (TM2.bR). Release 1.7 had them
+4 um apart, which the kit's deck as written does not report;
+scripts/wide_space.py (``make checks-wide-space``) measures the rule on the
+top's GDS.
+
+Antennas. check_antennas sees neither the metal and gates inside an SRAM or a
+partition nor the wire above a hardened level that reaches one of its inputs.
+A diode therefore stands beside each such pin, placed before global routing
+and added again by every ECO route whose repair splits the net
+(flow/common/diodes.tcl): beside every SRAM input that no tie cell drives,
+beside every cell input that one of the level's own inputs drives, and at the
+top beside every partition input and every cell input that a partition output
+drives. A pin counts as protected where a diode on its net stands within
+50 um. check_antennas reads a routed net's metal a little under what the GDS
+holds, and the antenna repair's ratio margin does not act on the cumulative
+metal ratio that bounds every metal layer of the kit, so after the
+partition's ECO its GDS is measured with the check below and each standard
+cell with a gate over the limit takes a diode beside it on each input, routed
+as the ECO's own cells are (flow/rtr_port/eco_antenna.tcl). scripts/antenna_strict.py (``make checks-antenna``) runs a copy of the
+kit's antenna deck on each level's GDS in which a diode or driver protects only
+the metal that joins it, against the kit's ratio of 200.
+
 The first outline, 810 um by 1,295 um, came from the plan's 12,000 cells. The
 first full synthesis gave 15,400 cells and the first clock-tree database of the
 partition held 417,900 um2 of standard cells, 81% of the area outside the

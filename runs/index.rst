@@ -376,6 +376,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 (partition)
      - 431,627.6 um2 partition
+   * - antenna_66
+     - rtr_port with antenna diodes, three runs; trial rtr_top to its final stage; the top's ring on its floorplan
+     - route, ECO, ECO antenna stage, views, sign-off (partition); route and final (trial top)
+     - +0.257 partition (sign-off, third run)
+     - 0
+     - +0.076 partition (sign-off, third run)
+     - 0
+     - 0 (partition sign-off drc and lvs); antenna check 0 gates; trial top TM2.bR 0
+     - 432,999.3 um2 partition
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,
@@ -393,5 +402,6 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(both levels' rows last by run record release_1_7, at commit 9a56a06); signoff's record check compares later runs'
+(the partition's rows last by run record antenna_66, third run, at commit
+20f43e7; the top's by release_1_7, at commit 9a56a06); signoff's record check compares later runs'
 main figures with it.

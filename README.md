@@ -78,9 +78,64 @@ Open, with figure and cause in signoff/pending:
 | Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
 | RTL | register map revision 2, and the port faults P1 to P4 mended |
 | Testbench | 12 runs, all pass on the RTL and on both netlists at both levels (release 1.7); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
-| Partition | release 1.7: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30) |
-| Top | release 1.7: routed, ECO with the supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput) |
+| Partition | release 1.7: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); main's partition with the antenna diodes laid out and signed off again (runs/antenna_66, third run) |
+| Top | release 1.7: routed, ECO with the supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput); not yet laid out with main's ring and diodes (Known issues) |
 | Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); release 1.7's from its run's databases (runs/release_1_7) |
+
+## Since release 1.7
+
+Release 1.7's GDS breaks two of the kit's rules that sign-off passes (design
+review L1 and L2; both under Known issues below). Main's flow mends both:
+
+- **Antenna diodes** (flow/common/diodes.tcl): a diode beside every SRAM
+  input that no tie cell drives, beside every cell input that a level's own
+  input drives, and at the top beside every partition input and every cell
+  input that a partition output drives, placed before global routing and
+  added again by each ECO route that splits such a net. After its ECO the
+  partition's GDS is measured by `scripts/antenna_strict.py`, and each
+  standard cell with a gate over the limit takes a diode beside it by a
+  scripted ECO step (`make rtr_port-eco-antenna`).
+- **Ring spacing**: the top's supply ring has its 10 um sides 5 um apart.
+
+The partition was laid out again with them (runs/antenna_66, third run, at
+commit 20f43e7, whose flow differs from main's in comments only): its final
+GDS passes the antenna check with no gate over the limit (`ANTENNA PASS
+rtr_port: 0 gates`), where the ECO's own GDS had one cell input at 202.9,
+mended by the ECO antenna stage.
+Its sign-off, with `--record` (runs/signoff.csv's partition rows are now this
+run's), gives release 1.7's verdict: `SIGNOFF OPEN rtr_port (not signed
+off): 27 passed; open: mutants`, setup +0.257 ns, hold +0.076 ns,
+432,999.3 um2 of cells.
+
+The top has not been laid out again with them: release 1.7 stays the latest
+top, and its hand-off carries both faults. On a trial top (synthesis to the
+final stage on the first partition run's views, runs/antenna_66) the ring's
+TopMetal2 passes TM2.bR, and the antenna check's only gates over the limit
+are those of the first partition run's hold11807 input, which the ECO antenna
+stage now mends; the top's ECO was not run there.
+
+## Known issues
+
+Faults that break the kit's rules while `signoff` passes them. Both are
+measured by own checks, `make checks-antenna` and `make checks-wide-space`,
+which `make signoff` runs after the sign-off.
+
+- **`rtr_port` antenna** (release 1.7): three partition nets into the table
+  SRAM, `u_table.u_sram.u_macro/B_ADDR[7]` and `B_ADDR[4]` on Metal3 and
+  `A_DIN[2]` on Metal4, carry more metal over gate area than the technology
+  LEF's 200 once the SRAM's own metal and gates are counted and a diode
+  counts only from the metal that joins it. The same partition stands four
+  times in release 1.7's top. Release 1.7's partition was not rebuilt on
+  this machine, so these three were not measured here. Main's partition (runs/antenna_66,
+  third run) has none: `ANTENNA PASS rtr_port: 0 gates, 0 markers`. Until
+  the top is laid out again with it, release 1.7's top keeps them.
+- **`rtr_top:drc:rule/TM2.bR`** (release 1.7): 2 markers, at
+  (1912.32, 16.24) and (1912.32, 1801.94) in `rtr_top`: the ring's VDD and
+  VSS TopMetal2 sides stand 4 um apart, against 5 um beside a line wider
+  than 5 um over more than 50 um. `scripts/wide_space.py` gives exactly these
+  two on the floorplan's TopMetal2 with the sides 4 um apart, and none as
+  main draws them (runs/antenna_66); the kit's own deck reports neither.
+  Open until the top is laid out again.
 
 ## Targets and results
 
@@ -161,7 +216,7 @@ again from `rtl/`. A fix of a later released top follows release 1.6's steps:
 The project needs the installed `signoff` command (the sign-off; only
 `SIGNOFF PASS` counts as signed off), OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with read_slang, OpenSTA, Verilator, Icarus Verilog,
-KLayout, Magic, Netgen, Python 3 with pytest, and the IHP SG13G2 kit in
+KLayout, Magic, Netgen, Python 3 with pytest and the klayout module, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
 One item of sign-off is open for the command itself: its mutant check keeps as
@@ -185,7 +240,11 @@ rebuilds every level from a clean checkout and runs the full sign-off and the
 own scripts (flat timing across the hierarchy, clock insertion and skew
 against the skew schedule, hold-buffer area, utilization, scan shift through
 every chain, the four-state reset simulation, idle power and the reset domains
-of `rst_cfg_n`); it takes hours and runs outside CI.
+of `rst_cfg_n`), then the TopMetal2 wide-line space of the top
+(`make checks-wide-space`) and the antenna check of both levels' GDS
+(`make checks-antenna`), two kit rules that sign-off does not show; it takes
+hours and runs outside CI. The tests of both checks run KLayout on small
+layouts drawn in the tests, among them one that the kit's own TM2.bR passes.
 
 The RTL was frozen after design review M10 and M11. The root clock gates
 changed it since, for the reason the idle-power report gives (plan, "Power and
