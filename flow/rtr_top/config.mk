@@ -10,7 +10,7 @@ RTR_TOP_BUILD ?= $(PROJECT_ROOT)/build/rtr_top
 include $(BLOCK_FLOW)/views.mk
 
 # Runs repeat exactly only with a fixed thread count
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SOURCES
 # The partition comes from its Liberty view, so its own module is left out:

@@ -9,8 +9,8 @@ RTR_TOP_RTL = $(filter-out %/rtr_port.sv,$(sort $(wildcard $(RTR_TOP_ROOT)/rtl/*
 RTR_TOP_SDC = $(RTR_TOP_ROOT)/constraints/rtr_top.func.sdc
 RTR_TOP_VIEW_FILES = $(addprefix $(RTR_TOP_PORT_VIEWS)/,rtr_port.lef rtr_port_typ.lib rtr_port_slow.lib rtr_port_fast.lib)
 
-# The top runs on 4 threads whatever the other levels use
-RTR_TOP_CORES = 4
+# The top runs on 8 threads whatever the other levels use: on 4, release 1.7's top ECO took 11,925 s
+RTR_TOP_CORES = 8
 
 # ORFS runs in a clean environment, so that no variable exported by make or
 # given on its command line for another level reaches the top's flow
