@@ -26,7 +26,7 @@ RTR_TOP_STAGE = python3 $(RTR_TOP_ROOT)/scripts/flow_stamp.py --block rtr_top --
 
 # STAGES
 .PHONY: rtr_top-synth rtr_top-floorplan rtr_top-place rtr_top-timing rtr_top-congestion rtr_top-cts rtr_top-route
-.PHONY: rtr_top-final rtr_top-eco rtr_top-eco-supplies rtr_top-final-timing
+.PHONY: rtr_top-final rtr_top-eco rtr_top-eco-antenna rtr_top-eco-supplies rtr_top-final-timing
 
 rtr_top-synth:
 	@test -n "$(RTR_TOP_PORT_VIEWS)" || { echo "rtr_top: no partition views, make rtr_top-port-early first"; exit 1; }
@@ -144,9 +144,32 @@ rtr_top-eco: rtr_top-final
 	  cp $(RTR_TOP_ECO_RESULTS)/6_1_fill.sdc $(RTR_TOP_ECO_RESULTS)/6_final.sdc; \
 	  $(RTR_TOP_ECO_ORFS) do-6_report do-gds; rm -f $(RTR_TOP_ECO_RESULTS)/eco_in.*'
 
+# Antennas measured on the ECO's GDS (scripts/antenna_strict.py), and each standard cell with a gate over the limit
+# given a diode beside it on each input (flow/rtr_port/eco_antenna.tcl), as in the partition's stage of that name;
+# the final report and GDS are then written again. A gate inside a partition is listed in the stage's report and
+# left. The stage keeps the ECO's own database and GDS (eco_antenna_in.*) and starts from them each time it runs;
+# the ECO stage empties the folder.
+RTR_TOP_ANTENNA_GATES = $(RTR_TOP_ECO_RESULTS)/antenna_gates.txt
+rtr_top-eco-antenna: rtr_top-eco
+	@$(RTR_TOP_STAGE) eco_antenna --after eco --files $(RTR_TOP_ROOT)/flow/rtr_port/eco_antenna.tcl \
+	  $(RTR_TOP_ROOT)/flow/rtr_port/eco_route.tcl $(RTR_TOP_ROOT)/flow/common/diodes.tcl \
+	  $(RTR_TOP_ROOT)/scripts/antenna_strict.py \
+	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds $(RTR_TOP_ECO_RESULTS)/6_final.spef -- \
+	  bash -c 'set -e; cd $(RTR_TOP_ECO_RESULTS); \
+	  if [ -f eco_antenna_in.odb ]; then cp eco_antenna_in.odb 6_1_fill.odb; \
+	  else cp 6_1_fill.odb eco_antenna_in.odb; cp 6_final.gds eco_antenna_in.gds; fi; \
+	  cd $(RTR_TOP_ROOT); \
+	  $(PYTHON) scripts/antenna_strict.py --gds $(RTR_TOP_ECO_RESULTS)/eco_antenna_in.gds --topcell rtr_top \
+	    --threads $(RTR_TOP_CORES) --out $(RTR_TOP_ECO_REPORTS)/antenna_eco --gates $(RTR_TOP_ANTENNA_GATES) || test $$? -eq 1; \
+	  if [ -s $(RTR_TOP_ANTENNA_GATES) ]; then \
+	    $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_port/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
+	      ECO_ANTENNA_GATES=$(RTR_TOP_ANTENNA_GATES); \
+	  fi; \
+	  $(RTR_TOP_ECO_ORFS) do-6_report do-gds'
+
 # Supply pins of cells that the ECO added under dont_touch (flow/rtr_top/eco_supplies.tcl), on the ECO's database
-rtr_top-eco-supplies: rtr_top-eco
-	@$(RTR_TOP_STAGE) eco_supplies --after eco --files $(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl \
+rtr_top-eco-supplies: rtr_top-eco-antenna
+	@$(RTR_TOP_STAGE) eco_supplies --after eco_antenna --files $(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl \
 	  --outputs $(RTR_TOP_ECO_RESULTS)/6_final.odb $(RTR_TOP_ECO_RESULTS)/6_final.gds -- bash -c 'set -e; \
 	  $(RTR_TOP_ECO_ORFS) run RUN_SCRIPT=$(RTR_TOP_ROOT)/flow/rtr_top/eco_supplies.tcl RUN_LOG_NAME_STEM=eco_supplies; \
 	  $(RTR_TOP_ECO_ORFS) do-gds'
