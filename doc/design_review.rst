@@ -814,8 +814,11 @@ them. Each row names the check that measures it.
        through Metal2 (tests/test_scripts_antenna.py). Run record
        antenna_66: the first run's ECO left one cell input at 202.0; the
        third run, with the ECO antenna stage, passes with no gate over the
-       limit. Release 1.7's own GDS was not measured here. The top has not
-       been laid out again.
+       limit. Run record antenna_70: the top laid out again on that
+       partition, with an ECO antenna stage of its own (no gate over the
+       limit on its ECO's GDS), passes on its final GDS, which holds the
+       four partitions and twenty SRAMs: ``ANTENNA PASS rtr_top: 0 gates,
+       0 markers``. Release 1.7's own GDS was not measured here.
    * - L2
      - ``rtr_top:drc:rule/TM2.bR``: the supply ring's two 10 um TopMetal2
        sides stood 4 um apart along the whole die, against 5 um beside a
@@ -830,5 +833,6 @@ them. Each row names the check that measures it.
        exactly the two markers above, and none with them 5 um apart
        (run record antenna_66), and none on a trial top's final GDS;
        tests/test_scripts_wide_space.py
-       shows the kit's rule passing a failing pair. The top has not been
-       laid out again with the fix.
+       shows the kit's rule passing a failing pair. The top laid out again
+       with the fix (run record antenna_70): ``TM2.bR PASS rtr_top: 0
+       spaces`` on the final GDS that its sign-off read, whose drc passes.

@@ -767,10 +767,12 @@ top beside every partition input and every cell input that a partition output
 drives. A pin counts as protected where a diode on its net stands within
 50 um. check_antennas reads a routed net's metal a little under what the GDS
 holds, and the antenna repair's ratio margin does not act on the cumulative
-metal ratio that bounds every metal layer of the kit, so after the
-partition's ECO its GDS is measured with the check below and each standard
-cell with a gate over the limit takes a diode beside it on each input, routed
-as the ECO's own cells are (flow/rtr_port/eco_antenna.tcl). scripts/antenna_strict.py (``make checks-antenna``) runs a copy of the
+metal ratio that bounds every metal layer of the kit, so after each level's
+ECO its GDS is measured with the check below and each standard cell with a
+gate over the limit takes a diode beside it on each input, routed as the
+ECO's own cells are (flow/rtr_port/eco_antenna.tcl; the stages
+``rtr_port-eco-antenna`` and ``rtr_top-eco-antenna``, the top's ahead of its
+supplies stage). scripts/antenna_strict.py (``make checks-antenna``) runs a copy of the
 kit's antenna deck on each level's GDS in which a diode or driver protects only
 the metal that joins it, against the kit's ratio of 200.
 

@@ -385,6 +385,15 @@ One row per run that decided something. Slack is at the slow corner with the
      - 0
      - 0 (partition sign-off drc and lvs); antenna check 0 gates; trial top TM2.bR 0
      - 432,999.3 um2 partition
+   * - antenna_70
+     - rtr_top laid out again with the ring and the diodes, on antenna_66's third partition; both levels signed off, own scripts, hand-off
+     - synthesis to ECO, ECO antenna stage, supplies, sign-off (top); sign-off (partition)
+     - +0.435 top, +0.257 partition (sign-off)
+     - 0
+     - +0.118 top, +0.076 partition (sign-off)
+     - 0
+     - 0 (sign-off drc and lvs, both levels); antenna check 0 gates at both levels; TM2.bR 0
+     - 417,781.9 um2 top, 432,999.3 um2 partition
 
 The bench's figures come from ``signoff run signoff/rtr_port.toml --only
 lock,design,bench`` on commit of this table's landing: ``lane_mbps`` 5,051.3,
@@ -402,6 +411,6 @@ to zero detailed-route violations (rtr_port_first_route), so its size is set
 by the specification's 52% and not by routability.
 
 runs/signoff.csv is written by ``signoff run signoff/rtr_port.toml --record``
-(the partition's rows last by run record antenna_66, third run, at commit
-20f43e7; the top's by release_1_7, at commit 9a56a06); signoff's record check compares later runs'
-main figures with it.
+(both levels' rows last by run record antenna_70, the partition's at commit
+b72bab4 on antenna_66's third partition and the top's at commit b72bab4);
+signoff's record check compares later runs' main figures with it.

@@ -28,16 +28,16 @@ rtr_top,bench_lane_mbps_mixed,6344.4
 rtr_top,bench_short_mbps,6400
 rtr_top,bench_single_mbps,4614.2
 rtr_top,bench_uniform_mbps,6335.6
-rtr_top,cell_area_um2,413516
+rtr_top,cell_area_um2,417782
 rtr_top,core_area_um2,6.61795e+06
 rtr_top,die_area_um2,6.94264e+06
-rtr_top,excepted_endpoints,2181
+rtr_top,excepted_endpoints,2205
 rtr_top,exceptions,18
-rtr_top,hold_slack_ns,0.09725
+rtr_top,hold_slack_ns,0.117974
 rtr_top,max_delays_ns,65
 rtr_top,period_ns,8.333
-rtr_top,power_mw,49.7432
-rtr_top,setup_slack_ns,0.513539
+rtr_top,power_mw,49.8021
+rtr_top,setup_slack_ns,0.434737
 rtr_top,synth_cells,15147
-rtr_top,timed_endpoints,15576
-rtr_top,wire_length_um,2.30173e+06
+rtr_top,timed_endpoints,15588
+rtr_top,wire_length_um,2.30545e+06

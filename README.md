@@ -11,7 +11,7 @@ AXI4-Lite register block on the west edge sets up tables and rings.
 The block is four hardened port partitions (`rtr_port`, five SRAMs each) under
 a top (`rtr_top`).
 
-![Routed top with its four partitions and spare clusters, release 1.7](runs/release_1_7_top.png)
+![Routed top with its four partitions and spare clusters, main's layout of run record antenna_70](runs/antenna_70_top.png)
 
 ## Status: release 1.7
 
@@ -78,9 +78,9 @@ Open, with figure and cause in signoff/pending:
 | Reference model | 233 tests pass (tests/test_model*.py), register map revision 2 among them |
 | RTL | register map revision 2, and the port faults P1 to P4 mended |
 | Testbench | 12 runs, all pass on the RTL and on both netlists at both levels (release 1.7); `reset_lane` and `traffic` fail on release 1.6's RTL, and the bench on release 1.5's register block (sign-off fault); root-gate monitor with the lane-gate closing check (`make checks-gates`) |
-| Partition | release 1.7: routed, ECO, GDS, spares, sign-off OPEN on mutants alone (25 of 30); main's partition with the antenna diodes laid out and signed off again (runs/antenna_66, third run) |
-| Top | release 1.7: routed, ECO with the supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput); not yet laid out with main's ring and diodes (Known issues) |
-| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); release 1.7's from its run's databases (runs/release_1_7) |
+| Partition | main: routed with the antenna diodes, ECO, ECO antenna stage, GDS, spares, sign-off OPEN on mutants alone (25 of 30) (runs/antenna_66, third run; signed off again in runs/antenna_70); release 1.7's carries the antenna fault (Known issues) |
+| Top | main: routed with the ring sides 5 um apart and the diodes, ECO, ECO antenna stage, supplies stage, GDS, spares, sign-off OPEN on levels and goals (lane throughput) (runs/antenna_70); release 1.7's carries both faults (Known issues) |
+| Hand-off | `make handoff RUN=...` builds the views and stand-alone SDC (doc/integration.rst); main's from runs/antenna_70, release 1.7's from runs/release_1_7 |
 
 ## Since release 1.7
 
@@ -91,34 +91,43 @@ review L1 and L2; both under Known issues below). Main's flow mends both:
   input that no tie cell drives, beside every cell input that a level's own
   input drives, and at the top beside every partition input and every cell
   input that a partition output drives, placed before global routing and
-  added again by each ECO route that splits such a net. After its ECO the
-  partition's GDS is measured by `scripts/antenna_strict.py`, and each
-  standard cell with a gate over the limit takes a diode beside it by a
-  scripted ECO step (`make rtr_port-eco-antenna`).
+  added again by each ECO route that splits such a net. After each level's
+  ECO its GDS is measured by `scripts/antenna_strict.py`, and each standard
+  cell with a gate over the limit takes a diode beside it by a scripted ECO
+  step (`make rtr_port-eco-antenna`, `make rtr_top-eco-antenna`).
 - **Ring spacing**: the top's supply ring has its 10 um sides 5 um apart.
 
-The partition was laid out again with them (runs/antenna_66, third run, at
-commit 20f43e7, whose flow differs from main's in comments only): its final
-GDS passes the antenna check with no gate over the limit (`ANTENNA PASS
-rtr_port: 0 gates`), where the ECO's own GDS had one cell input at 202.9,
-mended by the ECO antenna stage.
-Its sign-off, with `--record` (runs/signoff.csv's partition rows are now this
-run's), gives release 1.7's verdict: `SIGNOFF OPEN rtr_port (not signed
-off): 27 passed; open: mutants`, setup +0.257 ns, hold +0.076 ns,
-432,999.3 um2 of cells.
+The top's flow now runs on 8 threads (it had 4).
 
-The top has not been laid out again with them: release 1.7 stays the latest
-top, and its hand-off carries both faults. On a trial top (synthesis to the
-final stage on the first partition run's views, runs/antenna_66) the ring's
-TopMetal2 passes TM2.bR, and the antenna check's only gates over the limit
-are those of the first partition run's hold11807 input, which the ECO antenna
-stage now mends; the top's ECO was not run there.
+Both levels are laid out with the mends (runs/antenna_70): the top at commit
+b72bab4 on the partition of runs/antenna_66's third run, laid out at commit
+20f43e7, whose flow differs from main's in comments only. On the final GDS
+that sign-off reads, the top's holding the four partitions and the twenty
+SRAMs:
+
+```
+ANTENNA PASS rtr_top: 0 gates, 0 markers
+ANTENNA PASS rtr_port: 0 gates, 0 markers
+TM2.bR PASS rtr_top: 0 spaces under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
+SIGNOFF OPEN rtr_port (not signed off): 27 passed; open: mutants
+SIGNOFF OPEN rtr_top (not signed off): 29 passed; open: levels, goals; not applicable: frozen, rebuilt, record
+```
+
+The verdicts are release 1.7's, on the same open items; every own script
+passes, and `make handoff RUN=antenna_70` builds the hand-off from this run.
+It is not a release: the release bars (`--release`) were not run. Two
+margins are thinner than release 1.7's, their causes not traced: the top's
+flat unscheduled `clk_core` skew is 0.575 ns at the slow corner against
+0.6 ns (was 0.431), and flat shift-mode hold is +0.017 ns at the fast corner
+(was +0.045).
 
 ## Known issues
 
-Faults that break the kit's rules while `signoff` passes them. Both are
-measured by own checks, `make checks-antenna` and `make checks-wide-space`,
-which `make signoff` runs after the sign-off.
+Faults of release 1.7's GDS and hand-off that break the kit's rules while
+`signoff` passes them. Both are measured by own checks, `make checks-antenna`
+and `make checks-wide-space`, which `make signoff` runs after the sign-off.
+Main's layout and its hand-off (runs/antenna_70) have neither, and no miss of
+either remains there.
 
 - **`rtr_port` antenna** (release 1.7): three partition nets into the table
   SRAM, `u_table.u_sram.u_macro/B_ADDR[7]` and `B_ADDR[4]` on Metal3 and
@@ -126,44 +135,45 @@ which `make signoff` runs after the sign-off.
   LEF's 200 once the SRAM's own metal and gates are counted and a diode
   counts only from the metal that joins it. The same partition stands four
   times in release 1.7's top. Release 1.7's partition was not rebuilt on
-  this machine, so these three were not measured here. Main's partition (runs/antenna_66,
-  third run) has none: `ANTENNA PASS rtr_port: 0 gates, 0 markers`. Until
-  the top is laid out again with it, release 1.7's top keeps them.
+  this machine, so these three were not measured here. Main's partition and
+  top pass: `ANTENNA PASS rtr_port: 0 gates, 0 markers` and `ANTENNA PASS
+  rtr_top: 0 gates, 0 markers`, the latter on the top's GDS with the four
+  partitions and the twenty SRAMs in it (runs/antenna_70).
 - **`rtr_top:drc:rule/TM2.bR`** (release 1.7): 2 markers, at
   (1912.32, 16.24) and (1912.32, 1801.94) in `rtr_top`: the ring's VDD and
   VSS TopMetal2 sides stand 4 um apart, against 5 um beside a line wider
   than 5 um over more than 50 um. `scripts/wide_space.py` gives exactly these
-  two on the floorplan's TopMetal2 with the sides 4 um apart, and none as
-  main draws them (runs/antenna_66); the kit's own deck reports neither.
-  Open until the top is laid out again.
+  two on the floorplan's TopMetal2 with the sides 4 um apart (runs/antenna_66);
+  the kit's own deck reports neither. Main's top draws them 5 um apart and
+  passes on its final GDS: `TM2.bR PASS rtr_top: 0 spaces` (runs/antenna_70).
 
 ## Targets and results
 
-Figures are release 1.7's (runs/release_1_7).
+Figures are main's layout's (runs/antenna_70, whose partition is runs/antenna_66's third run); the root-gate row is release 1.7's.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Lane throughput (`lane_mbps`), lowest of three mixes | at least 6,399 | **5,051.3** (bench `workload`: long 6,400.0, uniform 8 to 512 bytes 6,344.4, one 512-byte and sixteen 8-byte frames 5,051.3) |
-| Setup, partition, sign-off | 0 | +0.205 ns func (slow), +16.944 ns shift (slow) |
-| Hold, partition, sign-off | 0 | +0.043 ns func (fast), +0.078 ns shift (fast) |
-| Setup, top, sign-off | 0 | +0.514 ns func (slow), +0.954 ns shift (slow) |
-| Hold, top, sign-off | 0 | +0.097 ns func (fast), +0.123 ns shift (fast) |
-| Flat timing across the hierarchy | 0 | func setup +0.122 ns (slow, a scan input's path), func hold +0.043 ns (fast), shift setup +14.74 ns (slow), shift hold +0.045 ns (fast) |
-| clk_core insertion, top port to any sink | 5.1 ns | 4.838 ns (slow); mean 4.399 ns against a 4.6 ns budget |
-| Skew, unscheduled clk_core sinks | 0.6 ns | 0.431 ns (slow), 0.353 ns (typical), 0.301 ns (fast), flat; partition alone 0.396 ns |
-| Skew within each rx_clk domain | 0.5 ns | 0.177 ns (slow) |
-| Scheduled sinks against plan | 0.15 ns | 0.089 ns (slow), 0.074 ns (typical), 0.058 ns (fast), flat; partition alone 0.066 ns |
-| Port-register skew (sign-off) | 0.5 ns (1.2 ns for scan_clk) | passes at both levels; clk_core partition 0.388 ns, top 0.105 ns (slow); scan_clk partition 1.168 ns, top 0.237 ns (slow) |
-| Clock slew (sign-off, typical) | 150 ps | partition 61.1 ps, top 108.5 ps |
-| Partition utilization | 52% within a point | 52.41%; 431,627.6 um2 of cells, spares included |
+| Setup, partition, sign-off | 0 | +0.257 ns func (slow), +16.861 ns shift (slow) |
+| Hold, partition, sign-off | 0 | +0.076 ns func (fast), +0.087 ns shift (fast) |
+| Setup, top, sign-off | 0 | +0.435 ns func (slow), +1.037 ns shift (slow) |
+| Hold, top, sign-off | 0 | +0.118 ns func (fast), +0.118 ns shift (fast) |
+| Flat timing across the hierarchy | 0 | func setup +0.435 ns (slow), func hold +0.076 ns (fast), shift setup +15.34 ns (slow), shift hold +0.017 ns (fast) |
+| clk_core insertion, top port to any sink | 5.1 ns | 4.933 ns (slow); mean 4.480 ns against a 4.6 ns budget |
+| Skew, unscheduled clk_core sinks | 0.6 ns | 0.575 ns (slow), 0.390 ns (typical), 0.298 ns (fast), flat; partition alone 0.414 ns |
+| Skew within each rx_clk domain | 0.5 ns | 0.152 ns (slow) |
+| Scheduled sinks against plan | 0.15 ns | 0.103 ns (slow), 0.077 ns (typical), 0.048 ns (fast), flat; partition alone 0.083 ns |
+| Port-register skew (sign-off) | 0.5 ns (1.2 ns for scan_clk) | passes at both levels; clk_core partition 0.398 ns, top 0.184 ns (slow); scan_clk partition 1.172 ns, top 0.358 ns (slow) |
+| Clock slew (sign-off, typical) | 150 ps | partition 60.9 ps, top 89.1 ps |
+| Partition utilization | 52% within a point | 52.58%; 432,999.3 um2 of cells, spares included |
 | Partition aspect | 1.6:1 within 0.3% | 922.56 x 1,474.20 um, 1.598:1 (-0.13%) |
 | Die area, partition / top | 1,359,900 to 1,392,200 / at most 7,042,200 um2 | 1,360,038 / 6,942,640 um2 |
-| Top utilization | 38% (plan) | 39.80% of the band, 1.8 points above the plan's figure (37.37% in release 1.6; the growth was not broken down) |
-| Spare cells | at most 2% of standard-cell area | partition 1.00% (322 cells, 23 clusters), top 1.31% (406 cells, 29 clusters); every spare free |
-| Hold-buffer area | under 10% | 1.26% partition, 4.48% top |
-| Idle power against full load | 16% (project target 15%) | 9.24% partition (1.168 of 12.640 mW), 10.50% top with partitions (6.495 of 61.850 mW), on the bench's `workload` run |
-| Workload power, mW, against release 1.5 | at most +2% (12.760 / 62.251) | 12.640 / 61.850 |
-| Static IR drop | 1.5% per level | partition 0.027%, top 0.224% |
+| Top utilization | 38% (plan) | 40.21% of the band, 2.2 points above the plan's figure (39.80% in release 1.7, 37.37% in release 1.6; the growth was not broken down) |
+| Spare cells | at most 2% of standard-cell area | partition 0.99% (322 cells, 23 clusters), top 1.26% (392 cells, 28 clusters; 29 in release 1.7); every spare free |
+| Hold-buffer area | under 10% | 1.25% partition, 5.32% top |
+| Idle power against full load | 16% (project target 15%) | 9.20% partition (1.165 of 12.660 mW), 10.42% top with partitions (6.457 of 61.980 mW), on the bench's `workload` run |
+| Workload power, mW, against release 1.5 | at most +2% (12.760 / 62.251) | 12.660 / 61.980 |
+| Static IR drop | 1.5% per level | partition 0.028%, top 0.224% |
 | Mutants caught (sign-off) | 26 of 30 | **partition 25 of 30**; top 26 of 30 |
 | Scan shift, every chain | all pass | 3 chains partition, 14 top |
 | Four-state reset simulation | no unknown control output | pass at both levels |
