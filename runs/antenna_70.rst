@@ -187,7 +187,25 @@ doc/skew_schedule.rst from this run; the guide's hold-buffer and idle-power
 tables and its prose naming the run were written by hand from the figures
 above. The supply table moves the top's ring: VDD sides at y = 3.24 to 13.24
 and 1,804.94 to 1,814.94 um (release 1.7: 4.24 to 14.24 and 1,803.94 to
-1,813.94). ``make handoff RUN=antenna_70`` then passed (204 s): ``PASS:
+1,813.94). ``make handoff RUN=antenna_70`` then passed (204 s, and again at commit cd4964f, which
+holds this record's first version, with a clean checkout): ``PASS:
 views and MANIFEST.txt in build/handoff``, every stand-alone SDC of both
 levels and modes within 0.000 ps of the project's at slow, typical and fast
 (limit 5 ps).
+
+The head of the manifest at commit cd4964f:
+
+.. code-block:: text
+
+   # Hand-off views of rtr_top and its partition, written by scripts/handoff.py
+   # commit cd4964f15b1d42141e9d5092751402ba85c97f36
+   # database rtr_port build/rtr_port/results/ihp-sg13g2/rtr_port/eco/6_final.odb sha256 68368cb975f69ea2b09a4eee0e041d3ca90e8246319ef43f0e2dee9013c1afed run antenna_70
+   # database rtr_top build/rtr_top/results/ihp-sg13g2/rtr_top/eco/6_final.odb sha256 6d35ec6bf0f66b43348677ce0332d0c623d67c8a2fedffa4609e591a3e036f42 run antenna_70
+   # stand-alone SDC rtr_port func: 220 ports at slow, typ, fast, largest worst-slack difference 0.000 ps (limit 5)
+   # stand-alone SDC rtr_port shift: 220 ports at slow, typ, fast, largest worst-slack difference 0.000 ps (limit 5)
+   # stand-alone SDC rtr_top func: 516 ports at slow, typ, fast, largest worst-slack difference 0.000 ps (limit 5)
+   # stand-alone SDC rtr_top shift: 516 ports at slow, typ, fast, largest worst-slack difference 0.000 ps (limit 5)
+   # file bytes sha256 commit run
+   rtr_top/rtr_top.gds 72245900 18c7d585e92f7c5f61143c5e8d1f75fd6eba2748a5a48396877c28e63fed88cb cd4964f15b1d42141e9d5092751402ba85c97f36 antenna_70
+   rtr_port/rtr_port.gds 34383054 1c5d01bd78b60512f461d0bcc8e4dfd3509c1192589e6595e5f3d409e5e66cc3 cd4964f15b1d42141e9d5092751402ba85c97f36 antenna_70
+   rtr_port/rtr_port.lef 36825 dc17b443d12f30d22412a2ba883c0184d6b11a53a48c773a3ee61d4bd709b870 cd4964f15b1d42141e9d5092751402ba85c97f36 antenna_70
